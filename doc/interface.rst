@@ -45,8 +45,10 @@ A core reset alone does the following:
 
 - every block in the lanes, the dispatcher, the drain chain, the release buffer
   and the context pipeline is discarded, and every counter reads 0 afterwards;
-- ``dma_tready`` and ``dma_lane_ready`` are low from the cycle the reset acts
-  until the first cycle after it ends;
+- ``dma_tready`` and ``dma_lane_ready`` are low from the cycle the reset acts,
+  and rise within four cycles after ``core_rst_n`` rises; the DMA channel must be
+  reset or flushed together with the engine, since a beat presented when the
+  reset acts is taken as soon as ``dma_tready`` returns;
 - a MAC frame cut by the reset is closed by one more beat with ``mac_tlast`` and
   ``mac_tuser`` set (data and ``mac_tkeep`` are then 1 byte, content undefined),
   which stays on the port until ``mac_tready``; nothing else leaves before it,
@@ -298,15 +300,19 @@ MAC output
      - in
      - replay time in stamp units, counting up
 
-Packets leave in decoded order. The head packet is released when
-``replay_time`` is at least its stamp (unsigned compare). Its first beat is on
-the port at most four cycles after the later of the first cycle in which
-``replay_time`` at the port reaches its stamp, and the cycle after the previous
-packet's last beat was taken. A packet of N bytes takes ceil(N/64) beats. A
-66-byte frame needs two beats, so the port carries less than 400GbE line rate
-for frames of 65 to 127 bytes, and the release bound is then kept from the end
-of the previous packet. The release buffer holds 4 KB, and at least one packet
-of any length fits in it.
+Packets leave in decoded order. A packet is released once it is whole in the
+release buffer and ``replay_time`` is at least its stamp (unsigned compare). Its
+first beat is on the port at most four cycles after the latest of these:
+
+- the first cycle in which ``replay_time`` at the port reaches its stamp;
+- the cycle after the previous packet's last beat was taken;
+- the cycle after the packet's last row was written into the release buffer.
+
+A packet of N bytes takes ceil(N/64) beats, and the MAC appends the frame check
+sequence. The release buffer holds 4 KB, and at least one packet of any length
+fits in it. The port peaks at 64 bytes a cycle, but a packet that needs one more
+beat than its share of line rate falls behind, so short frames can't run at
+400GbE line rate. The specification gives the lengths concerned.
 
 Register port
 -------------
@@ -345,9 +351,9 @@ taken a request does not break it: the core completes the handshake once, with
 read data that stays stable until ``reg_req`` falls. A read then returns the
 value at the time the core performed it.
 
-Unlisted addresses read 0 and ignore writes. Counters are 32 bits, wrap, and are
-cleared by a write of any value. A counter event in the cycle of its clearing
-write is lost.
+Unlisted addresses read 0 and ignore writes. Counters (access WC) are read-only
+32-bit values that wrap and are cleared by a write of any value. A counter event
+in the cycle of its clearing write is lost.
 
 .. list-table::
    :header-rows: 1
@@ -374,39 +380,39 @@ write is lost.
      - bit 0: skip block E, counted in ``COUNT_LOST``; reads 0
    * - 0x020
      - ``COUNT_BLOCKS``
-     - RC
+     - WC
      - blocks drained
    * - 0x024
      - ``COUNT_CRC_ERRORS``
-     - RC
+     - WC
      - blocks with a CRC error
    * - 0x028
      - ``COUNT_OFFSET_ERRORS``
-     - RC
+     - WC
      - blocks with an offset error
    * - 0x02C
      - ``COUNT_LENGTH_ERRORS``
-     - RC
+     - WC
      - blocks with a length error
    * - 0x030
      - ``COUNT_STALE``
-     - RC
+     - WC
      - blocks freed without draining and without advancing E
    * - 0x034
      - ``COUNT_LOST``
-     - RC
+     - WC
      - sequence numbers skipped
    * - 0x038
      - ``COUNT_PACKETS``
-     - RC
+     - WC
      - packets whose last beat was taken by the MAC
    * - 0x03C
      - ``COUNT_OVERRUN``
-     - RC
+     - WC
      - DMA beats dropped for lack of room
    * - 0x040
      - ``COUNT_RECORD_ERRORS``
-     - RC
+     - WC
      - blocks ended by a bad record
    * - 0x100
      - ``CTX_FLOW``
