@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+import dre_encoder
+import dre_model
+import workload as traffic
+from dre_encoder import Capture, directed_block, pack
+from workload import STAMP_BASE, build_frame, capture, flow_number
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CASES = {}
+
+
+def case(function):
+    CASES[function.__name__] = function
+    return function
+
+
+# CASES
+
+@case
+def smoke():
+    captures = capture(1, seed=1, error_period=5)
+    return pack(captures, 0, STAMP_BASE, records_per_block=3), 0
+
+
+@case
+def workload():
+    return traffic.workload_blocks(0), 0
+
+
+@case
+def small():
+    """Back-to-back 64-byte frames at 400 Gb/s line rate, stamps at 1 ns."""
+    captures = []
+    for number in range(4 * 56):
+        index = number % 5
+        stamp = STAMP_BASE + (number + 1) * 176 // 100
+        captures.append(Capture(stamp, flow_number(index), 0, build_frame(index, 64, number // 5)))
+    return pack(captures, 0x10, STAMP_BASE), 0x10
+
+
+@case
+def contexts():
+    rng = random.Random(7)
+    flows = (0, 7, 64, 127)
+    numbers = [0] * 4
+    captures = []
+    stamp = STAMP_BASE
+    for block in range(3):
+        for _ in range(12):
+            which = rng.randrange(4)
+            length = rng.choice((64, 64, 128, 576))
+            stamp += traffic.wire_time(length) + rng.randint(0, 16)
+            frame = build_frame(which + 4, length, numbers[which])
+            captures.append(Capture(stamp, flows[which], 0, frame))
+            numbers[which] += 1
+    return pack(captures, 0x20, STAMP_BASE, records_per_block=12), 0x20
+
+
+@case
+def idle():
+    """Two blocks whose stamps lie 50,000 ns past the stamp base."""
+    base = STAMP_BASE + 50000
+    captures = []
+    stamp = base
+    for number in range(10):
+        index = 8 + number % 3
+        length = (64, 576, 64, 1500, 64)[number % 5]
+        stamp += traffic.wire_time(length) + 3
+        captures.append(Capture(stamp, flow_number(index), 0, build_frame(index, length, number)))
+    blocks = pack(captures, 0x30, base, records_per_block=5)
+    blocks[1].gap = 2000
+    return blocks, 0x30
+
+
+@case
+def errors():
+    captures = capture(24, seed=3, error_period=11)
+    blocks = pack(captures, 100, STAMP_BASE)
+    by_seq = {block.seq: block for block in blocks}
+    stream = []
+    for block in blocks:
+        seq = block.seq
+        if seq == 104:
+            block = dre_encoder.with_wrong_crc(block)
+        elif seq == 107:
+            block = dre_encoder.with_bad_offset(block)
+        elif seq == 110:
+            block = dre_encoder.with_long_match(block)
+        elif seq == 113:
+            block = dre_encoder.with_short_tail(block)
+        elif seq == 116:
+            continue
+        elif seq == 119:
+            block = dre_encoder.with_bad_record(block, 2, "length")
+        elif seq == 122:
+            block = dre_encoder.with_bad_record(block, 1, "flow")
+        stream.append(block)
+        if seq == 121:
+            stale = dre_encoder.EncodedBlock(117, by_seq[117].stamp, by_seq[117].decoded,
+                                             list(by_seq[117].sequences), by_seq[117].captures)
+            stale.stale = True
+            stream.append(stale)
+    if max(block.seq for block in stream) < 126:
+        raise ValueError("errors case too short")
+    return stream, 100
+
+
+@case
+def lengths():
+    """Decoded lengths ending at every 8-byte step of the last row, and the limits."""
+    rng = random.Random(11)
+    first = 0xFFFFFFF8
+    blocks = []
+    seq = first
+    stamp = STAMP_BASE
+    numbers = [0] * 32
+
+    def frames(total, literal_only=False):
+        nonlocal stamp
+        captures = []
+        while total:
+            if total <= 2056:
+                packet = total - 8 - rng.randrange(0, 8) if total >= 48 else total - 8
+            else:
+                packet = rng.randint(32, min(2048, total - 48))
+            packet = max(packet, 32)
+            index = rng.randrange(3) if literal_only is False else rng.randrange(32)
+            stamp += traffic.wire_time(packet) + rng.randint(0, 8)
+            captures.append(Capture(stamp, flow_number(index), 0, build_frame(index, packet, numbers[index])))
+            numbers[index] += 1
+            total -= 8 + dre_model.pad8(packet)
+        return captures
+
+    totals = [40, 48, 56, 64, 72, 80, 88, 96]
+    totals += [64 * rows + residue for rows, residue in zip((16, 24, 32, 40, 48, 56, 60, 62), range(8, 72, 8))]
+    totals += [4096]
+    for total in totals:
+        base = stamp
+        block = dre_encoder.encode_block(seq, base, frames(total))
+        if block.natural_length() > dre_model.BLOCK_BYTES:
+            raise ValueError("block of %d bytes does not fit" % total)
+        blocks.append(block)
+        seq = (seq + 1) & 0xFFFFFFFF
+
+    # all literals, so the compressed block is exactly 4,096 bytes
+    base = stamp
+    captures = frames(4000, literal_only=True)
+    decoded = dre_encoder.records(captures, base)
+    sequences = [(decoded[start:start + 255], 0, 0) for start in range(0, len(decoded), 255)]
+    block = dre_encoder.EncodedBlock(seq, base, decoded, sequences, captures)
+    if block.natural_length() != 4096:
+        raise ValueError("literal block is %d bytes" % block.natural_length())
+    blocks.append(block)
+    seq = (seq + 1) & 0xFFFFFFFF
+
+    # smallest block: a 32-byte packet from two literals, 38 bytes compressed
+    base = stamp
+    block = directed_block(seq, base, [(bytes([0x20, 0x00]), 38, 2)])
+    blocks.append(block)
+    seq = (seq + 1) & 0xFFFFFFFF
+    return blocks, first
+
+
+@case
+def history():
+    """Short sequences of 3 to 7 bytes, then a match at every offset from 1 to 80."""
+    rng = random.Random(5)
+    plans = [
+        [(offset, rng.randint(8, 48)) for offset in range(1, 81)],
+        [(offset, rng.randint(8, 48)) for offset in range(80, 0, -1)],
+        [(offset, rng.randint(100, 255)) for offset in range(1, 33)],
+    ]
+    blocks = []
+    seq = 0x40
+    stamp = STAMP_BASE
+    flows = iter(range(40, 128))
+    for plan in plans:
+        while plan:
+            sequences = []
+            start_stamp = stamp
+            length = 0
+            record = 0
+            pending = b""
+            while plan and record < 2:
+                prelude = bytes(rng.randrange(256) for _ in range(88))
+                body = [(prelude, 0, 0)]
+                written = 8 + len(prelude)
+                while plan and written < 1700:
+                    for _ in range(rng.randint(2, 4)):
+                        total = rng.randint(3, 7)
+                        if rng.random() < 0.3:
+                            body.append((bytes(rng.randrange(256) for _ in range(total)), 0, 0))
+                        else:
+                            count = rng.randint(0, total - 3)
+                            body.append((bytes(rng.randrange(256) for _ in range(count)), total - count,
+                                         rng.randint(1, min(64, length + written))))
+                        written += total
+                    offset, match = plan.pop(0)
+                    count = rng.randint(0, 3)
+                    body.append((bytes(rng.randrange(256) for _ in range(count)), match, offset))
+                    written += count + match
+                packet = written - 8
+                delta = traffic.wire_time(packet) + 5
+                stamp += delta
+                header = (packet.to_bytes(2, "little") + bytes([next(flows), 0]) + delta.to_bytes(4, "little"))
+                first = pending + header + body[0][0]
+                sequences.append((first, 0, 0))
+                sequences += body[1:]
+                pending = bytes(dre_model.pad8(packet) - packet)
+                length += 8 + dre_model.pad8(packet)
+                record += 1
+            if pending:
+                sequences.append((pending, 0, 0))
+            block = directed_block(seq, start_stamp, fold_literals(sequences))
+            blocks.append(block)
+            seq += 1
+    return blocks, 0x40
+
+
+def fold_literals(sequences):
+    """Joins literal-only sequences into the next sequence's literals where the field allows."""
+    folded = []
+    pending = b""
+    for literals, length, offset in sequences:
+        literals = pending + literals
+        pending = b""
+        if length == 0:
+            pending = literals
+            continue
+        while len(literals) > 255:
+            folded.append((literals[:240], 0, 0))
+            literals = literals[240:]
+        folded.append((literals, length, offset))
+    while pending:
+        folded.append((pending[:240], 0, 0))
+        pending = pending[240:]
+    return folded
+
+
+# WRITING
+
+def beats_of(blocks):
+    beats = []
+    for block in blocks:
+        beats += block.beats(getattr(block, "gap", 0))
+    return beats
+
+
+def check_against_captures(name, blocks, result):
+    """Every drained block must give back its captured frames, and every block its planned status."""
+    for block, decoded in zip(blocks, result.blocks):
+        status = decoded.status & 0x3
+        if status != block.expected_status:
+            raise ValueError("%s: block %d decodes with status %d, expected %d"
+                             % (name, block.seq, status, block.expected_status))
+        if bool(decoded.status & dre_model.STATUS_STALE) != getattr(block, "stale", False):
+            raise ValueError("%s: block %d stale flag differs" % (name, block.seq))
+        if not block.captures or decoded.status & 0x13:
+            continue
+        captures = block.captures[:block.bad_record] if block.record_error else block.captures
+        expected = [(capture.stamp, capture.flow, capture.flags, capture.frame) for capture in captures]
+        produced = [(packet.stamp, packet.flow, packet.flags, packet.data) for packet in decoded.packets]
+        if expected != produced:
+            raise ValueError("%s: block %d does not give back its captured frames" % (name, block.seq))
+
+
+def write_case(name, blocks, expected_seq):
+    for block in blocks:
+        if block.natural_length() > dre_model.BLOCK_BYTES or block.decoded_length > dre_model.BLOCK_BYTES:
+            raise ValueError("%s: block %d is too long" % (name, block.seq))
+    beats = beats_of(blocks)
+    result = dre_model.run(beats, expected_seq)
+    check_against_captures(name, blocks, result)
+    folder = os.path.join(CASES_DIR, name)
+    os.makedirs(folder, exist_ok=True)
+    files = {"dma.hex": dre_model.dma_lines(beats)}
+    files.update(dre_model.expected_files(result))
+    for file_name, lines in files.items():
+        with open(os.path.join(folder, file_name), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    counters = result.counters
+    print("%-9s %3d blocks %5d beats %7d B decoded %4d packets %5d MAC beats" % (
+        name, counters["blocks"], counters["dma_beats"], counters["decoded_bytes"],
+        counters["packets"], counters["mac_beats"]))
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases under tests/cases.")
+    parser.add_argument("names", nargs="*", help="cases to write (all by default)")
+    arguments = parser.parse_args()
+    names = arguments.names or list(CASES)
+    for name in names:
+        function = CASES.get(name)
+        if function is None:
+            print("unknown case %s" % name)
+            return 1
+        blocks, expected_seq = function()
+        write_case(name, blocks, expected_seq)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
