@@ -39,7 +39,7 @@ synchronizer, the root clock gates, which open during the reset, and the
 registered drain chain. ``reg_rst_n`` must stay low for at least 8 ``reg_clk``
 cycles, which covers its synchronizer and the return of the request and
 acknowledge across the crossing. Both resets may be asserted together, in any
-order.
+order, and both must be asserted at power-up.
 
 A core reset alone does the following:
 
@@ -100,9 +100,13 @@ The DMA may present a beat for lane k in a cycle whose rising edge saw
 ``dma_lane_ready[k]`` high. Up to two further beats for lane k may follow after
 ``dma_lane_ready[k]`` falls, to allow for the DMA's own reaction time, and the
 engine takes them. ``dma_lane_ready[k]`` is high only while lane k has room for
-three beats beyond those already sent to it, so a beat presented under this rule
-is never lost and never stalls the beats of other lanes. A beat presented outside
-the rule is dropped and counted in ``COUNT_OVERRUN``.
+the beats that this rule still allows, so a beat presented under the rule is
+never lost and never stalls the beats of other lanes. The engine counts as
+outstanding every beat it has not yet seen leave the lane's FIFO, plus five for
+those the rule allows it not to have seen yet (the beat of the cycle in which
+``dma_lane_ready[k]`` is sampled high, two more after it falls, and two register
+stages). A beat presented outside the rule may be dropped, and every dropped
+beat is counted in ``COUNT_OVERRUN``.
 
 Blocks for one lane must be sent in sequence order. A DMA that sends blocks
 strictly one after another also works, at the rate of one lane.
@@ -264,7 +268,9 @@ D = S - E as a signed 32-bit number.
 
 When no later block will reach lane E mod 4, the controller writes ``SKIP`` to
 ``COMMAND``, which advances E as a lost block. A write to ``EXPECTED_SEQ`` or
-``COMMAND`` during a drain takes effect after that block's last row.
+``COMMAND`` during a drain takes effect after that block's last row, in the
+order written, and ``EXPECTED_SEQ`` reads the old value until then. A SKIP is
+counted when it is written.
 
 Drained rows go to the record partition at one 64-byte row per cycle, so a
 block of L bytes takes ceil(L/64) rows.
@@ -425,7 +431,7 @@ in the cycle of its clearing write is lost.
    * - 0x120 to 0x13C
      - ``CTX_DATA0`` to ``CTX_DATA7``
      - RW
-     - 256-bit staging; ``CTX_DATAi`` holds context bytes 4i to 4i+3
+     - 256-bit staging, 0 after a core reset; ``CTX_DATAi`` holds context bytes 4i to 4i+3
 
 A ``CTX_COMMAND`` write is acknowledged after the context access is done,
 within 64 ``core_clk`` cycles whatever the MAC and replay time do. The access

@@ -74,8 +74,9 @@ dre_lane
      - out
      - the lane holds input, a block in decode or an offer
 
-The offer stays with the same values until ``drain_free``, and the next offer
-appears two or more cycles later. The top counts input FIFO entries from
+The offer stays with the same values until ``drain_free``. The lane may keep
+the old values for up to three cycles after ``drain_free``, and the top ignores
+the offer for four cycles after it. The top counts input FIFO entries from
 ``in_pop`` and never sends a beat to a full FIFO. The lane's clock must be on
 in every cycle in which ``in_valid``, ``drain_read`` or ``drain_free`` is high,
 and while ``sts_busy`` is high.
