@@ -1,0 +1,229 @@
+Record partition
+================
+
+``dre_record`` turns the drained row stream into packets. Rows enter a small
+buffer, a walker finds the record headers, an aligner cuts each packet out at
+byte 0 of a beat, the context pipeline rebuilds the first 32 bytes, and the
+release buffer holds the packets until the replay time reaches their stamps.
+Every flop sits behind the root clock gate (``dre_clock_gate``, enable
+``cfg_clock_on``, test enable ``scan_en``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - file
+     - work
+   * - row buffer
+     - ``dre_record_input.sv``
+     - eight rows in flops, a header read port and a realigning window port
+   * - walker
+     - ``dre_record_walker.sv``
+     - header checks, record boundaries, a four-entry descriptor queue
+   * - aligner
+     - ``dre_record_align.sv``
+     - one beat a cycle, release space reservation, row credits
+   * - context pipeline
+     - ``dre_record_context.sv``
+     - context read, rebuild and write back, register slot, running stamp
+   * - release buffer
+     - ``dre_record_release.sv``
+     - packet memory, 32 descriptors, release compare, MAC output register
+
+Row buffer and credits
+----------------------
+
+The buffer has ``DRAIN_CREDITS`` rows and never refuses one. A row is written
+at the edge that sees ``drain_valid`` and is freed when the aligner moves its
+head past it. The stamp is kept only for rows that carry ``drain_first``.
+
+The aligner can free several rows in one cycle (the end of a bad block), but
+``drain_credit`` is one pulse per cycle, so the rest are owed and returned in
+the cycles that follow. In steady streaming a row is freed two cycles after it
+reaches the port when its packet starts at word 0, and three cycles after when
+the packet is shifted, because a shifted beat needs the next row too. Full rate
+therefore needs the top's round trip, from spending a credit to spending the
+returned one, to stay within eight cycles with these three included.
+
+Header walker
+-------------
+
+The walker keeps the distance in 8-byte words from word 0 of its row to the
+next header. Each cycle it either checks one header in its row or steps to the
+next row, so a row with two headers takes two cycles. Rows never hold more
+than two headers, because the shortest record is 40 bytes.
+
+A header is bad when its length is outside 32 to 2048, flow bit 7 or any of
+flags bits 7 to 1 is set, or it sits in a block's last row and its record ends
+past the row's valid bytes. For a bad header the walker pulses
+``sts_record_error`` and queues a drop descriptor for every row it walks up to
+the block's last row, so a bad block longer than the buffer still drains. A
+record whose header was good but which runs past a later last row is found in
+that row, with the same pulse and drop.
+
+A descriptor carries the row and word of the packet's first byte, the length,
+the number of beats, flow, flags bit 0, the delta, and a flag for the first
+descriptor of a block. A drop descriptor carries only the row up to which the
+rows are freed, and clears the contexts when it is the first of its block.
+
+Aligner
+-------
+
+The window port builds a beat from row A, which holds the packet's next byte,
+and row B after it. Column c comes from row A when c is at or above the shift
+and from row B below it, and the columns are then rotated down by the shift.
+Each is an 8-to-1 multiplexer per bit, so the realignment costs two such
+levels.
+
+A packet's first beat waits for the rows it needs and for room in the release
+buffer: all of its rows (``ceil(length/64)``) and one descriptor are reserved
+at once. After that the pipeline behind it never waits, which is what lets a
+register access reach its slot in bounded time. Later beats advance one row
+each. Bytes past the packet's end are cleared, so ``mac_tdata`` is zero under
+the unused bytes of a last beat.
+
+When a beat would need words past the last row of its block, the packet is
+aborted. Its reservation is given back and its written rows are overwritten by
+the next packet. No descriptor is committed for it. A packet that ends exactly
+at its block's end frees its last rows at once, so an idle partition holds no
+rows.
+
+Context pipeline
+----------------
+
+The pipeline has three stages and one forwarding register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - read
+     - the aligner's cycle, in which the queue head's context is read ahead and the forwarding matches and the flow's valid bit are registered
+   * - rebuild
+     - memory output or forwarded context, XOR into bytes 0 to 31 of a first beat
+   * - write
+     - context memory write, packet memory write, descriptor stamp and commit
+   * - done
+     - the context written at the last edge
+
+The four ``dre_ram_128x64`` hold one quarter of the context each, at address
+flow. A read of the flow that the write stage writes at the same edge is
+skipped, and the rebuild stage then forwards from the done register. The
+rebuild stage takes, in this order: the write stage's context when that entry
+writes the same flow, the done register when the entry before it did, the
+memory when the flow's valid bit was set, and zero otherwise.
+
+Each flow has a valid bit. The first packet of a block, or a drop descriptor
+that starts a block, clears all 128 at the edge that moves it into the write
+stage. The write that lands at that same edge is older than the clear and
+loses to it. The read stage masks the valid bit and the done match of the entry
+right behind a clear, which sees the vector before it is cleared.
+
+A register access takes the read stage for one cycle instead of the aligner.
+A read returns the rebuild stage's context in ``ctx_rdata``. A write puts
+``ctx_wdata`` into the write stage, where the forwarding orders it against
+packets as any other writer. ``ctx_ack`` follows three cycles after
+``ctx_req`` reaches the port. A new access is taken only after ``ctx_req`` has
+been seen low, so the request must fall for at least one cycle between two
+accesses.
+
+The running stamp is split into halves. The rebuild stage adds the delta to
+the low half (or to the block stamp's low half for a block's first packet),
+and the write stage adds the carry to the high half, so the full stamp is
+written with the packet's first beat.
+
+Release buffer
+--------------
+
+Packets are written in arrival order into eight ``dre_ram_64x64``, each packet
+from byte 0 of a row, and a descriptor (stamp, length, flags bit 0) is kept in
+flops for each. A descriptor becomes visible to the release side when its last
+beat is written. The first row of a packet is the read pointer itself, since
+packets are contiguous, so it is not stored.
+
+Two head registers hold the next packet to release and the one after it. Both
+stamps are compared with the registered ``replay_time`` every cycle, in 32-bit
+halves, and the result for the new head is taken when the previous head
+leaves, so back-to-back one-beat packets go out one per cycle.
+
+The packet memory's read port holds its data until the next read, and serves
+as the stage in front of the output register. The head packet's first row is
+read as soon as the row before it leaves, and waits there for its release.
+Because the read enable depends on whether the output register is free,
+``mac_tready`` reaches the memory's read enable through a few gates. This is
+the only input that is not captured by a flop first, and its budget at the
+partition pin must leave room for that path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - first beat on ``mac_``
+   * - ``replay_time`` at the port reaches the head's stamp in cycle T
+     - T + 3
+   * - previous packet's last beat taken in cycle L
+     - L + 1
+   * - the packet's last beat written into the packet memory in cycle C
+     - C + 5
+
+The output register carries one AXI4-Stream beat with ``tkeep``, ``tlast`` and
+``tuser`` built from the descriptor. Its control flops have no plain reset.
+In a core reset a frame that the MAC has already started is closed by one beat
+with ``tlast`` and ``tuser`` set and one byte kept, which is held until
+``mac_tready``, also after the reset. A first beat that was not taken is
+withdrawn. ``sts_packet`` is not pulsed for the closing beat.
+
+Timing
+------
+
+The stages were cut for about 20 gate levels at 1.0 ns:
+
+- The walker's loop is the header word select, a 10-bit add for the record end
+  and the compare with the row's valid words.
+- The window is two 8-to-1 levels and a byte mask behind the aligner's row and
+  shift selects.
+- The deepest control is the aligner's cycle decision, which feeds the release
+  space counters, the credit counter and the walker's queue count. The counter
+  sums are formed in parallel and the decision only selects one.
+- The 64-bit stamp add and the 64-bit release compare are each split into
+  32-bit halves over two stages.
+- ``mac_tready`` drives the output register enable and the packet memory's
+  read enable directly.
+
+Status
+------
+
+``sts_busy`` is registered from the units' state and from ``drain_valid`` and
+``ctx_req``, so it is high in the cycle after a row or request arrives. It stays
+high while rows, descriptors, packets, owed credits, a register access or a
+MAC beat are held. A packet that waits for a far stamp keeps it high.
+
+Storage
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+   * - row buffer (8 rows of 512 data, 64 stamp, 5 flag bits)
+     - 4,648
+   * - descriptor queue (4 entries)
+     - 260
+   * - aligner beat register and state
+     - about 700
+   * - context pipeline (write stage, done register, valid bits, register data)
+     - about 1,300
+   * - release descriptors (32 of 77 bits), head registers, output register
+     - about 3,300
+
+Limits
+------
+
+- A record that runs past its block's end is found only when the block's last
+  row arrives. By then its first beat may have rebuilt and written its flow's
+  context, which stays until the next block clears it.
+- ``drain_first`` must follow the ``drain_last`` of the previous block.
+- In a four-state simulation the output flops start unknown. They settle in
+  the reset once ``mac_tready`` has been high for a cycle.
