@@ -5,13 +5,15 @@ module dre_lane_fifo (
 
   input  logic         in_valid,
   input  logic [511:0] in_data,
-  input  logic [63:0]  in_keep,
+  /* verilator lint_off UNUSED */
+  input  logic [63:0]  in_keep,     // not stored, the parser counts bytes from compressed_length
+  /* verilator lint_on UNUSED */
   input  logic         in_last,
 
   output logic         out_valid,
   input  logic         out_ready,
   output logic [511:0] out_data,
-  output logic [63:0]  out_keep,
+  output logic [63:0]  out_keep,    // all ones, byte enables are not kept
   output logic         out_last,
 
   output logic         in_pop     // one entry freed, a cycle after its read
@@ -20,7 +22,6 @@ module dre_lane_fifo (
   localparam int DEPTH = 8;
 
   logic [511:0] entry_data [DEPTH];
-  logic [63:0]  entry_keep [DEPTH];
   logic         entry_last [DEPTH];
 
   logic [2:0]   write_index;
@@ -56,7 +57,6 @@ module dre_lane_fifo (
     for (int i = 0; i < DEPTH; i++) begin
       if (push && (write_index == 3'(i))) begin
         entry_data[i] <= in_data;
-        entry_keep[i] <= in_keep;
         entry_last[i] <= in_last;
       end
     end
@@ -65,7 +65,7 @@ module dre_lane_fifo (
   // HEAD
   assign out_valid = (count != 4'd0);
   assign out_data  = entry_data[read_index];
-  assign out_keep  = entry_keep[read_index];
+  assign out_keep  = '1;
   assign out_last  = entry_last[read_index];
 
 endmodule

@@ -132,6 +132,7 @@ module dre_lane_parser (
   logic [1:0]   pop_offer;
   logic         plan_bytes;
   logic         a_finish;
+  logic         head_empty;
   logic         join_next;
   logic         new_last;
   logic [4:0]   new_lit_a;
@@ -406,10 +407,13 @@ module dre_lane_parser (
 
   // OP PLANNING
   // A sequence that ends in an op takes the whole next one along when both fit.
+  // An empty sequence has no op of its own, so it is dropped unless it closes
+  // the block, and nothing joins it.
   assign plan_free   = !plan_valid || plan_move;
   assign a_finish    = queue_length[0] <= 9'd16;
   assign pair_length = {1'b0, queue_length[0]} + {1'b0, queue_length[1]};
-  assign join_next        = !queue_end[0] && (queue_count >= 3'd2) && (pair_length <= 10'd16);
+  assign head_empty  = queue_length[0] == 9'd0;
+  assign join_next   = !queue_end[0] && !head_empty && (queue_count >= 3'd2) && (pair_length <= 10'd16);
 
   // The choice of op does not wait on plan_free, to keep the slot check off the adders.
   always_comb begin
@@ -439,7 +443,7 @@ module dre_lane_parser (
         new_lit_b   = 5'(queue_lit[1]);
         new_match_b = 5'(queue_match[1]);
         build_step  = 13'd8 + {5'd0, queue_lit[0]} + {5'd0, queue_lit[1]};
-      end else if (queue_count >= 3'd2) begin
+      end else if (head_empty || (queue_count >= 3'd2)) begin
         plan_offer = 1'b1;
         pop_offer  = 2'd1;
       end

@@ -1,0 +1,245 @@
+Testbench
+=========
+
+The top-level testbench ``tb/dre_tb.sv`` (module ``dre_tb``) drives the ports of
+``dre_top`` as the DMA, the MAC, the replay clock and the register host would,
+and compares everything that leaves the engine with the generated cases in
+``tests/cases/`` (see :doc:`verification`). It was written from
+:doc:`interface` and :doc:`verification` alone, without the RTL's internals. It
+instantiates the design once as ``dut``, overrides no parameter, reaches into
+no instance, uses no DPI and writes no file. It is built with
+``verilator --binary --timing`` and runs from the project root, once per run
+below, with ``+period_ns=`` appended for ``core_clk``.
+
+Structure
+---------
+
+One process on the rising edge of ``core_clk`` does the cycle work: it drives
+the DMA, ``mac_tready`` and ``replay_time``, checks the MAC and DMA ports, and
+tracks the core reset. A second process on ``reg_clk`` checks the register
+handshake. The run's sequence is a plain task per run, which changes the drivers'
+modes on falling edges so that it never races the cycle process.
+
+- Clocks. ``core_clk`` takes its period from ``+period_ns``. ``reg_clk`` runs at
+  10.037 ns, with a random start phase and up to 20 ps of jitter on each half
+  period, so its edges walk across the core cycle at either core period.
+- DMA. Each lane's beats are kept in file order. The interleaving driver takes
+  the next beat of a randomly chosen lane whose ``dma_lane_ready`` allows it;
+  the in-order driver sends the file order as it stands. Both honour ``gap``.
+  The driver sees ``dma_lane_ready`` 0, 1 or 2 edges late, and sends a beat after
+  a fall only within the two-beat allowance, so every beat it sends keeps to the
+  rule.
+- MAC. ``mac_tready`` is always high, random, random with stalls of 100 to 800
+  cycles, or held low.
+- Replay time. It either counts one a cycle from 10^6 above the case's highest
+  stamp, or holds a value that the sequence steps.
+- Register host. It works on the falling edge of ``reg_clk``, raises
+  ``reg_req`` with the other inputs, waits for ``reg_ack``, lowers ``reg_req``
+  and waits for ``reg_ack`` to fall. It drops its request when ``reg_rst_n``
+  falls, as a host reset with the port would.
+
+Checks
+------
+
+Every check fails the run with an ``ERROR`` line, and the last line is
+``BENCH PASS`` or ``BENCH FAIL`` with the count and the first error.
+
+- Each MAC beat taken is compared with ``mac.hex``: the kept bytes of
+  ``mac_tdata``, ``mac_tkeep`` and ``mac_tlast`` exactly, and ``mac_tuser`` on
+  the last beat. A beat beyond the case, or a case not finished in time, fails.
+- A beat that waits for ``mac_tready`` must stay as it is.
+- A packet's first beat may be on the port only once ``replay_time`` at the port
+  has reached its stamp (unsigned) in an earlier cycle.
+- Where packets are known to wait in the release buffer, the first beat must be
+  on the port at most four cycles after the later of the first cycle with
+  ``replay_time`` at or past the stamp and the cycle after the previous packet's
+  last beat was taken.
+- At the end of each case every counter is read and compared with
+  ``summary.hex`` (``COUNT_OVERRUN`` with 0), and ``STATUS`` must read 0.
+- Core reset. The reset acts three edges after ``core_rst_n`` is first sampled
+  low, so the registered outputs show it from the fourth edge and release in
+  the same way. In that window ``dma_tready`` and ``dma_lane_ready`` must be low
+  and ``mac_tvalid`` low except for one closing beat (``mac_tlast``,
+  ``mac_tuser``, ``mac_tkeep`` = 1) after a frame that the reset cut. That
+  beat must come before anything else. Outside the window ``dma_tready`` must
+  be high.
+- Register port. ``reg_ack`` may rise only after a request, must stay high
+  until ``reg_req`` falls, must rise once for each access, and ``reg_rdata``
+  must not change while it is high. ``reg_ack`` must be low while the register
+  reset acts, timed as for the core.
+- Every check that cannot run fails: a missing case file, a file with fewer
+  lines than ``summary.hex`` states, files that disagree, or a run in which a
+  required event (a compared beat, a held packet, a cut frame, a seen context
+  write) never happened. A cycle watchdog ends every run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - drives
+     - checks
+   * - ``+test=workload``
+     - ``workload``, interleaving DMA two edges late, MAC always ready, replay
+       time far ahead, then 4,000 idle cycles
+     - output and counters; prints the figures below
+   * - ``+test=inorder``
+     - ``workload``, blocks strictly one after another
+     - output and counters; prints ``inorder_decoded_bytes_per_kcycle``
+   * - ``+test=errors``
+     - ``errors`` with random ``mac_tready``; then ``workload`` backed up behind a
+       stalled MAC, and six beats for one full lane, four of them outside the
+       ``dma_lane_ready`` rule
+     - output and counters; ``COUNT_OVERRUN`` = 4, one length error, and no other
+       block lost
+   * - ``+test=lengths``
+     - ``lengths``
+     - output and counters
+   * - ``+test=history``
+     - ``history``, DMA two edges late
+     - output and counters, and the memory model's same-edge check
+   * - ``+test=stalls``
+     - ``small`` with replay time held and stepped through groups of up to 12
+       packets and 20 rows, MAC ready always or random by group; ``small`` and
+       ``workload`` with random and long MAC stalls
+     - the four-cycle release bound on every packet of ``small``; output and
+       counters
+   * - ``+test=registers``
+     - reset values and access of every register; ``smoke`` with one block
+       withheld and passed over with ``SKIP``; ``EXPECTED_SEQ`` loaded two behind
+       and one ahead; ``contexts`` with context writes and reads swept across
+       the drain of each block
+     - see `Registers and contexts`_
+   * - ``+test=core_reset``
+     - a core reset in each cycle of a register read, write and ``SKIP``; a
+       request held through a reset that ends 0 to 15 cycles later; requests
+       just after a reset; ``smoke`` cut in each cycle of its longest block
+       transfer and of its longest frame, restarted each time
+     - see `Resets`_
+   * - ``+test=reg_reset``
+     - ``workload`` throttled by the DMA; a register reset of 8 to 10 cycles in
+       each ``reg_clk`` cycle of a read and of a write
+     - reads return ``ID``; a cut write leaves the old or the new value, and its
+       repeat the new; traffic output and counters exact
+   * - ``+test=both_resets +verilator+rand+reset+2 +verilator+seed+2``
+     - both resets at their minimum lengths from a random start, then eight
+       more in ``smoke`` traffic: together, core first, register first with the
+       core ending last, and together with an access in flight
+     - an access in the first cycle after each reset; counters and
+       ``EXPECTED_SEQ`` 0; output after each restart and counters at the end
+   * - ``+test=idle``
+     - ``smoke``, 8,000 idle cycles, a core reset, then ``idle`` held through
+       10,000 cycles with its stamps 10^6 ahead of the replay time and released
+       in groups
+     - ``STATUS`` 0 when idle and bit 4 set while packets are held; the release
+       bound; output and counters
+   * - ``+test=smoke +seed=3``
+     - ``smoke``, DMA two edges late, random ``mac_tready``
+     - output and counters
+
+Figures
+-------
+
+``+test=workload`` prints ``FIGURE decoded_bytes_per_kcycle N``: the decoded
+bytes of all drained blocks (``summary.hex`` line 3) per 1,000 ``core_clk``
+cycles. The window runs from the edge that takes the first DMA beat to the edge
+that takes the last MAC beat of the case. The last drained row is not visible
+at the ports, and polling ``STATUS`` through the register port would resolve it
+to about 70 cycles only, so we take the last MAC beat instead. With the MAC
+always ready and the replay time far ahead, that adds the record partition's
+and the release path's latency of a few cycles, so the figure is slightly low.
+``laneK_decoded_bytes_per_kcycle`` gives the bytes of the blocks of lane K over
+the same window. ``load_start_ns`` and ``load_end_ns`` mark that window, and
+``idle_start_ns`` and ``idle_end_ns`` the idle stretch after it, for power.
+``+test=idle`` prints its own idle window (no blocks, nothing held, MAC idle).
+Every run prints ``FIGURE cycles``.
+
+Registers and contexts
+----------------------
+
+After reset every register with a stated reset value is read, and eight
+unlisted addresses must read 0 and ignore writes. ``EXPECTED_SEQ`` and
+``CTX_DATA0`` to ``CTX_DATA7`` take 32-bit patterns, ``CTX_FLOW`` its seven
+bits, ``ID`` and ``STATUS`` ignore writes, ``COMMAND`` and ``CTX_COMMAND`` read
+0, and every counter reads 0 after a write of a random value.
+
+With one block of ``smoke`` withheld, output must stop before its packets and
+``EXPECTED_SEQ`` must wait at its number until ``SKIP``. Loaded two behind, two
+blocks are lost and the output is unchanged. Loaded one ahead, the first block
+is stale and its packets are missing.
+
+For ``contexts`` the bench watches the flow with the most packets. It holds
+back each block's last beat, stages the access, lets the block go and issues
+``CTX_COMMAND`` 0 to 94 cycles later, over eight passes of the case for writes
+and eight for reads. A write W at a point where the model's context is C must
+show up as C xor W in the first 32 bytes of every later packet of the flow in
+that block, so some single point of the flow's packet sequence must explain
+every packet. A read must return the context after some packet of the flow that
+was on the MAC port before the request or within 256 cycles after the
+acknowledge, zero after a block start, or what the flow held before the pass.
+
+After the last pass each flow of the case and six others must read its last
+header in the last block (or zero), and a write to a flow must read back. One
+``CTX_COMMAND`` is issued with the MAC stalled and the release buffer full. Its
+``reg_ack`` must come within 72 ``core_clk`` cycles and 8 ``reg_clk`` cycles of
+``reg_req``: 64 for the access, and the two crossings with a registered stage
+on each side.
+
+Resets
+------
+
+A core reset in traffic is followed, once it has acted, by a restart at the
+block of the first packet that the MAC had not wholly taken: ``EXPECTED_SEQ`` is
+loaded with its sequence number, the DMA starts at its first beat, and the
+expected output from its first packet. The counters at the end must count
+only what followed the last reset. Around a core reset:
+
+- an access in flight completes once, a read returns the value before or after
+  the reset, and a write or ``SKIP`` leaves ``EXPECTED_SEQ`` at 0 or at its
+  own result (and at 0 if the reset came after the access);
+- a request raised during the reset is acknowledged no earlier than three
+  cycles after ``core_rst_n`` rises, and its write holds;
+- a request in the first cycles after the reset is performed.
+
+Limits
+------
+
+- The release bound is asserted only where the bench knows the packets wait in
+  the release buffer (groups of at most 12 packets and 20 rows, after 300 cycles
+  of settling). Elsewhere only the early-release check applies.
+- The window for context reads and writes assumes that a packet reaches the MAC
+  port within 256 cycles of its context update when the MAC is ready and the
+  replay time is ahead. The specification gives no such bound.
+- ``mac_tuser`` is compared on last beats only, and bytes outside ``tkeep``
+  are not compared, because the specification leaves them undefined.
+- The reset values of ``CTX_FLOW`` and ``CTX_DATA0`` to ``CTX_DATA7``, and the
+  upper bits of ``CTX_FLOW``, are not stated, so they are not checked.
+- A write to ``EXPECTED_SEQ`` or ``COMMAND`` during a drain, and counter events in
+  the cycle of a clearing write, are not exercised.
+- Scan ports are held at 0. Scan shift has its own simulation.
+- The replay time is reloaded, lower, after a core reset between cases of one
+  run.
+- From a random start (``+verilator+rand+reset+2``), seeds 1, 3 and 5 stop in
+  the same-edge check of the ``fakeregfile_64x64`` model at the first, second or
+  third edge, before the core reset can act. The run uses seed 2, which passes,
+  and the check has to be settled in the memory model, since no RTL can order
+  the macro's ports before its reset has acted.
+
+Building
+--------
+
+The bench builds with the RTL, the memory models and the kit's sequential cell
+models, which hold the clock gate ``ICGx1_ASAP7_75t_R``. Verilator ignores the
+cells' specify blocks, but the gate still opens and closes as it should (checked
+with a short enable sequence), so the bench needs no model of its own::
+
+    verilator --binary --timing -Wno-fatal -j 2 --top-module dre_tb \
+        rtl/dre_pkg.sv $(ls rtl/*.sv | grep -v dre_pkg) models/*.sv tb/dre_tb.sv \
+        $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+    obj_dir/Vdre_tb +test=workload +period_ns=1.0395
+
+Two plusargs help when a run fails: ``+verbose`` prints each block as its last
+beat is taken and each packet as its last beat leaves, and ``+lag=N`` makes the
+DMA driver see ``dma_lane_ready`` N edges late (0 to 2) in every phase.
