@@ -37,7 +37,7 @@ block-order, DMA and register rules, which the first fixes had changed.
        position and takes every source byte within 64 bytes of the write pointer
        from them, so no word is read at the edge where it is written.
      - ``+test=history``, short sequences followed by matches at every offset
-       from 1 to 80, with the memory model returning unknown data on such a read
+       from 1 to 80, with the memory model returning the inverted word on such a read
    * - 3
      - 66-byte frames need two MAC beats but arrive 1.73 cycles apart at line
        rate. The backlog grows 0.27 cycle a frame until the four-cycle release

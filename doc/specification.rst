@@ -170,7 +170,8 @@ The lane's notes are in :doc:`lane`. In summary:
   pipeline five or more writes later. The lane keeps the last 64 written bytes
   by position and serves every source byte within 64 bytes of the write pointer
   from them. No bank word is read at the edge where it is written, and the
-  memory model returns unknown data if it is (``+test=history``).
+  memory model returns the stored word inverted if it is, so the bench sees
+  wrong data (``+test=history``).
 - The CRC-32 takes the written 8-byte words in order, two a cycle at most.
 - A drain read returns a row ``LANE_DRAIN_LATENCY`` (3) cycles later.
 

@@ -124,8 +124,10 @@ def decode_block(block):
         return block
     tail_error = -(-compressed_length // BEAT_BYTES) != block.beats or compressed_length > len(data)
 
-    # sequences
+    # sequences; after an offset error the headers are still walked, so that a
+    # later length error gives the higher code, as the lane's parser does
     output = bytearray()
+    count = 0
     position = BLOCK_HEADER_BYTES
     parse_error = RESULT_GOOD
     end = min(compressed_length, len(data))
@@ -135,22 +137,19 @@ def decode_block(block):
             break
         literal_length, match_length, offset = struct.unpack_from("<BBH", data, position)
         position += SEQUENCE_HEADER_BYTES
-        error = RESULT_GOOD
-        if position + literal_length > end:
-            error = RESULT_LENGTH
-        if len(output) + literal_length + match_length > decoded_length:
-            error = RESULT_LENGTH
-        if match_length and (offset == 0 or offset > len(output) + literal_length):
-            error = max(error, RESULT_OFFSET)
-        if error:
-            parse_error = error
+        if position + literal_length > end or count + literal_length + match_length > decoded_length:
+            parse_error = RESULT_LENGTH
             break
-        output += data[position:position + literal_length]
+        if parse_error == RESULT_GOOD and match_length and (offset == 0 or offset > count + literal_length):
+            parse_error = RESULT_OFFSET
+        count += literal_length + match_length
+        if parse_error == RESULT_GOOD:
+            output += data[position:position + literal_length]
+            for _ in range(match_length):
+                output.append(output[-offset])
+            block.sequences.append((literal_length, match_length, offset))
         position += literal_length
-        for _ in range(match_length):
-            output.append(output[-offset])
-        block.sequences.append((literal_length, match_length, offset))
-    if parse_error == RESULT_GOOD and len(output) != decoded_length:
+    if parse_error != RESULT_LENGTH and count != decoded_length:
         parse_error = RESULT_LENGTH
 
     status = parse_error

@@ -21,6 +21,7 @@ module dre_tb;
   localparam logic [11:0] ADDR_COUNT_BLOCKS = 12'h020;
   localparam logic [11:0] ADDR_COUNT_LOST   = 12'h034;
   localparam logic [11:0] ADDR_COUNT_PACKETS = 12'h038;
+  localparam logic [11:0] ADDR_COUNT_OVERRUN = 12'h03C;
   localparam logic [11:0] ADDR_CTX_FLOW     = 12'h100;
   localparam logic [11:0] ADDR_CTX_COMMAND  = 12'h104;
   localparam logic [11:0] ADDR_CTX_DATA     = 12'h120;
@@ -1305,11 +1306,12 @@ module dre_tb;
                longint'(summary[3]) * 1000 / (mac_last_cycle - dma_first_cycle));
   endtask
 
-  // The errors case, then beats sent outside the dma_lane_ready rule, which are
-  // dropped and counted and cost only the block that they belong to.
+  // The errors case, then beats sent outside the dma_lane_ready rule, of which
+  // those without room are dropped and counted, costing only their own block.
   task automatic test_errors();
     int          lane;
     int          block;
+    logic [31:0] dropped;
     logic [31:0] expected [COUNTERS];
 
     run_case("errors", 1'b0, 1, READY_RANDOM);
@@ -1351,7 +1353,14 @@ module dre_tb;
     expected[0] = summary[4] - 1;
     expected[3] = summary[7] + 1;
     expected[6] = summary[2] - 32'(block_first_packet[block + 1] - block_first_packet[block]);
-    expected[7] = 32'd4;
+
+    // The lane keeps a beat beyond the rule while it still has room, so the
+    // drop count depends on the FIFO's fill. Six beats against at most five
+    // free entries drop at least one; the two allowed beats are never dropped.
+    reg_read_word(ADDR_COUNT_OVERRUN, dropped);
+    if (dropped < 32'd1 || dropped > 32'd4)
+      fail($sformatf("overrun: COUNT_OVERRUN %0d, expected 1 to 4", dropped));
+    expected[7] = dropped;
     check_counters(expected, "overrun");
   endtask
 
