@@ -139,14 +139,14 @@ write, and no shift by n sits in the loop.
        enables, registered in the flops that drive the banks' read ports
    * - C0
      - bank read address held at the macros, which take it at the edge that
-       ends C0; the source of each of the W bytes (literal, recent register,
-       window A or window B) with its index; history masks and rotate amounts
+       ends C0; the source of each of the W bytes (literal, recent register
+       or window) with its index; history mask and rotate amount
    * - C1
      - bank read (about 218 ps clock to output in the typical-only view, 10%
-       derate), history or bank per byte, one 64-to-W rotate per match, and a
-       four-way select per byte into the recent register
+       derate), history or bank per byte, one 64-to-W rotate for the window,
+       and a three-way select per byte into the recent register
    * - C2
-     - the recent register aligned to its word position and written into the
+     - the recent register rotated to its position and written into the
        history with byte enables; bank rows and byte masks registered at the
        macro
    * - C3
@@ -164,16 +164,20 @@ cycle: the recent register feeds the next write's select directly.
 Sources of a byte
 ~~~~~~~~~~~~~~~~~
 
-Each byte of a write comes from one of four places, chosen in C0:
+Each byte of a write comes from one of three places, chosen in C0:
 
 - the literal bytes of the op, through a 16-to-1 pick;
 - the recent register, the last W bytes before the write, through a 16-to-1
   pick; it serves the bytes kept from earlier writes, long matches whose source
   lies at most W bytes back, and the repeat of a short offset;
-- window A or window B, the W source bytes of match A or match B, each rotated
-  out of 64 bytes held by position.
+- the window, the W source bytes of one match, rotated out of 64 bytes held
+  by position.
 
-A window takes each of its 64 bytes either from the history or from the bank
+The window serves the match whose source reaches past the recent register,
+which is match A when its offset is more than W plus literal A, and match B
+when its offset is more than W plus the bytes of the op before it. At most
+one match of a write uses the window, because an op where both do is split.
+The window takes each of its 64 bytes either from the history or from the bank
 read of C1. While a write is in C1, the history holds the 64 bytes that end
 where the write ahead of it (n' bytes, now in C2) starts, so it covers every
 source byte from 64 + n' bytes behind the write pointer. Older bytes come from
@@ -213,7 +217,8 @@ Split ops
 Two cases take two cycles. The first cycle writes segments A, the second
 segments B, and ``op_ready`` is low in the second.
 
-- Both matches are far and need one bank at two rows.
+- Both matches reach past the recent register, so both would need the
+  window.
 - Match B has an offset under W and its pattern reaches back into match A.
 
 ``op_ready`` depends only on flops: it is low for the second half of a split,
@@ -221,11 +226,15 @@ and at a block's first op while the next buffer is not free. The split itself
 is decided in the intake stage, and every op taken is kept in a register that
 serves as the second half when a split follows.
 
-The bank clash is found without the bank rows. The word distance between the
-two windows is the op's own source distance, shifted down by three, plus a
-carry from the low three bits of the write pointer. Two windows of three words
-clash when that distance is 3 or more in size and lies within 2 of a multiple
-of 8.
+Both tests use only the op's own counts and offsets, not the write pointer,
+to keep the split off the path from the parser's registers into the write
+position. Bank reads are issued for the whole op before the split is known. A
+bank that both matches want takes the row of match A, and the second half
+reads the words of match B again.
+
+In the workload's op stream no op has two matches that reach past the recent
+register, so this split costs the workload no rate. Streams of short random
+two-sequence ops are split more often than they would be with two windows.
 
 CRC
 ---
@@ -234,7 +243,10 @@ The CRC-32 (reflected, polynomial 0x04C11DB7, start 0xFFFFFFFF, final
 inversion) takes the words that each write completes, in order. A write of at
 most 16 bytes completes at most two words, and they are read from the history
 in C3, where the block's earlier bytes of the first word still are. The update
-for two words runs in C4 and the compare in C5. A block's last word may be
+runs in C4 and the compare in C5. One matrix over 128 input bits serves both
+counts. Two words enter as they are, with the state XORed into the first. A
+single word enters as the second word, with the state XORed into it, behind a
+zero word, which leaves a zero state unchanged. A block's last word may be
 written over several ops, and ``decoded_length`` is a multiple of 8, so a good
 block ends on a whole word.
 

@@ -47,8 +47,7 @@ module dre_lane_copy
   // Source of one byte of the write, chosen in C0 and applied in C1.
   localparam logic [1:0] FROM_LITERAL  = 2'd0;
   localparam logic [1:0] FROM_RECENT   = 2'd1;
-  localparam logic [1:0] FROM_WINDOW_A = 2'd2;
-  localparam logic [1:0] FROM_WINDOW_B = 2'd3;
+  localparam logic [1:0] FROM_WINDOW   = 2'd2;
 
   // INTAKE STATE
   logic [12:0]  position;           // write pointer of the block
@@ -68,7 +67,9 @@ module dre_lane_copy
   logic         go;
   logic         split;
   logic         chain_b;
-  logic         conflict;
+  logic         need_a;             // match A reaches past the recent register
+  logic         need_b;
+  logic         window_b;           // the window serves match B
   logic         go_first;
   logic         go_last;
   logic [1:0]   go_error;
@@ -96,6 +97,8 @@ module dre_lane_copy
   logic [1:0][4:0] variant_near_from_b;
   logic [1:0][5:0] variant_rotate_a;
   logic [1:0][5:0] variant_rotate_b;
+  logic [1:0][4:0] variant_near_from;
+  logic [1:0][5:0] variant_rotate;
   logic         far_a;
   logic         far_b;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -131,10 +134,8 @@ module dre_lane_copy
   logic [4:0]   c0_end_literal_b;
   logic [4:0]   c0_near_recent_a;   // first byte of a long match in the recent register
   logic [4:0]   c0_near_recent_b;
-  logic [4:0]   c0_near_from_a;     // first window byte served by the history
-  logic [4:0]   c0_near_from_b;
-  logic [5:0]   c0_rotate_a;
-  logic [5:0]   c0_rotate_b;
+  logic [4:0]   c0_near_from;       // first window byte served by the history
+  logic [5:0]   c0_rotate;
 
   logic [4:0]   count;
   logic [4:0]   start_b;
@@ -145,10 +146,7 @@ module dre_lane_copy
   logic [W-1:0][3:0] recent_index;
   logic [W-1:0][3:0] repeat_a;       // match byte number modulo offset_a
   logic [W-1:0][3:0] repeat_b;
-  logic [5:0]   rotate_a;
-  logic [5:0]   rotate_b;
-  logic [63:0]  near_a;
-  logic [63:0]  near_b;
+  logic [63:0]  near;
 
   // C1
   logic         c1_valid;
@@ -162,19 +160,15 @@ module dre_lane_copy
   logic [W-1:0][1:0] c1_select;
   logic [W-1:0][3:0] c1_literal_index;
   logic [W-1:0][3:0] c1_recent_index;
-  logic [5:0]   c1_rotate_a;
-  logic [5:0]   c1_rotate_b;
-  logic [63:0]  c1_near_a;
-  logic [63:0]  c1_near_b;
+  logic [5:0]   c1_rotate;
+  logic [63:0]  c1_near;
 
   logic [63:0][7:0] history;        // last 64 bytes by position, up to the write in C2
   logic [W-1:0][7:0] recent;        // last W bytes, ending where the write in C1 starts
   logic [W-1:0][7:0] recent_next;
   logic [63:0][7:0] bank_bytes;
-  logic [63:0][7:0] merged_a;
-  logic [63:0][7:0] merged_b;
-  logic [W-1:0][7:0] window_a;
-  logic [W-1:0][7:0] window_b;
+  logic [63:0][7:0] merged;
+  logic [W-1:0][7:0] window;
 
   // C2
   logic         c2_valid;
@@ -188,7 +182,6 @@ module dre_lane_copy
   /* verilator lint_off UNUSEDSIGNAL */
   logic [12:0]  c2_base;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [23:0][7:0] c2_aligned;
   logic [63:0]  c2_bytes;
   logic [63:0][7:0] c2_history;
 
@@ -243,6 +236,34 @@ module dre_lane_copy
     return value;
   endfunction
 
+  // Rotation of W bytes into 64 by position. The stages run from the smallest
+  // step, and a stage selects only where both of its inputs can hold data,
+  // because the other bytes are never enabled.
+  function automatic logic [63:0][7:0] place(input logic [W-1:0][7:0] bytes, input logic [5:0] amount);
+    logic [63:0][7:0] value;
+    logic [63:0][7:0] moved;
+    int               width;
+    value        = '0;
+    value[W-1:0] = bytes;
+    width        = W;
+    for (int step = 0; step < 6; step++) begin
+      for (int j = 0; j < 64; j++) begin
+        int from;
+        from = (j + 64 - (1 << step)) % 64;
+        if ((j < width) && (from < width)) begin
+          moved[j] = amount[step] ? value[from] : value[j];
+        end else if (from < width) begin
+          moved[j] = value[from];
+        end else begin
+          moved[j] = value[j];
+        end
+      end
+      value = moved;
+      width = (width + (1 << step) > 64) ? 64 : width + (1 << step);
+    end
+    return value;
+  endfunction
+
   // OP INTAKE
   // A new block waits for the buffer after the current one to be free.
   assign op_ready = !rst && !pending_valid && (!op_first || buffer_free[!decode_buffer]);
@@ -287,15 +308,27 @@ module dre_lane_copy
   assign chain_b = (op_match_b != 5'd0) && (op_offset_b[12:0] < 13'(W)) && (op_match_a != 5'd0) &&
                    (op_offset_b[12:0] > 13'(op_literal_b));
 
-  assign split = take && (chain_b || conflict);
+  // One window serves the far bytes of a write, so an op whose two matches
+  // both reach past the recent register is split too. The test needs no
+  // write pointer: the first byte of match A is in the recent register or the
+  // op itself when offset_a <= W + literal_a.
+  assign need_a = (op_match_a != 5'd0) && (op_offset_a[12:0] > 13'(W) + 13'(op_literal_a));
+  assign need_b = (op_match_b != 5'd0) &&
+                  (op_offset_b[12:0] > 13'(W) + 13'(op_literal_a) + 13'(op_match_a) + 13'(op_literal_b));
+
+  assign split = take && (chain_b || (need_a && need_b));
+
+  // The first half of a split keeps the window for match A.
+  assign window_b = (go_match_b != 5'd0) && (go_offset_b > 13'(W) + 13'(go_start_b)) &&
+                    !((go_match_a != 5'd0) && (go_offset_a > 13'(W) + 13'(go_literal_a)));
 
   // BANK WINDOWS
   // The history holds every byte from 64 + previous_c0 bytes behind the write
   // pointer when this write reaches C1. A match whose first source byte lies
   // further back reads the three bank words from that byte, and those words
   // are never the ones written at the same edge. Reads follow the whole op, so
-  // they do not wait for the split, and a split op reads the banks of B once
-  // more in its second half.
+  // they do not wait for the split. A bank wanted by both matches takes the
+  // row of A, and a split op reads the banks of B once more in its second half.
   assign previous_c0 = c0_size;
 
   assign far_a = (go_match_a != 5'd0) && (go_offset_a >= 13'(W)) &&
@@ -317,40 +350,6 @@ module dre_lane_copy
       row_a[b]  = source_a[11:6] + ((3'(b) < source_a[5:3]) ? 6'd1 : 6'd0);
       row_b[b]  = source_b[11:6] + ((3'(b) < source_b[5:3]) ? 6'd1 : 6'd0);
     end
-  end
-
-  // Two far windows of three words clash when their word numbers differ by
-  // 3 or more but fall within two banks of each other. The word distance is
-  // worked out from the op alone, plus a carry from the low bits of the write
-  // pointer, to keep the split decision short.
-  always_comb begin
-    logic [2:0]         whole_start;
-    logic [4:0]         whole_start_b;
-    logic               whole_far_a;
-    logic               whole_far_b;
-    logic signed [14:0] distance;
-    logic [2:0]         offset_low;
-    logic               carry;
-    logic signed [11:0] words_low;
-    logic signed [11:0] words_high;
-    logic               clash_low;
-    logic               clash_high;
-    whole_start   = op_first ? 3'd0 : position[2:0];
-    whole_start_b = op_literal_a + op_match_a + op_literal_b;
-    whole_far_a   = (op_match_a != 5'd0) && (op_offset_a[12:0] >= 13'(W)) &&
-                    (13'(op_literal_a) + 13'(previous_c0) + 13'(HISTORY) < op_offset_a[12:0]);
-    whole_far_b   = (op_match_b != 5'd0) && (op_offset_b[12:0] >= 13'(W)) &&
-                    (13'(whole_start_b) + 13'(previous_c0) + 13'(HISTORY) < op_offset_b[12:0]);
-    distance      = 15'(op_literal_a) - 15'(op_offset_a[12:0]) - 15'(whole_start_b) + 15'(op_offset_b[12:0]);
-    offset_low    = whole_start[2:0] + whole_start_b[2:0] - op_offset_b[2:0];
-    carry         = (4'(distance[2:0]) + 4'(offset_low)) >= 4'd8;
-    words_low     = 12'(distance >>> 3);
-    words_high    = words_low + 12'sd1;
-    clash_low     = ((words_low[2:0] <= 3'd2) || (words_low[2:0] >= 3'd6)) &&
-                    ((words_low > 12'sd2) || (words_low < -12'sd2));
-    clash_high    = ((words_high[2:0] <= 3'd2) || (words_high[2:0] >= 3'd6)) &&
-                    ((words_high > 12'sd2) || (words_high < -12'sd2));
-    conflict      = whole_far_a && whole_far_b && (carry ? clash_high : clash_low);
   end
 
   // PER-WRITE CONSTANTS
@@ -384,6 +383,8 @@ module dre_lane_copy
       variant_near_from_b[half]   = (reach_b <= 0) ? 5'd0 : ((reach_b >= 15'(W)) ? 5'(W) : 5'(reach_b));
       variant_rotate_a[half]      = go_start[5:0] + 6'(size) - 6'(W) - go_offset_a[5:0];
       variant_rotate_b[half]      = go_start[5:0] + 6'(size) - 6'(W) - go_offset_b[5:0];
+      variant_near_from[half]     = window_b ? variant_near_from_b[half] : variant_near_from_a[half];
+      variant_rotate[half]        = window_b ? variant_rotate_b[half] : variant_rotate_a[half];
     end
   end
 
@@ -461,10 +462,8 @@ module dre_lane_copy
       c0_end_literal_b <= split ? variant_end_match_a[1] : (5'(W) - variant_count[0] + go_start_b);
       c0_near_recent_a <= variant_near_recent_a[split];
       c0_near_recent_b <= variant_near_recent_b[split];
-      c0_near_from_a   <= variant_near_from_a[split];
-      c0_near_from_b   <= variant_near_from_b[split];
-      c0_rotate_a      <= variant_rotate_a[split];
-      c0_rotate_b      <= variant_rotate_b[split];
+      c0_near_from     <= variant_near_from[split];
+      c0_rotate        <= variant_rotate[split];
       for (int b = 0; b < 8; b++) begin
         c0_row[b] <= read_a[b] ? row_a[b] : row_b[b];
       end
@@ -553,7 +552,7 @@ module dre_lane_copy
             select[i]       = FROM_RECENT;
             recent_index[i] = 4'(i) + recent_shift_a;
           end else begin
-            select[i] = FROM_WINDOW_A;
+            select[i] = FROM_WINDOW;
           end
         end else if ((c0_offset_a[4:0] <= c0_literal_a) || (repeat_a[i] >= repeat_from_a)) begin
           select[i]        = FROM_LITERAL;
@@ -571,7 +570,7 @@ module dre_lane_copy
             select[i]       = FROM_RECENT;
             recent_index[i] = 4'(i) + recent_shift_b;
           end else begin
-            select[i] = FROM_WINDOW_B;
+            select[i] = FROM_WINDOW;
           end
         end else if ((c0_offset_b[4:0] <= c0_literal_b) || (5'(repeat_b[i]) >= repeat_split_b)) begin
           select[i]        = FROM_LITERAL;
@@ -591,18 +590,12 @@ module dre_lane_copy
   // Window byte i comes from the history from near_from on, and from the bank
   // read below it. History byte m serves window byte (m - rotate) mod 64.
   always_comb begin
-    logic [63:0] threshold_a;
-    logic [63:0] threshold_b;
+    logic [63:0] threshold;
     for (int r = 0; r < 64; r++) begin
-      threshold_a[r] = (r >= int'(c0_near_from_a));
-      threshold_b[r] = (r >= int'(c0_near_from_b));
+      threshold[r] = (r >= int'(c0_near_from));
     end
-    near_a = spin(threshold_a, c0_rotate_a);
-    near_b = spin(threshold_b, c0_rotate_b);
+    near = spin(threshold, c0_rotate);
   end
-
-  assign rotate_a = c0_rotate_a;
-  assign rotate_b = c0_rotate_b;
 
   // C1 REGISTERS
   always_ff @(posedge clk) begin
@@ -625,10 +618,8 @@ module dre_lane_copy
       c1_select        <= select;
       c1_literal_index <= literal_index;
       c1_recent_index  <= recent_index;
-      c1_rotate_a      <= rotate_a;
-      c1_rotate_b      <= rotate_b;
-      c1_near_a        <= near_a;
-      c1_near_b        <= near_b;
+      c1_rotate        <= c0_rotate;
+      c1_near          <= near;
     end
   end
 
@@ -636,21 +627,14 @@ module dre_lane_copy
   always_comb begin
     for (int m = 0; m < 64; m++) begin
       bank_bytes[m] = read_data[c1_buffer][m / 8][8 * (m % 8) +: 8];
-      merged_a[m]   = c1_near_a[m] ? history[m] : bank_bytes[m];
-      merged_b[m]   = c1_near_b[m] ? history[m] : bank_bytes[m];
+      merged[m]     = c1_near[m] ? history[m] : bank_bytes[m];
     end
   end
 
-  dre_lane_rotate u_rotate_a (
-    .bytes    (merged_a),
-    .amount   (c1_rotate_a),
-    .window   (window_a)
-  );
-
-  dre_lane_rotate u_rotate_b (
-    .bytes    (merged_b),
-    .amount   (c1_rotate_b),
-    .window   (window_b)
+  dre_lane_rotate u_rotate (
+    .bytes    (merged),
+    .amount   (c1_rotate),
+    .window   (window)
   );
 
   always_comb begin
@@ -662,8 +646,7 @@ module dre_lane_copy
       case (c1_select[i])
         FROM_LITERAL:  recent_next[i] = literal_byte;
         FROM_RECENT:   recent_next[i] = recent_byte;
-        FROM_WINDOW_A: recent_next[i] = window_a[i];
-        default:       recent_next[i] = window_b[i];
+        default:       recent_next[i] = window[i];
       endcase
     end
   end
@@ -697,29 +680,16 @@ module dre_lane_copy
   // C2 ALIGN
   assign c2_finish = c2_start + 13'(c2_count);
   assign c2_base   = c2_finish - 13'(W);
-  assign c2_aligned = 192'(recent) << {c2_base[2:0], 3'b000};
-
+  // Recent byte i lands on history byte (base + i) mod 64, and only the
+  // bytes of this write are enabled.
   always_comb begin
-    for (int m = 0; m < 64; m++) begin
-      logic [5:0] distance;
-      distance    = 6'(m) - c2_start[5:0];
-      c2_bytes[m] = c2_valid && (distance < 6'(c2_count));
+    logic [63:0] fresh;
+    fresh = '0;
+    for (int i = 0; i < W; i++) begin
+      fresh[i] = (5'(i) >= 5'(W) - c2_count);
     end
-  end
-
-  // History words take the aligned write words that land on them.
-  always_comb begin
-    for (int q = 0; q < 8; q++) begin
-      logic [2:0] slot;
-      slot = 3'(q) - c2_base[5:3];
-      for (int t = 0; t < 8; t++) begin
-        case (slot)
-          3'd0:    c2_history[8 * q + t] = c2_aligned[t];
-          3'd1:    c2_history[8 * q + t] = c2_aligned[8 + t];
-          default: c2_history[8 * q + t] = c2_aligned[16 + t];
-        endcase
-      end
-    end
+    c2_bytes   = c2_valid ? spin(fresh, c2_base[5:0]) : 64'd0;
+    c2_history = place(recent, c2_base[5:0]);
   end
 
   always_ff @(posedge clk) begin

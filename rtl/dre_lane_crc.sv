@@ -31,23 +31,25 @@ module dre_lane_crc (
   logic             c4_last;
   logic [1:0]       c4_error;
   logic             c4_buffer;
-  logic [63:0]      c4_word0;
-  logic [63:0]      c4_word1;
+  logic [63:0]      c4_early;     // word taken first, zero for a single word
+  logic [63:0]      c4_late;
+  logic [2:0]       late_index;
 
   logic [31:0]      crc;
   logic [31:0]      crc_start;
   logic [127:0]     crc_input;
-  logic [31:0]      crc_one;
-  logic [31:0]      crc_two;
+  logic [31:0]      crc_next;
 
   logic             check_valid;
   logic [1:0]       check_error;
   logic             check_buffer;
 
   // The serial update is linear: one step maps v to (v >> 1) ^ (v[0] ? P : 0).
-  // After 64 or 128 steps, input bit m (state and first word XORed on bits
-  // 0 to 31) has reached the vector P stepped 63 - m or 127 - m times, so the
-  // parallel update is one XOR tree per bit over these constant columns.
+  // After 128 steps, input bit m (state XORed into the first word) has reached
+  // the vector P stepped 127 - m times, so the update is one XOR tree per bit
+  // over these constant columns. A single word is fed as the second word
+  // behind a zero word, which leaves a zero state unchanged, so one matrix
+  // serves one and two words.
   function automatic logic [127:0][31:0] steps_of_polynomial();
     logic [127:0][31:0] result;
     logic [31:0]        value;
@@ -60,6 +62,19 @@ module dre_lane_crc (
   endfunction
 
   localparam logic [127:0][31:0] STEPS = steps_of_polynomial();
+
+  // Word of the history as a tree of two-way selects.
+  function automatic logic [63:0] pick_word(input logic [7:0][63:0] words, input logic [2:0] index);
+    logic [3:0][63:0] half;
+    logic [1:0][63:0] quarter;
+    for (int j = 0; j < 4; j++) begin
+      half[j] = index[2] ? words[j + 4] : words[j];
+    end
+    for (int j = 0; j < 2; j++) begin
+      quarter[j] = index[1] ? half[j + 2] : half[j];
+    end
+    return index[0] ? quarter[1] : quarter[0];
+  endfunction
 
   // EXPECTED VALUES
   always_ff @(posedge clk) begin
@@ -84,37 +99,39 @@ module dre_lane_crc (
       c4_last   <= word_last;
       c4_error  <= word_error;
       c4_buffer <= word_buffer;
-      c4_word0  <= history[word_index];
-      c4_word1  <= history[word_index + 3'd1];
+      c4_early  <= (word_count == 2'd2) ? pick_word(history, word_index) : 64'd0;
+      c4_late   <= pick_word(history, late_index);
     end
   end
+
+  assign late_index = word_index + ((word_count == 2'd2) ? 3'd1 : 3'd0);
 
   // UPDATE
   assign crc_start = c4_first ? 32'hFFFFFFFF : crc;
-  assign crc_input = {c4_word1, c4_word0[63:32], c4_word0[31:0] ^ crc_start};
+  always_comb begin
+    crc_input = {c4_late, c4_early};
+    if (c4_count == 2'd2) begin
+      crc_input[31:0] = c4_early[31:0] ^ crc_start;
+    end else begin
+      crc_input[95:64] = c4_late[31:0] ^ crc_start;
+    end
+  end
 
   for (genvar j = 0; j < 32; j++) begin : g_bit
-    logic [63:0]  one_taps;
-    logic [127:0] two_taps;
+    logic [127:0] taps;
     always_comb begin
       for (int m = 0; m < 128; m++) begin
-        two_taps[m] = STEPS[127 - m][j];
-      end
-      for (int m = 0; m < 64; m++) begin
-        one_taps[m] = STEPS[63 - m][j];
+        taps[m] = STEPS[127 - m][j];
       end
     end
-    assign crc_one[j] = ^(crc_input[63:0] & one_taps);
-    assign crc_two[j] = ^(crc_input & two_taps);
+    assign crc_next[j] = ^(crc_input & taps);
   end
 
   always_ff @(posedge clk) begin
-    if (c4_valid) begin
-      case (c4_count)
-        2'd1:    crc <= crc_one;
-        2'd2:    crc <= crc_two;
-        default: crc <= crc_start;
-      endcase
+    if (c4_valid && (c4_count != 2'd0)) begin
+      crc <= crc_next;
+    end else if (c4_valid && c4_first) begin
+      crc <= 32'hFFFFFFFF;
     end
   end
 
