@@ -8,7 +8,7 @@ input is captured by a flop within the partition unless stated otherwise.
 ``core_rst`` is the top's synchronized core reset, active high.
 
 Sizes shared by the RTL stand in ``rtl/dre_pkg.sv``: ``LANE_BYTES`` (16),
-``DRAIN_CREDITS`` (8 rows) and ``LANE_DRAIN_LATENCY`` (3 cycles).
+``DRAIN_CREDITS`` (12 rows) and ``LANE_DRAIN_LATENCY`` (3 cycles).
 
 dre_lane
 --------

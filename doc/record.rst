@@ -16,7 +16,7 @@ Every flop sits behind the root clock gate (``dre_clock_gate``, enable
      - work
    * - row buffer
      - ``dre_record_input.sv``
-     - eight rows in flops, a header read port and a realigning window port
+     - twelve rows in flops, a header read port and a realigning window port
    * - walker
      - ``dre_record_walker.sv``
      - header checks, record boundaries, a four-entry descriptor queue
@@ -33,17 +33,27 @@ Every flop sits behind the root clock gate (``dre_clock_gate``, enable
 Row buffer and credits
 ----------------------
 
-The buffer has ``DRAIN_CREDITS`` rows and never refuses one. A row is written
-at the edge that sees ``drain_valid`` and is freed when the aligner moves its
-head past it. The stamp is kept only for rows that carry ``drain_first``.
+The buffer has ``DRAIN_CREDITS`` rows (12) and never refuses one. A row is
+written at the edge that sees ``drain_valid`` and is freed when the aligner
+moves its head past it. The stamp is kept only for rows that carry
+``drain_first``. Row pointers count modulo 12 and carry a wrap bit, so a full
+buffer differs from an empty one and the rows between two pointers are their
+difference, less 4 when the wrap bits differ.
 
 The aligner can free several rows in one cycle (the end of a bad block), but
 ``drain_credit`` is one pulse per cycle, so the rest are owed and returned in
-the cycles that follow. In steady streaming a row is freed two cycles after it
-reaches the port when its packet starts at word 0, and three cycles after when
-the packet is shifted, because a shifted beat needs the next row too. Full rate
-therefore needs the top's round trip, from spending a credit to spending the
-returned one, to stay within eight cycles with these three included.
+the cycles that follow. ``drain_credit`` is registered at the same edge that
+moves the head, so it is high in the first cycle in which the row is free. In
+steady streaming a row is freed two cycles after it reaches the port when its
+packet starts at word 0, and three cycles after when the packet is shifted,
+because a shifted beat needs the next row too.
+
+The drain runs at one row per cycle only when the top's round trip, from
+spending a credit to spending the returned one, stays within 12 cycles with
+these two or three included. The top's loop is three cycles in the lane, two
+chain stages, the hold above, and the credit's register in the top, about 10
+to 11 cycles, so 12 rows leave one or two cycles of margin. With 8 rows the
+same loop ran the drain at about 80% of cycles.
 
 Header walker
 -------------
@@ -72,8 +82,8 @@ Aligner
 The window port builds a beat from row A, which holds the packet's next byte,
 and row B after it. Column c comes from row A when c is at or above the shift
 and from row B below it, and the columns are then rotated down by the shift.
-Each is an 8-to-1 multiplexer per bit, so the realignment costs two such
-levels.
+Each column first picks its row number, so every data bit passes one 12-to-1
+row select and one 8-to-1 rotate.
 
 A packet's first beat waits for the rows it needs and for room in the release
 buffer: all of its rows (``ceil(length/64)``) and one descriptor are reserved
@@ -167,6 +177,17 @@ partition pin must leave room for that path.
    * - the packet's last beat written into the packet memory in cycle C
      - C + 5
 
+A packet is released only when it is whole in the packet memory, because its
+descriptor becomes visible at its last beat's write. The interface's release
+rule counts four cycles from the latest of the time match, the cycle after the
+previous packet's last beat, and the cycle after the last row's write, so the
+bounds above are T + 4, L + 5 and C + 5. The last of these is met with no
+cycle to spare. The top-level testbench checks the bound only for packets that
+wait for their stamp (``+test=stalls`` and ``+test=idle``). The case of a
+packet that is released as soon as it is written was measured on the partition
+alone, where every packet's first beat came at most C + 5, with a scratch bench
+that is not part of the repository.
+
 The output register carries one AXI4-Stream beat with ``tkeep``, ``tlast`` and
 ``tuser`` built from the descriptor. Its control flops have no plain reset.
 In a core reset a frame that the MAC has already started is closed by one beat
@@ -181,8 +202,9 @@ The stages were cut for about 20 gate levels at 1.0 ns:
 
 - The walker's loop is the header word select, a 10-bit add for the record end
   and the compare with the row's valid words.
-- The window is two 8-to-1 levels and a byte mask behind the aligner's row and
-  shift selects.
+- The window is a 12-to-1 row select, an 8-to-1 rotate and a byte mask behind
+  the aligner's row and shift selects. The per-column row number is 4 bits of
+  control, formed while the row select's fanout is buffered.
 - The deepest control is the aligner's cycle decision, which feeds the release
   space counters, the credit counter and the walker's queue count. The counter
   sums are formed in parallel and the decision only selects one.
@@ -207,10 +229,10 @@ Storage
 
    * - unit
      - flops
-   * - row buffer (8 rows of 512 data, 64 stamp, 5 flag bits)
-     - 4,648
+   * - row buffer (12 rows of 512 data, 64 stamp, 5 flag bits)
+     - 6,972
    * - descriptor queue (4 entries)
-     - 260
+     - 272
    * - aligner beat register and state
      - about 700
    * - context pipeline (write stage, done register, valid bits, register data)

@@ -180,7 +180,7 @@ Record partition
 
 The record partition's notes are in :doc:`record`. In summary:
 
-- An input buffer of ``DRAIN_CREDITS`` (8) rows takes every row of the drain
+- An input buffer of ``DRAIN_CREDITS`` (12) rows takes every row of the drain
   chain and returns a credit for each row it frees.
 - A realigner shifts each packet to byte 0 of a beat in 8-byte steps, since a row
   may hold the end of one record and the start of the next.
@@ -389,11 +389,11 @@ The minimum lengths are 16 ``core_clk`` cycles for ``core_rst_n`` and 8
 - 2 cycles before the root clock gates pass an edge, one for the ungated enable
   flop to see the reset and one for the gate's latch;
 - 1 cycle for each partition's own capture of ``core_rst``;
-- 8 cycles, the drain chain's round trip that ``DRAIN_CREDITS`` covers, so that
-  whatever was in flight between the levels when the reset acted reaches a flop
-  that is held in reset.
+- 1 edge with the reset at every flop, since every valid bit, pointer and credit
+  count has a synchronous reset and data flops follow their valid bits.
 
-That is 14 cycles, and 2 more are kept as margin. The register count is 3 cycles
+That is 7 cycles. The 16 required leave room for a deeper synchronizer or an
+extra capture stage in a later revision without a change at the ports. The register count is 3 cycles
 for its synchronizer, 1 for the cleared request to leave its flop, 1 for the
 core to see it and drop the acknowledge (four ``core_clk`` cycles, well under one
 ``reg_clk`` period) and 3 for the acknowledge's synchronizer. A context access

@@ -131,10 +131,9 @@ The controller starts with ``DRAIN_CREDITS`` credits, spends one for each row
 read and regains one for each ``drain_credit``. A credit that arrives in a
 cycle can be spent in the same cycle, which keeps the round trip short. With
 the command flop, the lane latency of 3 and the two row stages, a row reaches
-the record partition five cycles after its read command. One row per cycle is
-sustained only if the record partition returns a credit no later than two
-cycles after the row reaches its port. Each extra cycle there costs one row in
-nine.
+the record partition five cycles after its read command, and the record
+partition frees it two or three cycles later. The round trip of 10 to 12 cycles
+is covered by the 12 credits, so one row per cycle is sustained.
 
 Drain chain
 -----------

@@ -14,7 +14,7 @@ TRAIN_LIMITS = (12, 6, 2)
 FLOW_CLASSES = (range(0, 18), range(18, 28), range(28, 32))
 STAMP_BASE = 0xFFFFF000          # 4,096 ns below 2^32, so the running stamp carries into bit 32
 WORKLOAD_SEED = 400
-WORKLOAD_GROUPS = 44
+WORKLOAD_GROUPS = 176
 LINK_GBPS = 400
 WIRE_OVERHEAD = 24               # FCS, preamble and minimum gap, in bytes
 

@@ -52,13 +52,13 @@ module dre_record (
   assign unused_scan = ^scan_in;
 
   // ROW BUFFER
-  logic [3:0]   write_pointer;
-  logic [2:0]   walk_row;
+  logic [4:0]   write_pointer;
+  logic [3:0]   walk_row;
   logic [2:0]   walk_word;
   logic [63:0]  walk_header;
   logic         walk_last;
   logic [3:0]   walk_words;
-  logic [2:0]   window_row;
+  logic [3:0]   window_row;
   logic [2:0]   window_shift;
   logic [511:0] window_data;
   logic         window_last_a;
@@ -96,7 +96,7 @@ module dre_record (
   logic        queue_valid;
   logic        queue_drop;
   logic        queue_block_first;
-  logic [3:0]  queue_row;
+  logic [4:0]  queue_row;
   logic [2:0]  queue_word;
   logic [11:0] queue_length;
   logic [5:0]  queue_beats;

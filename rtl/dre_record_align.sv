@@ -4,8 +4,8 @@ module dre_record_align (
   input  logic         rst,
 
   // ROW BUFFER
-  input  logic [3:0]   write_pointer,
-  output logic [2:0]   window_row,
+  input  logic [4:0]   write_pointer,
+  output logic [3:0]   window_row,
   output logic [2:0]   window_shift,
   input  logic [511:0] window_data,
   input  logic         window_last_a,
@@ -19,7 +19,7 @@ module dre_record_align (
   input  logic         queue_valid,
   input  logic         queue_drop,
   input  logic         queue_block_first,
-  input  logic [3:0]   queue_row,
+  input  logic [4:0]   queue_row,
   input  logic [2:0]   queue_word,
   input  logic [11:0]  queue_length,
   input  logic [5:0]   queue_beats,
@@ -54,9 +54,25 @@ module dre_record_align (
   output logic         busy
 );
 
+  localparam int ROWS = dre_pkg::DRAIN_CREDITS;
+
+  // Row pointers count modulo ROWS and carry a wrap bit, which tells a full
+  // buffer from an empty one.
+  function automatic logic [4:0] row_after(input logic [4:0] row, input logic [1:0] count);
+    logic [4:0] sum;
+    sum = {1'b0, row[3:0]} + {3'd0, count};
+    return sum >= 5'(ROWS) ? {!row[4], 4'(sum - 5'(ROWS))} : {row[4], sum[3:0]};
+  endfunction
+
+  function automatic logic [3:0] rows_between(input logic [4:0] from, input logic [4:0] to);
+    logic [4:0] difference;
+    difference = to - from;
+    return difference[3:0] - (to[4] != from[4] ? 4'(16 - ROWS) : 4'd0);
+  endfunction
+
   // PACKET STATE
   logic        active;
-  logic [3:0]  head;
+  logic [4:0]  head;
   logic [2:0]  shift;
   logic [11:0] remaining;
   logic [6:0]  flow;
@@ -74,7 +90,7 @@ module dre_record_align (
 
   // BEAT GEOMETRY
   logic        starting;
-  logic [3:0]  row_a;
+  logic [4:0]  row_a;
   logic [11:0] length;
   logic        last;
   logic [3:0]  words;          // words of the packet in this beat, 1 to 8
@@ -93,12 +109,12 @@ module dre_record_align (
   assign end_word = {2'd0, window_shift} + {1'b0, words};
   assign need_b   = end_word > 5'd8;
 
-  assign window_row   = row_a[2:0];
+  assign window_row   = row_a[3:0];
   assign window_shift = starting ? queue_word : shift;
 
   // Row B is not awaited behind a block's last row, where the beat can only
   // be an overrun.
-  assign rows_present = row_a != write_pointer && (!need_b || window_last_a || row_a + 4'd1 != write_pointer);
+  assign rows_present = row_a != write_pointer && (!need_b || window_last_a || row_after(row_a, 2'd1) != write_pointer);
 
   assign overrun = window_last_a ? end_word > {1'b0, window_words_a}
                                  : need_b && window_last_b && (end_word - 5'd8) > {1'b0, window_words_b};
@@ -115,7 +131,7 @@ module dre_record_align (
   logic        drop_packet;
   logic        send_beat;
   logic        abort;
-  logic [3:0]  head_next;
+  logic [4:0]  head_next;
 
   assign room = rows_free >= {1'b0, queue_beats} && entries_free != 6'd0;
 
@@ -134,20 +150,20 @@ module dre_record_align (
             abort = 1'b1;
           end else begin
             send_beat = 1'b1;
-            head_next = last ? row_a + {3'd0, row_a_done} + {3'd0, row_b_done} : row_a + 4'd1;
+            head_next = row_after(row_a, last ? {1'b0, row_a_done} + {1'b0, row_b_done} : 2'd1);
           end
         end
       end else if (queue_valid) begin
         if (queue_drop) begin
           take_drop = 1'b1;
-          head_next = queue_row + 4'd1;
+          head_next = row_after(queue_row, 2'd1);
         end else if (rows_present) begin
           if (overrun) begin
             drop_packet = 1'b1;
           end else if (room) begin
             take_packet = 1'b1;
             send_beat   = 1'b1;
-            head_next   = last ? row_a + {3'd0, row_a_done} + {3'd0, row_b_done} : row_a + 4'd1;
+            head_next   = row_after(row_a, last ? {1'b0, row_a_done} + {1'b0, row_b_done} : 2'd1);
           end
         end
       end
@@ -233,11 +249,11 @@ module dre_record_align (
     end
 
   // CREDITS
-  // Up to eight rows can be freed in one cycle, but a credit is one pulse, so
+  // Up to ROWS rows can be freed in one cycle, but a credit is one pulse, so
   // the rest are owed and returned in the following cycles.
   logic [3:0] credits_due;
 
-  assign credits_due = credits_owed + (head_next - head);
+  assign credits_due = credits_owed + rows_between(head, head_next);
 
   always_ff @(posedge clk)
     if (rst) begin

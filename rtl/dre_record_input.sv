@@ -9,15 +9,15 @@ module dre_record_input (
   input  logic         drain_last,
   input  logic [6:0]   drain_bytes,
   input  logic [63:0]  drain_stamp,
-  output logic [3:0]   write_pointer,
+  output logic [4:0]   write_pointer,   // wrap bit and row
 
-  input  logic [2:0]   walk_row,
+  input  logic [3:0]   walk_row,
   input  logic [2:0]   walk_word,
   output logic [63:0]  walk_header,
   output logic         walk_last,
   output logic [3:0]   walk_words,
 
-  input  logic [2:0]   window_row,      // row holding the first byte of the window
+  input  logic [3:0]   window_row,      // row holding the first byte of the window
   input  logic [2:0]   window_shift,    // word of that row that becomes word 0
   output logic [511:0] window_data,
   output logic         window_last_a,
@@ -39,23 +39,29 @@ module dre_record_input (
   logic unused_bytes;
   assign unused_bytes = ^drain_bytes[2:0];
 
+  // Row pointers count modulo ROWS and flip a wrap bit, so that a full buffer
+  // differs from an empty one.
+  logic [3:0] write_row;
+
+  assign write_row = write_pointer[3:0];
+
   always_ff @(posedge clk)
     if (rst)
       write_pointer <= '0;
     else if (drain_valid)
-      write_pointer <= write_pointer + 4'd1;
+      write_pointer <= write_row == 4'(ROWS - 1) ? {!write_pointer[4], 4'd0} : write_pointer + 5'd1;
 
   always_ff @(posedge clk)
     if (drain_valid) begin
-      row_data[write_pointer[2:0]]  <= drain_data;
-      row_last[write_pointer[2:0]]  <= drain_last;
-      row_words[write_pointer[2:0]] <= drain_last ? {drain_bytes[6], drain_bytes[5:3]} : 4'd8;
+      row_data[write_row]  <= drain_data;
+      row_last[write_row]  <= drain_last;
+      row_words[write_row] <= drain_last ? {drain_bytes[6], drain_bytes[5:3]} : 4'd8;
     end
 
   // The stamp is valid only with a block's first row.
   always_ff @(posedge clk)
     if (drain_valid && drain_first)
-      row_stamp[write_pointer[2:0]] <= drain_stamp;
+      row_stamp[write_row] <= drain_stamp;
 
   // HEADER PORT
   always_comb begin
@@ -66,17 +72,21 @@ module dre_record_input (
 
   // WINDOW PORT
   // Each column is taken from row A at and after the shift and from row B
-  // before it, then the eight columns are rotated down by the shift.
-  logic [2:0]  row_a;
-  logic [2:0]  row_b;
+  // before it, then the eight columns are rotated down by the shift. The row
+  // is chosen per column first, so every data bit passes one row select.
+  logic [3:0]  row_a;
+  logic [3:0]  row_b;
+  logic [3:0]  column_row [8];
   logic [63:0] column [8];
 
   assign row_a = window_row;
-  assign row_b = window_row + 3'd1;
+  assign row_b = window_row == 4'(ROWS - 1) ? 4'd0 : window_row + 4'd1;
 
   always_comb
-    for (int c = 0; c < 8; c++)
-      column[c] = (3'(c) >= window_shift) ? row_data[row_a][64*c +: 64] : row_data[row_b][64*c +: 64];
+    for (int c = 0; c < 8; c++) begin
+      column_row[c] = (3'(c) >= window_shift) ? row_a : row_b;
+      column[c]     = row_data[column_row[c]][64*c +: 64];
+    end
 
   always_comb
     for (int w = 0; w < 8; w++)

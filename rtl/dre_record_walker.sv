@@ -3,8 +3,8 @@ module dre_record_walker (
   input  logic        clk,
   input  logic        rst,
 
-  input  logic [3:0]  write_pointer,
-  output logic [2:0]  walk_row,
+  input  logic [4:0]  write_pointer,
+  output logic [3:0]  walk_row,
   output logic [2:0]  walk_word,
   input  logic [63:0] walk_header,
   input  logic        walk_last,
@@ -13,7 +13,7 @@ module dre_record_walker (
   output logic        queue_valid,
   output logic        queue_drop,          // no packet: free rows up to queue_row
   output logic        queue_block_first,   // first descriptor of its block
-  output logic [3:0]  queue_row,           // row of the packet's first byte
+  output logic [4:0]  queue_row,           // row of the packet's first byte, with wrap bit
   output logic [2:0]  queue_word,
   output logic [11:0] queue_length,
   output logic [5:0]  queue_beats,
@@ -27,8 +27,14 @@ module dre_record_walker (
 );
 
   localparam int DEPTH = 4;
+  localparam int ROWS = dre_pkg::DRAIN_CREDITS;
 
-  logic [3:0] walk;
+  // Row pointers count modulo ROWS and carry a wrap bit.
+  function automatic logic [4:0] row_after(input logic [4:0] row, input logic step);
+    return (step && row[3:0] == 4'(ROWS - 1)) ? {!row[4], 4'd0} : row + {4'd0, step};
+  endfunction
+
+  logic [4:0] walk;
   logic [8:0] gap;            // words from word 0 of the walked row to the next header
   logic       discard;        // skipping the rest of a bad block
   logic       block_start;    // the next descriptor is the first of its block
@@ -40,7 +46,7 @@ module dre_record_walker (
   logic        bad_fields;
   logic [9:0]  record_end;    // words from word 0 of the walked row to the next header
 
-  assign walk_row  = walk[2:0];
+  assign walk_row  = walk[3:0];
   assign walk_word = gap[2:0];
 
   assign length = walk_header[15:0];
@@ -134,7 +140,7 @@ module dre_record_walker (
       discard     <= 1'b0;
       block_start <= 1'b1;
     end else if (step) begin
-      walk        <= walk + {3'd0, advance};
+      walk        <= row_after(walk, advance);
       gap         <= gap_next;
       discard     <= discard_next;
       block_start <= block_start_next;
@@ -149,7 +155,7 @@ module dre_record_walker (
   // DESCRIPTOR QUEUE
   logic        entry_drop        [DEPTH];
   logic        entry_block_first [DEPTH];
-  logic [3:0]  entry_row         [DEPTH];
+  logic [4:0]  entry_row         [DEPTH];
   logic [2:0]  entry_word        [DEPTH];
   logic [11:0] entry_length      [DEPTH];
   logic [5:0]  entry_beats       [DEPTH];
@@ -166,7 +172,7 @@ module dre_record_walker (
     if (push) begin
       entry_drop[queue_write]        <= emit_drop;
       entry_block_first[queue_write] <= block_start;
-      entry_row[queue_write]         <= emit_drop ? walk : walk + {3'd0, gap[2:0] == 3'd7};
+      entry_row[queue_write]         <= row_after(walk, !emit_drop && gap[2:0] == 3'd7);
       entry_word[queue_write]        <= gap[2:0] + 3'd1;
       entry_length[queue_write]      <= length[11:0];
       entry_beats[queue_write]       <= {length[11:6]} + {5'd0, length[5:0] != 6'd0};
