@@ -624,10 +624,13 @@ module dre_lane_copy
   end
 
   // C1 SELECT
+  // Bank word b holds bytes 8b to 8b + 7 in order, so the words of a buffer
+  // are taken whole as the 64 bytes by position.
+  assign bank_bytes = c1_buffer ? read_data[1] : read_data[0];
+
   always_comb begin
     for (int m = 0; m < 64; m++) begin
-      bank_bytes[m] = read_data[c1_buffer][m / 8][8 * (m % 8) +: 8];
-      merged[m]     = c1_near[m] ? history[m] : bank_bytes[m];
+      merged[m] = c1_near[m] ? history[m] : bank_bytes[m];
     end
   end
 
@@ -723,11 +726,7 @@ module dre_lane_copy
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      write_data[b] = history[8 * b +: 8];
-    end
-  end
+  assign write_data = history;
 
   // C3 REGISTERS
   always_ff @(posedge clk) begin

@@ -49,19 +49,18 @@ module dre_lane_crc (
   // the vector P stepped 127 - m times, so the update is one XOR tree per bit
   // over these constant columns. A single word is fed as the second word
   // behind a zero word, which leaves a zero state unchanged, so one matrix
-  // serves one and two words.
-  function automatic logic [127:0][31:0] steps_of_polynomial();
-    logic [127:0][31:0] result;
-    logic [31:0]        value;
+  // serves one and two words. Each column is built as a flat 128-bit mask,
+  // because Icarus does not accept a packed array parameter.
+  function automatic logic [127:0] taps_of_bit(input logic [4:0] j);
+    logic [127:0] result;
+    logic [31:0]  value;
     value = POLYNOMIAL;
     for (int t = 0; t < 128; t++) begin
-      result[t] = value;
+      result[127 - t] = value[j];
       value = (value >> 1) ^ (value[0] ? POLYNOMIAL : 32'd0);
     end
     return result;
   endfunction
-
-  localparam logic [127:0][31:0] STEPS = steps_of_polynomial();
 
   // Word of the history as a tree of two-way selects.
   function automatic logic [63:0] pick_word(input logic [7:0][63:0] words, input logic [2:0] index);
@@ -118,13 +117,8 @@ module dre_lane_crc (
   end
 
   for (genvar j = 0; j < 32; j++) begin : g_bit
-    logic [127:0] taps;
-    always_comb begin
-      for (int m = 0; m < 128; m++) begin
-        taps[m] = STEPS[127 - m][j];
-      end
-    end
-    assign crc_next[j] = ^(crc_input & taps);
+    localparam logic [127:0] TAPS = taps_of_bit(5'(j));
+    assign crc_next[j] = ^(crc_input & TAPS);
   end
 
   always_ff @(posedge clk) begin
