@@ -76,7 +76,10 @@ module dre_lane_parser (
   logic [1023:0] window_pair;
   logic [31:0]  scan_word;
   logic         scan_ready;
+  logic         scan_read;
   logic         scan_step;
+  logic         header_valid;      // a walk header has been read and waits for its step
+  logic [31:0]  header_word;
   logic         scan_head;
   logic [7:0]   scan_lit;
   logic [7:0]   scan_match;
@@ -134,6 +137,8 @@ module dre_lane_parser (
   logic         a_finish;
   logic         head_empty;
   logic         join_next;
+  logic         join_never;        // the sequence behind the head is too long to join
+  logic [9:0]   token_pair;
   logic         new_last;
   logic [4:0]   new_lit_a;
   logic [4:0]   new_match_a;
@@ -245,17 +250,21 @@ module dre_lane_parser (
   assign window_pair = {window_data[1], window_data[0]};
 
   // SEQUENCE HEADER WALK
+  // A walk header is read into header_word in one cycle and stepped over in
+  // the next, to keep the byte-variable read and the add that finds the next
+  // header in separate cycles. Each walk header therefore takes two cycles.
   assign scan_word   = 32'(window_pair >> {scan_rel[6:0], 3'b000});
   assign scan_head   = (scan_state == SCAN_HEAD) && window_valid[0];
-  assign scan_ready  = (scan_state == SCAN_WALK) && !scan_done &&
+  assign scan_ready  = (scan_state == SCAN_WALK) && !scan_done && !header_valid &&
                        ((scan_rel <= 9'd60) ? window_valid[0] :
                         (scan_rel <= 9'd124) ? (window_valid[1] || (window_valid[0] && input_done)) : 1'b0);
   // A header that runs past the last beat is read anyway; its end then
   // lies beyond compressed_length and the check flags it.
-  assign scan_step   = (!token_valid || check_take) && !block_over && (scan_head || scan_ready);
-  assign scan_lit    = scan_head ? window_data[0][263:256] : scan_word[7:0];
-  assign scan_match  = scan_head ? window_data[0][271:264] : scan_word[15:8];
-  assign scan_offset = scan_head ? window_data[0][287:272] : scan_word[31:16];
+  assign scan_read   = scan_ready && !block_over;
+  assign scan_step   = (!token_valid || check_take) && !block_over && (scan_head || header_valid);
+  assign scan_lit    = scan_head ? window_data[0][263:256] : header_word[7:0];
+  assign scan_match  = scan_head ? window_data[0][271:264] : header_word[15:8];
+  assign scan_offset = scan_head ? window_data[0][287:272] : header_word[31:16];
   assign head_length = window_data[0][47:32];
   assign head_size   = window_data[0][63:48];
   assign head_bad    = (head_length < 16'd8) || (head_length > 16'd4096) || (head_length[2:0] != 3'd0) ||
@@ -268,12 +277,30 @@ module dre_lane_parser (
     end else begin
       if (scan_step) begin
         token_valid <= 1'b1;
-        if (scan_head) begin
-          scan_state <= head_bad ? SCAN_STOP : SCAN_WALK;
+        if (scan_head && head_bad) begin
+          scan_state <= SCAN_STOP;
+        end else if (scan_head) begin
+          scan_state <= SCAN_WALK;
         end
       end else if (check_take) begin
         token_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || block_over) begin
+      header_valid <= 1'b0;
+    end else if (scan_read) begin
+      header_valid <= 1'b1;
+    end else if (scan_step) begin
+      header_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_read) begin
+      header_word <= scan_word;
     end
   end
 
@@ -414,6 +441,10 @@ module dre_lane_parser (
   assign pair_length = {1'b0, queue_length[0]} + {1'b0, queue_length[1]};
   assign head_empty  = queue_length[0] == 9'd0;
   assign join_next   = !queue_end[0] && !head_empty && (queue_count >= 3'd2) && (pair_length <= 10'd16);
+  // The next sequence can rule out a join while it is still in the checker,
+  // which keeps the slower walk from holding up the last op of the head.
+  assign token_pair  = {1'b0, queue_length[0]} + {1'b0, token_length};
+  assign join_never  = (queue_count == 3'd1) && token_valid && !token_header && (token_pair > 10'd16);
 
   // The choice of op does not wait on plan_free, to keep the slot check off the adders.
   always_comb begin
@@ -443,7 +474,7 @@ module dre_lane_parser (
         new_lit_b   = 5'(queue_lit[1]);
         new_match_b = 5'(queue_match[1]);
         build_step  = 13'd8 + {5'd0, queue_lit[0]} + {5'd0, queue_lit[1]};
-      end else if (head_empty || (queue_count >= 3'd2)) begin
+      end else if (head_empty || (queue_count >= 3'd2) || join_never) begin
         plan_offer = 1'b1;
         pop_offer  = 2'd1;
       end
