@@ -89,9 +89,11 @@ Runs
      - ``workload``, blocks strictly one after another
      - output and counters; prints ``inorder_decoded_bytes_per_kcycle``
    * - ``+test=errors``
-     - ``errors`` with random ``mac_tready``; then ``workload`` backed up behind a
-       stalled MAC, and six beats for one full lane, four of them outside the
-       ``dma_lane_ready`` rule
+     - ``errors`` with random ``mac_tready`` (offset errors followed by length
+       errors, a ``decoded_length`` that is no multiple of 8, and two blocks
+       in a row whose first record is bad); then ``workload`` backed up behind
+       a stalled MAC, and six beats for one full lane, four of them outside
+       the ``dma_lane_ready`` rule
      - output and counters; ``COUNT_OVERRUN`` = 4, one length error, and no other
        block lost
    * - ``+test=lengths``
@@ -110,7 +112,7 @@ Runs
      - reset values and access of every register; ``smoke`` with one block
        withheld and passed over with ``SKIP``; ``EXPECTED_SEQ`` loaded two behind
        and one ahead; ``contexts`` with context writes and reads swept across
-       the drain of each block
+       the drain of each block, its last block ended by a bad first record
      - see `Registers and contexts`_
    * - ``+test=core_reset``
      - a core reset in each cycle of a register read, write and ``SKIP``; a
@@ -132,7 +134,9 @@ Runs
    * - ``+test=idle``
      - ``smoke``, 8,000 idle cycles, a core reset, then ``idle`` held through
        10,000 cycles with its stamps 10^6 ahead of the replay time and released
-       in groups
+       in groups; every block starts with 40 empty sequences and reaches
+       its lane after the lanes have gone idle, so the parser walks them
+       before the copy engine has work
      - ``STATUS`` 0 when idle and bit 4 set while packets are held; the release
        bound; output and counters
    * - ``+test=smoke +seed=3``
@@ -180,8 +184,15 @@ every packet. A read must return the context after some packet of the flow that
 was on the MAC port before the request or within 256 cycles after the
 acknowledge, zero after a block start, or what the flow held before the pass.
 
-After the last pass each flow of the case and six others must read its last
-header in the last block (or zero), and a write to a flow must read back. One
+The last block of ``contexts`` has a bad first record, so it sends no packet
+and only starts the contexts afresh. A read may therefore return zero once a
+block after the flow's last packet has had its first beat taken. After each
+pass ``STATUS`` must read 0 before the next one starts, so that the bad block
+has left the engine.
+
+After the last pass each flow of the case and six others must read zero,
+since the last block cleared every context, and a write to a flow must read
+back. ``COUNT_RECORD_ERRORS`` must then read 17, one for each pass. One
 ``CTX_COMMAND`` is issued with the MAC stalled and the release buffer full. Its
 ``reg_ack`` must come within 72 ``core_clk`` cycles and 8 ``reg_clk`` cycles of
 ``reg_req``: 64 for the access, and the two crossings with a registered stage
@@ -219,6 +230,18 @@ Limits
 - A write to ``EXPECTED_SEQ`` or ``COMMAND`` during a drain, and counter events in
   the cycle of a clearing write, are not exercised.
 - Scan ports are held at 0. Scan shift has its own simulation.
+- Three changes to the RTL that the mutants check draws are not seen at the
+  ports, and the specification gives no rule that would tell them apart.
+  A record walker that waits for room in its descriptor queue before it
+  steps over a row without a header only delays that queue, which the
+  release bound does not cover (``+test=workload`` on the mutants check's
+  build printed ``decoded_bytes_per_kcycle`` 56,981 with and without it,
+  before the walker's step logic was last changed).
+  A parser that holds a length error until the block's last beat has been
+  taken reports the same code later, and the specification does not say
+  when a failed block is offered. A context write stage that is not cleared
+  by the core reset writes once more at the reset's second edge, into
+  context and packet memory that the same reset has made unreachable.
 - The replay time is reloaded, lower, after a core reset between cases of one
   run.
 - From a random start (``+verilator+rand+reset+2``), seeds 1, 3 and 5 stop in

@@ -146,13 +146,16 @@ class EncodedBlock:
         header = struct.pack("<IHHIIQQ", self.seq, self.decoded_length, length, self.crc, 0, self.stamp, 0)
         return header + body
 
-    def beats(self, gap=0):
+    def beats(self, gap=0, tail_gap=0, tail_beats=1):
+        """Beats of the block; the first waits gap idle cycles, each of the last tail_beats tail_gap."""
         data = self.compressed()
         beats = []
+        count = -(-len(data) // BEAT_BYTES)
         for start in range(0, len(data), BEAT_BYTES):
             chunk = data[start:start + BEAT_BYTES]
             last = 1 if start + BEAT_BYTES >= len(data) else 0
-            beats.append((gap if start == 0 else 0, self.seq % LANE_COUNT, last, (1 << len(chunk)) - 1, chunk))
+            wait = gap if start == 0 else tail_gap if start // BEAT_BYTES >= count - tail_beats else 0
+            beats.append((wait, self.seq % LANE_COUNT, last, (1 << len(chunk)) - 1, chunk))
         return beats
 
 
@@ -218,6 +221,42 @@ def with_long_match(block):
     block.sequences.append((b"", 16, 8))
     block.expected_status = 3
     return block
+
+
+def with_offset_then_long_match(block):
+    """An offset error in mid-block, and a match past decoded_length at the end."""
+    with_bad_offset(block)
+    return with_long_match(block)
+
+
+def with_offset_then_short_header(block):
+    """An offset error in the first match, and decoded_length cut so that the next sequence runs past it."""
+    count = 0
+    for index, (literals, length, offset) in enumerate(block.sequences):
+        if length and index + 1 < len(block.sequences):
+            block.sequences[index] = (literals, length, count + len(literals) + 1)
+            count += len(literals) + length
+            following = len(block.sequences[index + 1][0]) + block.sequences[index + 1][1]
+            if pad8(count) >= count + following or pad8(count) < 8:
+                raise ValueError("block %d: no room for a short decoded_length" % block.seq)
+            block.decoded_length = pad8(count)
+            block.expected_status = 3
+            return block
+        count += len(literals) + length
+    raise ValueError("block %d has no match to corrupt" % block.seq)
+
+
+def with_offset_then_short_tail(block):
+    with_bad_offset(block)
+    return with_short_tail(block)
+
+
+def with_odd_length(block):
+    """Four more literal bytes, so decoded_length is no multiple of 8 while the CRC matches."""
+    decoded = block.decoded + bytes(4)
+    rebuilt = EncodedBlock(block.seq, block.stamp, decoded, parse(decoded), block.captures)
+    rebuilt.expected_status = 3
+    return rebuilt
 
 
 def with_short_tail(block):

@@ -58,22 +58,37 @@ def contexts():
             frame = build_frame(which + 4, length, numbers[which])
             captures.append(Capture(stamp, flows[which], 0, frame))
             numbers[which] += 1
-    return pack(captures, 0x20, STAMP_BASE, records_per_block=12), 0x20
+    blocks = pack(captures, 0x20, STAMP_BASE, records_per_block=12)
+
+    # A last block whose first record is bad, so nothing but its start
+    # clears the contexts that the register port reads after the case.
+    tail = captures[-2:]
+    bad = dre_encoder.encode_block(0x23, tail[0].stamp, tail)
+    blocks.append(dre_encoder.with_bad_record(bad, 0, "length"))
+    return blocks, 0x20
 
 
 @case
 def idle():
-    """Two blocks whose stamps lie 50,000 ns past the stamp base."""
+    """Four blocks, one a lane, whose stamps lie 50,000 ns past the stamp base."""
     base = STAMP_BASE + 50000
     captures = []
     stamp = base
-    for number in range(10):
+    for number in range(12):
         index = 8 + number % 3
         length = (64, 576, 64, 1500, 64)[number % 5]
         stamp += traffic.wire_time(length) + 3
         captures.append(Capture(stamp, flow_number(index), 0, build_frame(index, length, number)))
-    blocks = pack(captures, 0x30, base, records_per_block=5)
+    blocks = pack(captures, 0x30, base, records_per_block=3)
+
+    # Each block starts with 40 empty sequences, whose walk gives the copy
+    # engine no op, and reaches its lane after the lane has gone idle. The
+    # lane must keep its clock on for the parser alone.
+    for block in blocks:
+        block.sequences = [(b"", 0, 0)] * 40 + block.sequences
     blocks[1].gap = 2000
+    blocks[2].gap = 500
+    blocks[3].gap = 500
     return blocks, 0x30
 
 
@@ -95,17 +110,35 @@ def errors():
             block = dre_encoder.with_short_tail(block)
         elif seq == 116:
             continue
+        elif seq == 118:
+            # the last four beats arrive 300 cycles apart, so the header walk
+            # after the offset error waits for input
+            block = dre_encoder.with_offset_then_long_match(block)
+            block.tail_gap = 300
+            block.tail_beats = 4
         elif seq == 119:
             block = dre_encoder.with_bad_record(block, 2, "length")
         elif seq == 122:
             block = dre_encoder.with_bad_record(block, 1, "flow")
+        elif seq == 123:
+            block = dre_encoder.with_offset_then_long_match(block)
+        elif seq == 124:
+            block = dre_encoder.with_offset_then_short_header(block)
+        elif seq == 125:
+            block = dre_encoder.with_offset_then_short_tail(block)
+        elif seq == 126:
+            block = dre_encoder.with_bad_record(block, 0, "flow")
+        elif seq == 127:
+            block = dre_encoder.with_bad_record(block, 0, "length")
+        elif seq == 128:
+            block = dre_encoder.with_odd_length(block)
         stream.append(block)
         if seq == 121:
             stale = dre_encoder.EncodedBlock(117, by_seq[117].stamp, by_seq[117].decoded,
                                              list(by_seq[117].sequences), by_seq[117].captures)
             stale.stale = True
             stream.append(stale)
-    if max(block.seq for block in stream) < 126:
+    if max(block.seq for block in stream) < 129:
         raise ValueError("errors case too short")
     return stream, 100
 
@@ -247,7 +280,7 @@ def fold_literals(sequences):
 def beats_of(blocks):
     beats = []
     for block in blocks:
-        beats += block.beats(getattr(block, "gap", 0))
+        beats += block.beats(getattr(block, "gap", 0), getattr(block, "tail_gap", 0), getattr(block, "tail_beats", 1))
     return beats
 
 

@@ -22,6 +22,7 @@ module dre_tb;
   localparam logic [11:0] ADDR_COUNT_LOST   = 12'h034;
   localparam logic [11:0] ADDR_COUNT_PACKETS = 12'h038;
   localparam logic [11:0] ADDR_COUNT_OVERRUN = 12'h03C;
+  localparam logic [11:0] ADDR_COUNT_RECORD_ERRORS = 12'h040;
   localparam logic [11:0] ADDR_CTX_FLOW     = 12'h100;
   localparam logic [11:0] ADDR_CTX_COMMAND  = 12'h104;
   localparam logic [11:0] ADDR_CTX_DATA     = 12'h120;
@@ -286,6 +287,7 @@ module dre_tb;
     int    beat;
     int    block;
     longint good_bytes;
+    bit     tail_record_error;
     string  placed;
 
     names = '{"summary.hex", "dma.hex", "mac.hex", "packets.hex", "blocks.hex"};
@@ -405,20 +407,27 @@ module dre_tb;
       block_first_packet[b] = packet;
       if (block_drained(b))
         good_bytes += block_length(b);
-      if (block_drained(b) && (block_status(b) & 8'h20) != 0)
+
+      // A block ended by a bad record is placed only when it is the last
+      // drained block, which then holds every packet left.
+      tail_record_error = block_drained(b) && (block_status(b) & 8'h20) != 0;
+      for (int later = b + 1; later < block_count; later++)
+        if (block_drained(later))
+          tail_record_error = 1'b0;
+      if (block_drained(b) && (block_status(b) & 8'h20) != 0 && !tail_record_error)
         mapping_ok = 1'b0;
-      if (block_status(b) == 0) begin
+      if (block_status(b) == 0 || tail_record_error) begin
         for (int f = 0; f < 128; f++)
           last_of_flow[f] = -1;
         bytes = 0;
-        while (bytes < block_length(b) && packet < packet_count) begin
+        while ((tail_record_error || bytes < block_length(b)) && packet < packet_count) begin
           packet_block[packet] = b;
           previous_of_flow[packet] = last_of_flow[packet_flow(packet) % 128];
           last_of_flow[packet_flow(packet) % 128] = packet;
           bytes += 8 + (packet_length(packet) + 7) / 8 * 8;
           packet++;
         end
-        if (bytes != block_length(b))
+        if (tail_record_error ? bytes >= block_length(b) : bytes != block_length(b))
           mapping_ok = 1'b0;
       end
     end
@@ -1587,6 +1596,10 @@ module dre_tb;
       if (packet_flow(p) == context_flow && value == packet_header(p))
         found = 1'b1;
     end
+    // a later block may have started, and cleared the contexts, before the ack
+    for (int b = earlier < 0 ? 0 : packet_block[earlier] + 1; b < block_count; b++)
+      if (block_drained(b) && block_accept_first[b] >= 0 && block_accept_first[b] < ack)
+        zero_allowed = 1'b1;
     if (value == '0 && zero_allowed)
       found = 1'b1;
     if (!found)
@@ -1655,6 +1668,7 @@ module dre_tb;
       offset += step;
     end
     wait_traffic_done(traffic_limit(), mac_count);
+    check_idle_status("contexts pass");
   endtask
 
   task automatic test_contexts();
@@ -1698,8 +1712,12 @@ module dre_tb;
                    write_count, flow, writes_seen, writes_between));
     require(writes_between > 0, "contexts: no context write fell between two packets of the flow");
 
-    // reads swept the same way
-    last_block = packet_block[packet_count - 1];
+    // reads swept the same way; the last block starts the contexts afresh
+    // even when a bad first record leaves it without packets
+    last_block = 0;
+    for (int b = 0; b < block_count; b++)
+      if (block_drained(b))
+        last_block = b;
     context_read(flow, context_leftover, request, ack);
     for (int pass = 0; pass < 8; pass++) begin
       context_pass(pass * 12 + 2, 4, 1'b0);
@@ -1726,6 +1744,7 @@ module dre_tb;
                      ack - request, limit));
     mac_ready_mode = READY_ALWAYS;
     wait_traffic_done(traffic_limit(), mac_count);
+    check_idle_status("contexts");
 
     // after the last block each flow holds its last header of that block
     for (int f = 0; f < 128; f++) begin
@@ -1747,6 +1766,7 @@ module dre_tb;
       fail($sformatf("context of flow %0d reads %h after a write of %h", flow, value, expected));
     reg_expect(ADDR_COUNT_BLOCKS, 17 * summary[4], "COUNT_BLOCKS after 17 passes of contexts");
     reg_expect(ADDR_COUNT_PACKETS, 17 * summary[2], "COUNT_PACKETS after 17 passes of contexts");
+    reg_expect(ADDR_COUNT_RECORD_ERRORS, 17 * summary[10], "COUNT_RECORD_ERRORS after 17 passes of contexts");
   endtask
 
   // Core reset alone: in each cycle of a register access, around the first
