@@ -1,0 +1,29 @@
+# CONTINUOUS INTEGRATION
+# The bench and the lock on RTL, the main partition's flow through global placement, the early
+# sign-off of every level, and the floorplan and scan targets on the placed lane.
+CI_OUT = build/ci
+
+.PHONY: ci ci-function ci-place ci-early ci-floorplan
+
+ci: ci-function ci-place ci-early ci-floorplan
+
+ci-function:
+	signoff run signoff/dre_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	$(PYTHON) model/test_model.py
+
+ci-place:
+	$(MAKE) place-dre_lane
+	LEVEL=dre_lane ODB=build/flow/dre_lane/results/asap7/dre_lane/base/3_place.odb \
+		SDC=constraints/dre_lane_func.sdc LOG=$(CI_OUT)/check_placed_dre_lane.log \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_placed.tcl
+
+ci-early: ci-place
+	signoff run signoff/dre_lane.toml --early build/flow/dre_lane/results/asap7/dre_lane/base/3_place.odb --out $(CI_OUT)/early_lane
+	$(MAKE) synth-dre_record
+	signoff run signoff/dre_record.toml --early build/flow/dre_record/results/asap7/dre_record/base/1_synth.v --out $(CI_OUT)/early_record
+	$(MAKE) synth-dre_top
+	signoff run signoff/dre_top.toml --early build/flow/dre_top/results/asap7/dre_top/base/1_synth.v --out $(CI_OUT)/early_top
+
+ci-floorplan: ci-place
+	$(MAKE) check-floorplan-dre_lane
+	$(MAKE) check-floorplan-faults-dre_lane
