@@ -16,7 +16,7 @@ Every flop sits behind the root clock gate (``dre_clock_gate``, enable
      - work
    * - row buffer
      - ``dre_record_input.sv``
-     - twelve rows in flops, a header read port and a realigning window port
+     - twelve rows in flops, header checks per word, a header read port and a realigning window port
    * - walker
      - ``dre_record_walker.sv``
      - header checks, record boundaries, a four-entry descriptor queue
@@ -36,9 +36,12 @@ Row buffer and credits
 The buffer has ``DRAIN_CREDITS`` rows (12) and never refuses one. A row is
 written at the edge that sees ``drain_valid`` and is freed when the aligner
 moves its head past it. The stamp is kept only for rows that carry
-``drain_first``. Row pointers count modulo 12 and carry a wrap bit, so a full
-buffer differs from an empty one and the rows between two pointers are their
-difference, less 4 when the wrap bits differ.
+``drain_first``. As a row is written, each of its eight words is also checked
+as if it were a header: the range checks on length, flow and flags, and the
+word after the record, counted from word 0 of the row. The walker reads these
+results instead of forming them in its own loop. Row pointers count modulo 12
+and carry a wrap bit, so a full buffer differs from an empty one and the rows
+between two pointers are their difference, less 4 when the wrap bits differ.
 
 The aligner can free several rows in one cycle (the end of a bad block), but
 ``drain_credit`` is one pulse per cycle, so the rest are owed and returned in
@@ -63,6 +66,14 @@ next header. Each cycle it either checks one header in its row or steps to the
 next row, so a row with two headers takes two cycles. Rows never hold more
 than two headers, because the shortest record is 40 bytes.
 
+The walker's loop selects the row buffer's check of the header word and
+compares the record's end with the row's valid words. The length sum was made
+when the row was written. The header word is selected by one flop for each
+word of the buffer, loaded one-hot with the walker's next row and word, which
+are decoded for every outcome before the step decision picks one. The header
+read itself has a second copy of these flops without reset, so the loop's
+selects drive only the check bits.
+
 A header is bad when its length is outside 32 to 2048, flow bit 7 or any of
 flags bits 7 to 1 is set, or it sits in a block's last row and its record ends
 past the row's valid bytes. For a bad header the walker pulses
@@ -73,8 +84,13 @@ that row, with the same pulse and drop.
 
 A descriptor carries the row and word of the packet's first byte, the length,
 the number of beats, flow, flags bit 0, the delta, and a flag for the first
-descriptor of a block. A drop descriptor carries only the row up to which the
-rows are freed, and clears the contexts when it is the first of its block.
+descriptor of a block. It also carries what the aligner checks on a first
+beat: the row after the first row, whether the packet fits in one beat, and
+the end of the first beat's words. The queue entry at the write pointer is
+loaded in every cycle in which a push could happen, so its enable does not
+wait for the walker's decision. A drop descriptor carries only the row up to
+which the rows are freed, and clears the contexts when it is the first of its
+block.
 
 Aligner
 -------
@@ -83,14 +99,27 @@ The window port builds a beat from row A, which holds the packet's next byte,
 and row B after it. Column c comes from row A when c is at or above the shift
 and from row B below it, and the columns are then rotated down by the shift.
 Each column first picks its row number, so every data bit passes one 12-to-1
-row select and one 8-to-1 rotate.
+row select and one 8-to-1 rotate. Both choices are registered one-hot a cycle
+ahead, as a row for each column, a column for each output word and the row of
+the stamp. The aligner forms them from the packet's new head when the packet
+goes on, and otherwise from the queue head's window as it will be after the
+cycle's pop or push, which the walker offers both ways. Each select flop
+therefore drives only its own 64 bits.
 
 A packet's first beat waits for the rows it needs and for room in the release
 buffer: all of its rows (``ceil(length/64)``) and one descriptor are reserved
-at once. After that the pipeline behind it never waits, which is what lets a
+at once. The row checks (rows present, overrun, rows freed) are formed in
+parallel for the active packet and for the queue head, without waiting for the
+decision, which then picks one set. The active packet keeps the row after its
+head and its next beat's length checks in registers, which are loaded with
+each beat. After that the pipeline behind it never waits, which is what lets a
 register access reach its slot in bounded time. Later beats advance one row
 each. Bytes past the packet's end are cleared, so ``mac_tdata`` is zero under
-the unused bytes of a last beat.
+the unused bytes of a last beat. The beat registers are read only in the cycle
+after a beat is sent, so they are loaded in every cycle in which the aligner
+holds a packet or a descriptor. The same holds for the descriptor's length and
+flag in the release buffer, which are written to the free entry at the
+allocation pointer whenever a packet could be taken.
 
 When a beat would need words past the last row of its block, the packet is
 aborted. Its reservation is given back and its written rows are overwritten by
@@ -160,9 +189,10 @@ leaves, so back-to-back one-beat packets go out one per cycle.
 The packet memory's read port holds its data until the next read, and serves
 as the stage in front of the output register. The head packet's first row is
 read as soon as the row before it leaves, and waits there for its release.
-Because the read enable depends on whether the output register is free,
-``mac_tready`` reaches the memory's read enable through a few gates. This is
-the only input that is not captured by a flop first, and its budget at the
+Because the read enable depends on whether the output register is free, it is
+formed both for a beat taken and for a beat held, and ``mac_tready`` selects
+one, so it reaches the memory's read enable through two gates. This is the
+only input that is not captured by a flop first, and its budget at the
 partition pin must leave room for that path.
 
 .. list-table::
@@ -198,28 +228,40 @@ withdrawn. ``sts_packet`` is not pulsed for the closing beat.
 Timing
 ------
 
-The stages were cut for about 20 gate levels at 1.0 ns:
+The stages are cut for about 20 gate levels at 1.0 ns. In the placed
+partition the row buffer spreads over most of the strip, so a select that
+fans out across it costs several buffer stages and long wires, and the
+deep decisions were moved off those selects:
 
-- The walker's loop is the header word select, a 10-bit add for the record end
-  and the compare with the row's valid words.
-- The window is a 12-to-1 row select, an 8-to-1 rotate and a byte mask behind
-  the aligner's row and shift selects. The per-column row number is 4 bits of
-  control, formed while the row select's fanout is buffered.
-- The deepest control is the aligner's cycle decision, which feeds the release
-  space counters, the credit counter and the walker's queue count. The counter
-  sums are formed in parallel and the decision only selects one.
+- The walker's loop is the select of the row buffer's per-word check, a
+  compare with the row's valid words and the step. The header itself only
+  feeds the queue entry.
+- The header read, the window and the stamp read are AND-OR selects behind
+  one-hot flops, each of which drives 64 bits. The window is a 12-to-1 row
+  select, an 8-to-1 rotate and a byte mask.
+- The aligner's cycle decision takes row checks formed from registers for
+  the active packet and for the queue head. The new head, the credit count and
+  the release space counters are formed for every outcome beside the
+  decision, which only selects one.
+- Registers that are read only in the cycle after they are loaded (the beat
+  registers) or that stay unused until the decision claims them (the queue
+  entry at the write pointer, the release descriptor at the allocation
+  pointer) take an enable that does not depend on the decision.
 - The 64-bit stamp add and the 64-bit release compare are each split into
   32-bit halves over two stages.
 - ``mac_tready`` drives the output register enable and the packet memory's
-  read enable directly.
+  read enable directly. A row or descriptor freed by a read is registered in
+  the aligner and added to its space counter in the next cycle, where the
+  room check adds it as well, so the aligner sees the same counts as with an
+  immediate update.
 
 Status
 ------
 
 ``sts_busy`` is registered from the units' state and from ``drain_valid`` and
-``ctx_req``, so it is high in the cycle after a row or request arrives. It stays
-high while rows, descriptors, packets, owed credits, a register access or a
-MAC beat are held. A packet that waits for a far stamp keeps it high.
+``ctx_req``, so it is high in the cycle after a row or request arrives. It
+stays high while rows, descriptors, packets, owed credits, a register access
+or a MAC beat are held. A packet that waits for a far stamp keeps it high.
 
 Storage
 -------
@@ -229,12 +271,14 @@ Storage
 
    * - unit
      - flops
-   * - row buffer (12 rows of 512 data, 64 stamp, 5 flag bits)
-     - 6,972
+   * - row buffer (12 rows of 512 data, 64 stamp, 5 flag bits, 80 header check bits)
+     - 7,932
    * - descriptor queue (4 entries)
-     - 272
-   * - aligner beat register and state
-     - about 700
+     - 316
+   * - walker state and the two one-hot header selects
+     - about 210
+   * - aligner beat register, state and one-hot window selects
+     - about 900
    * - context pipeline (write stage, done register, valid bits, register data)
      - about 1,300
    * - release descriptors (32 of 77 bits), head registers, output register

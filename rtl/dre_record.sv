@@ -54,18 +54,20 @@ module dre_record (
   // ROW BUFFER
   logic [4:0]   write_pointer;
   logic [3:0]   walk_row;
-  logic [2:0]   walk_word;
+  logic [8*dre_pkg::DRAIN_CREDITS-1:0] walk_select;
+  logic [8*dre_pkg::DRAIN_CREDITS-1:0] header_select;
   logic [63:0]  walk_header;
+  logic         walk_bad;
+  logic [8:0]   walk_end;
   logic         walk_last;
   logic [3:0]   walk_words;
-  logic [3:0]   window_row;
-  logic [2:0]   window_shift;
+  logic [8*dre_pkg::DRAIN_CREDITS-1:0] column_select;
+  logic [63:0]  rotate_select;
+  logic [dre_pkg::DRAIN_CREDITS-1:0] stamp_select;
   logic [511:0] window_data;
-  logic         window_last_a;
-  logic [3:0]   window_words_a;
-  logic         window_last_b;
-  logic [3:0]   window_words_b;
   logic [63:0]  window_stamp;
+  logic [11:0]  rows_last;
+  logic [47:0]  rows_words;
 
   dre_record_input u_input (
     .clk            (clk),
@@ -78,18 +80,20 @@ module dre_record (
     .drain_stamp    (drain_stamp),
     .write_pointer  (write_pointer),
     .walk_row       (walk_row),
-    .walk_word      (walk_word),
+    .walk_select    (walk_select),
+    .header_select  (header_select),
     .walk_header    (walk_header),
+    .walk_bad       (walk_bad),
+    .walk_end       (walk_end),
     .walk_last      (walk_last),
     .walk_words     (walk_words),
-    .window_row     (window_row),
-    .window_shift   (window_shift),
+    .column_select  (column_select),
+    .rotate_select  (rotate_select),
+    .stamp_select   (stamp_select),
     .window_data    (window_data),
-    .window_last_a  (window_last_a),
-    .window_words_a (window_words_a),
-    .window_last_b  (window_last_b),
-    .window_words_b (window_words_b),
-    .window_stamp   (window_stamp)
+    .window_stamp   (window_stamp),
+    .rows_last      (rows_last),
+    .rows_words     (rows_words)
   );
 
   // HEADER WALKER
@@ -97,13 +101,22 @@ module dre_record (
   logic        queue_drop;
   logic        queue_block_first;
   logic [4:0]  queue_row;
+  logic [4:0]  queue_row_b;
   logic [2:0]  queue_word;
+  logic        queue_last;
+  logic [4:0]  queue_end_word;
   logic [11:0] queue_length;
   logic [5:0]  queue_beats;
   logic [6:0]  queue_flow;
   logic        queue_error_flag;
   logic [31:0] queue_delta;
   logic        queue_pop;
+  logic [3:0]  window_hold_row;
+  logic [3:0]  window_hold_row_b;
+  logic [2:0]  window_hold_word;
+  logic [3:0]  window_pop_row;
+  logic [3:0]  window_pop_row_b;
+  logic [2:0]  window_pop_word;
   logic        walker_busy;
   logic        record_error;
 
@@ -112,21 +125,33 @@ module dre_record (
     .rst               (core_rst),
     .write_pointer     (write_pointer),
     .walk_row          (walk_row),
-    .walk_word         (walk_word),
+    .walk_select       (walk_select),
+    .header_select     (header_select),
     .walk_header       (walk_header),
+    .walk_bad          (walk_bad),
+    .walk_end          (walk_end),
     .walk_last         (walk_last),
     .walk_words        (walk_words),
     .queue_valid       (queue_valid),
     .queue_drop        (queue_drop),
     .queue_block_first (queue_block_first),
     .queue_row         (queue_row),
+    .queue_row_b       (queue_row_b),
     .queue_word        (queue_word),
+    .queue_last        (queue_last),
+    .queue_end_word    (queue_end_word),
     .queue_length      (queue_length),
     .queue_beats       (queue_beats),
     .queue_flow        (queue_flow),
     .queue_error_flag  (queue_error_flag),
     .queue_delta       (queue_delta),
     .queue_pop         (queue_pop),
+    .window_hold_row   (window_hold_row),
+    .window_hold_row_b (window_hold_row_b),
+    .window_hold_word  (window_hold_word),
+    .window_pop_row    (window_pop_row),
+    .window_pop_row_b  (window_pop_row_b),
+    .window_pop_word   (window_pop_word),
     .record_error      (record_error),
     .busy              (walker_busy)
   );
@@ -159,26 +184,34 @@ module dre_record (
     .clk               (clk),
     .rst               (core_rst),
     .write_pointer     (write_pointer),
-    .window_row        (window_row),
-    .window_shift      (window_shift),
+    .column_select     (column_select),
+    .rotate_select     (rotate_select),
+    .stamp_select      (stamp_select),
     .window_data       (window_data),
-    .window_last_a     (window_last_a),
-    .window_words_a    (window_words_a),
-    .window_last_b     (window_last_b),
-    .window_words_b    (window_words_b),
     .window_stamp      (window_stamp),
+    .rows_last         (rows_last),
+    .rows_words        (rows_words),
     .drain_credit      (drain_credit),
     .queue_valid       (queue_valid),
     .queue_drop        (queue_drop),
     .queue_block_first (queue_block_first),
     .queue_row         (queue_row),
+    .queue_row_b       (queue_row_b),
     .queue_word        (queue_word),
+    .queue_last        (queue_last),
+    .queue_end_word    (queue_end_word),
     .queue_length      (queue_length),
     .queue_beats       (queue_beats),
     .queue_flow        (queue_flow),
     .queue_error_flag  (queue_error_flag),
     .queue_delta       (queue_delta),
     .queue_pop         (queue_pop),
+    .window_hold_row   (window_hold_row),
+    .window_hold_row_b (window_hold_row_b),
+    .window_hold_word  (window_hold_word),
+    .window_pop_row    (window_pop_row),
+    .window_pop_row_b  (window_pop_row_b),
+    .window_pop_word   (window_pop_word),
     .slot_taken        (slot_taken),
     .next_read         (next_read),
     .next_flow         (next_flow),

@@ -12,19 +12,21 @@ module dre_record_input (
   output logic [4:0]   write_pointer,   // wrap bit and row
 
   input  logic [3:0]   walk_row,
-  input  logic [2:0]   walk_word,
+  input  logic [8*dre_pkg::DRAIN_CREDITS-1:0] walk_select,     // one-hot, bit 8*row + word
+  input  logic [8*dre_pkg::DRAIN_CREDITS-1:0] header_select,   // the same, for the header word
   output logic [63:0]  walk_header,
+  output logic         walk_bad,        // header fields out of range
+  output logic [8:0]   walk_end,        // word after the record, from word 0 of the row
   output logic         walk_last,
   output logic [3:0]   walk_words,
 
-  input  logic [3:0]   window_row,      // row holding the first byte of the window
-  input  logic [2:0]   window_shift,    // word of that row that becomes word 0
+  input  logic [8*dre_pkg::DRAIN_CREDITS-1:0] column_select,   // one-hot per column, bit 12*column + row
+  input  logic [63:0]  rotate_select,   // one-hot per word, bit 8*word + column
+  input  logic [dre_pkg::DRAIN_CREDITS-1:0] stamp_select,      // one-hot, the row holding the first byte
   output logic [511:0] window_data,
-  output logic         window_last_a,
-  output logic [3:0]   window_words_a,
-  output logic         window_last_b,
-  output logic [3:0]   window_words_b,
-  output logic [63:0]  window_stamp
+  output logic [63:0]  window_stamp,
+  output logic [11:0]  rows_last,
+  output logic [47:0]  rows_words
 );
 
   localparam int ROWS = dre_pkg::DRAIN_CREDITS;
@@ -33,6 +35,8 @@ module dre_record_input (
   logic [63:0]  row_stamp [ROWS];
   logic         row_last  [ROWS];
   logic [3:0]   row_words [ROWS];   // valid 8-byte words, 1 to 8
+  logic         word_bad  [ROWS][8];
+  logic [8:0]   word_end  [ROWS][8];
 
   // WRITE SIDE
   // Rows carry whole 8-byte words, so the low bits of the byte count are 0.
@@ -63,41 +67,76 @@ module dre_record_input (
     if (drain_valid && drain_first)
       row_stamp[write_row] <= drain_stamp;
 
+  // HEADER CHECKS
+  // Every word is checked as a header when its row is written, so the
+  // walker's loop selects a result instead of adding the length itself.
+  logic [15:0] length [8];
+  logic        bad    [8];
+  logic [8:0]  finish [8];
+
+  always_comb
+    for (int w = 0; w < 8; w++) begin
+      length[w] = drain_data[64*w +: 16];
+      bad[w]    = length[w] < 16'd32 || length[w] > 16'd2048 || drain_data[64*w + 23] || drain_data[64*w + 25 +: 7] != 7'd0;
+      finish[w] = length[w][11:3] + 9'(w + 1) + {8'd0, length[w][2:0] != 3'd0};
+    end
+
+  always_ff @(posedge clk)
+    if (drain_valid)
+      for (int w = 0; w < 8; w++) begin
+        word_bad[write_row][w] <= bad[w];
+        word_end[write_row][w] <= finish[w];
+      end
+
   // HEADER PORT
+  // The selects are one-hot flops, one per word of the buffer, so none of
+  // them fans out across the whole buffer.
   always_comb begin
-    walk_header = row_data[walk_row][64*walk_word +: 64];
-    walk_last   = row_last[walk_row];
-    walk_words  = row_words[walk_row];
+    walk_header = '0;
+    walk_bad    = 1'b0;
+    walk_end    = '0;
+    for (int r = 0; r < ROWS; r++)
+      for (int w = 0; w < 8; w++) begin
+        walk_header = walk_header | ({64{header_select[8*r + w]}} & row_data[r][64*w +: 64]);
+        walk_bad    = walk_bad | (walk_select[8*r + w] & word_bad[r][w]);
+        walk_end    = walk_end | ({9{walk_select[8*r + w]}} & word_end[r][w]);
+      end
+    walk_last  = row_last[walk_row];
+    walk_words = row_words[walk_row];
   end
 
   // WINDOW PORT
   // Each column is taken from row A at and after the shift and from row B
-  // before it, then the eight columns are rotated down by the shift. The row
-  // is chosen per column first, so every data bit passes one row select.
-  logic [3:0]  row_a;
-  logic [3:0]  row_b;
-  logic [3:0]  column_row [8];
+  // before it, then the eight columns are rotated down by the shift. The
+  // aligner registers both choices one-hot, so every data bit passes one row
+  // select and one rotate, each behind a flop of small fanout.
   logic [63:0] column [8];
-
-  assign row_a = window_row;
-  assign row_b = window_row == 4'(ROWS - 1) ? 4'd0 : window_row + 4'd1;
 
   always_comb
     for (int c = 0; c < 8; c++) begin
-      column_row[c] = (3'(c) >= window_shift) ? row_a : row_b;
-      column[c]     = row_data[column_row[c]][64*c +: 64];
+      column[c] = '0;
+      for (int r = 0; r < ROWS; r++)
+        column[c] = column[c] | ({64{column_select[ROWS*c + r]}} & row_data[r][64*c +: 64]);
     end
 
   always_comb
-    for (int w = 0; w < 8; w++)
-      window_data[64*w +: 64] = column[3'(w) + window_shift];
+    for (int w = 0; w < 8; w++) begin
+      window_data[64*w +: 64] = '0;
+      for (int c = 0; c < 8; c++)
+        window_data[64*w +: 64] = window_data[64*w +: 64] | ({64{rotate_select[8*w + c]}} & column[c]);
+    end
 
   always_comb begin
-    window_last_a  = row_last[row_a];
-    window_words_a = row_words[row_a];
-    window_last_b  = row_last[row_b];
-    window_words_b = row_words[row_b];
-    window_stamp   = row_stamp[row_a];
+    window_stamp = '0;
+    for (int r = 0; r < ROWS; r++)
+      window_stamp = window_stamp | ({64{stamp_select[r]}} & row_stamp[r]);
   end
+
+  // ROW FLAGS
+  always_comb
+    for (int r = 0; r < ROWS; r++) begin
+      rows_last[r]          = row_last[r];
+      rows_words[4*r +: 4]  = row_words[r];
+    end
 
 endmodule

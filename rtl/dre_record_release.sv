@@ -164,7 +164,15 @@ module dre_record_release (
   assign read_rest  = rest_beats != 6'd0;
   assign read_head0 = !read_rest && head0_valid && !head_read;
   assign read_head1 = !read_rest && advance && head1_valid;
-  assign read       = (!held || move) && (read_rest || read_head0 || read_head1);
+
+  // The read enable is formed for both values of accept, which then selects
+  // one, so mac_tready passes only two gates on its way to the memory.
+  logic read_taken;
+  logic read_stalled;
+
+  assign read_taken   = (!held || release_beat) && (read_rest || read_head0 || (!read_rest && release_beat && held_first && head1_valid));
+  assign read_stalled = !held && (read_rest || read_head0);
+  assign read         = accept ? read_taken : read_stalled;
   assign row_freed  = read;
 
   always_ff @(posedge clk)
