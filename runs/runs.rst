@@ -1,0 +1,71 @@
+Runs
+====
+
+One row per run that decided something. Times are in ps at the slow corner;
+overflow, hold and DRC are given once a run reaches the stage that measures
+them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
+:doc:`bench_throughput`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - level
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells / area (um2)
+   * - ``build/flow/dre_lane`` first
+     - 7fd9437
+     - lane
+     - detailed placement
+     - -260.88
+     - -64,750
+     - not run
+     - not run
+     - not run
+     - 66,067 / 11,621 (synthesis)
+   * - ``build/flow/dre_record`` first
+     - 9f3fc36
+     - record
+     - detailed placement
+     - -423.51
+     - -72,106
+     - not run
+     - not run
+     - not run
+     - 48,234 / 9,302 (synthesis)
+   * - ``build/parser_flow_final``
+     - 30655f8
+     - lane
+     - detailed placement
+     - +34.40
+     - 0
+     - not run
+     - not run
+     - not run
+     - 62,013 / 11,127 (synthesis)
+   * - ``build/record_flow``
+     - 64a2223
+     - record
+     - detailed placement
+     - -193.75
+     - -48,039
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - ``build/record_flow_v9``
+     - 8119cb6
+     - record
+     - global placement
+     - -60.78
+     - -1,366
+     - not run
+     - not run
+     - not run
+     - 44,352 / 10,139 (synthesis)
