@@ -6,6 +6,7 @@ klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd png=FILE [-rd lefs="A 
 import glob
 import os
 import sys
+import tempfile
 
 import klayout.db as db
 import klayout.lay as lay
@@ -88,7 +89,7 @@ for instance in top.each_inst():
     counts["standard"] += 1
 
 # RENDER
-gds_path = os.path.splitext(png_path)[0] + ".boxes.gds"
+gds_path = os.path.join(tempfile.mkdtemp(), "boxes.gds")
 picture.write(gds_path)
 view = lay.LayoutView()
 view.load_layout(gds_path, True)

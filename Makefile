@@ -1,0 +1,102 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+OPENROAD ?= openroad
+
+export FLOW_HOME
+
+PARTITIONS = dre_lane dre_record
+LEVELS = $(PARTITIONS) dre_top
+
+# The platform config overwrites DONT_USE_CELLS, so the list goes on make's command line. It
+# adds DFFHQx4, which has no scan twin, to the platform's list. The HB delay cells stay barred
+# here and are freed only for hold repair, in the flow's hooks.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDFL* DFFL* DHL* DLL*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/build/flow/$(1) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+RESULTS = build/flow/$(1)/results/asap7/$(1)/base
+
+.PHONY: all synth floorplan place cts route final abstract ci-flow check-floorplan check-floorplan-faults clean-flow
+all: final-dre_top
+
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+cts: $(addprefix cts-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS))
+abstract: $(addprefix abstract-,$(PARTITIONS))
+
+# STAGES
+synth-%:
+	$(call ORFS,$*) synth
+
+floorplan-%:
+	$(call ORFS,$*) floorplan
+
+place-%:
+	$(call ORFS,$*) place
+
+cts-%:
+	$(call ORFS,$*) cts
+
+route-%:
+	$(call ORFS,$*) route
+
+final-%:
+	$(call ORFS,$*) finish
+
+# Each corner's view is written in a session of its own, since a session with several corners
+# gives every view the slow clock-to-output.
+abstract-%: final-%
+	$(call ORFS,$*) CORNERS=slow do-generate_abstract
+	$(call ORFS,$*) CORNERS=fast do-generate_abstract
+	$(call ORFS,$*) CORNERS=typical do-generate_abstract
+
+# The top places the partitions' abstracts.
+synth-dre_top: $(addprefix abstract-,$(PARTITIONS))
+
+# CHECKS
+# CI takes the main partition through placement and holds it to the floorplan and scan targets.
+ci-flow: place-dre_lane check-floorplan-dre_lane check-floorplan-faults-dre_lane
+
+check-floorplan: check-floorplan-dre_lane
+
+check-floorplan-%:
+	$(OPENROAD) -python -no_init -no_splash -exit scripts/check_floorplan.py \
+		--level $* --odb $(call RESULTS,$*)/3_place.odb
+
+# Each fault damages a copy of the placed database in memory. The named item must pass on the
+# clean database and fail on the damaged one.
+FLOORPLAN_FAULTS = macro_orientation:macro_pins_inward pin_side:pin_sides chain_break:chain utilization:utilization
+
+check-floorplan-faults: check-floorplan-faults-dre_lane
+
+check-floorplan-faults-%:
+	@mkdir -p build/flow_checks
+	-@$(OPENROAD) -python -no_init -no_splash -exit scripts/check_floorplan.py --level $* \
+		--odb $(call RESULTS,$*)/3_place.odb > build/flow_checks/$*_clean.log
+	@for fault in $(FLOORPLAN_FAULTS); do \
+		name=$${fault%%:*}; item=$${fault##*:}; \
+		if grep -q "^FAIL $$item" build/flow_checks/$*_clean.log; then \
+			echo "check_floorplan: $$item fails on the clean database, so fault $$name proves nothing"; exit 1; fi; \
+		if $(OPENROAD) -python -no_init -no_splash -exit scripts/check_floorplan.py --level $* \
+			--odb $(call RESULTS,$*)/3_place.odb --fault $$name > build/flow_checks/$*_$$name.log; then \
+			echo "check_floorplan: passed with fault $$name"; exit 1; fi; \
+		grep -q "^FAIL $$item" build/flow_checks/$*_$$name.log || { \
+			echo "check_floorplan: fault $$name did not fail $$item"; exit 1; }; \
+		echo "check_floorplan: fault $$name fails $$item as it must"; \
+	done
+
+# ORFS tracks the RTL and the config but not the hooks, so a changed hook needs a clean level.
+clean-%:
+	$(call ORFS,$*) clean_all
+
+clean-flow:
+	rm -rf build/flow
+
+include mk/checks.mk mk/ci.mk
