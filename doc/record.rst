@@ -28,7 +28,7 @@ Every flop sits behind the root clock gate (``dre_clock_gate``, enable
      - context read, rebuild and write back, register slot, running stamp
    * - release buffer
      - ``dre_record_release.sv``
-     - packet memory, 32 descriptors, release compare, MAC output register
+     - packet memory, 32 descriptors, release compare, skid and MAC output registers
 
 Row buffer and credits
 ----------------------
@@ -88,7 +88,12 @@ descriptor of a block. It also carries what the aligner checks on a first
 beat: the row after the first row, whether the packet fits in one beat, and
 the end of the first beat's words. The queue entry at the write pointer is
 loaded in every cycle in which a push could happen, so its enable does not
-wait for the walker's decision. A drop descriptor carries only the row up to
+wait for the walker's decision. The fields that the aligner's decision reads
+(drop, rows, word, one-beat flag, end word and beats) are also copied into
+head registers, loaded with the entry that is the head after each edge, so
+the decision starts at flops rather than behind the read pointer's select.
+While the queue is empty the head registers take the values being written,
+because a pushed entry becomes the head at the same edge. A drop descriptor carries only the row up to
 which the rows are freed, and clears the contexts when it is the first of its
 block.
 
@@ -187,13 +192,18 @@ halves, and the result for the new head is taken when the previous head
 leaves, so back-to-back one-beat packets go out one per cycle.
 
 The packet memory's read port holds its data until the next read, and serves
-as the stage in front of the output register. The head packet's first row is
-read as soon as the row before it leaves, and waits there for its release.
-Because the read enable depends on whether the output register is free, it is
-formed both for a beat taken and for a beat held, and ``mac_tready`` selects
-one, so it reaches the memory's read enable through two gates. This is the
-only input that is not captured by a flop first, and its budget at the
-partition pin must leave room for that path.
+as the stage in front of a one-beat skid register and the output register.
+The head packet's first row is read as soon as the row before it leaves the
+read port, and waits there for its release. A released beat leaves the read
+port whenever the skid register is empty. It goes into the output register
+when that register is free or its beat is taken, and into the skid register
+otherwise, and the output register takes the skid register's beat first. The
+read enable therefore depends only on flops (the read port's and the skid
+register's occupancy and the release result), and the read port and the skid
+register together keep the port at one beat per cycle after a stall.
+``mac_tready`` only enables the output register and decides whether the
+skid register stays full. It is the only input that is not captured by a flop
+first.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +233,10 @@ The output register carries one AXI4-Stream beat with ``tkeep``, ``tlast`` and
 In a core reset a frame that the MAC has already started is closed by one beat
 with ``tlast`` and ``tuser`` set and one byte kept, which is held until
 ``mac_tready``, also after the reset. A first beat that was not taken is
-withdrawn. ``sts_packet`` is not pulsed for the closing beat.
+withdrawn, and a beat in the skid register or the read port is discarded. The
+output register loads in every cycle in which it may, so ``mac_tdata`` is
+undefined while ``mac_tvalid`` is low. ``sts_packet`` is not pulsed for the
+closing beat.
 
 Timing
 ------
@@ -249,11 +262,13 @@ deep decisions were moved off those selects:
   pointer) take an enable that does not depend on the decision.
 - The 64-bit stamp add and the 64-bit release compare are each split into
   32-bit halves over two stages.
-- ``mac_tready`` drives the output register enable and the packet memory's
-  read enable directly. A row or descriptor freed by a read is registered in
-  the aligner and added to its space counter in the next cycle, where the
-  room check adds it as well, so the aligner sees the same counts as with an
-  immediate update.
+- ``mac_tready`` passes one gate to the enables of the output register
+  (about 600 flops) and to the skid register's valid flop. The packet memory
+  read and the head registers do not depend on it.
+- A row or descriptor freed by a read is registered in the aligner and added
+  to its space counter in the next cycle, where the room check adds it as
+  well, so the aligner sees the same counts as with an immediate update and
+  the release side stays out of its decision.
 
 Status
 ------
@@ -273,16 +288,16 @@ Storage
      - flops
    * - row buffer (12 rows of 512 data, 64 stamp, 5 flag bits, 80 header check bits)
      - 7,932
-   * - descriptor queue (4 entries)
-     - 316
+   * - descriptor queue (4 entries and the head registers)
+     - 342
    * - walker state and the two one-hot header selects
      - about 210
    * - aligner beat register, state and one-hot window selects
      - about 900
    * - context pipeline (write stage, done register, valid bits, register data)
      - about 1,300
-   * - release descriptors (32 of 77 bits), head registers, output register
-     - about 3,300
+   * - release descriptors (32 of 77 bits), head registers, skid register, output register
+     - about 3,820
 
 Limits
 ------

@@ -135,9 +135,11 @@ module dre_record_release (
 
   // ROW READER
   // The memory's read port holds its data until the next read, so it is the
-  // stage in front of the output register. The head packet's first row waits
-  // there for its release. mac_tready reaches the read enable through a few
-  // gates, so a stalled beat is never overwritten.
+  // stage in front of the skid register. The head packet's first row waits
+  // there for its release. A released beat leaves the read port whenever the
+  // skid register is empty, into the output register if the MAC takes a
+  // beat and into the skid register otherwise, so the read enable depends
+  // on flops only.
   logic       held;
   logic       held_first;
   logic       held_last;
@@ -148,31 +150,20 @@ module dre_record_release (
   logic       rest_error_flag;
   logic       head_read;        // head 0's first row has been read
   logic [5:0] read_row;
-  logic       accept;
-  logic       release_beat;
-  logic       move;
+  logic       skid_valid;
+  logic       leave;
   logic       read_rest;
   logic       read_head0;
   logic       read_head1;
   logic       read;
 
-  assign accept       = !mac_tvalid || mac_tready;
-  assign release_beat = held && (!held_first || ready);
-  assign move         = release_beat && accept;
-  assign advance      = move && held_first;
+  assign leave   = held && (!held_first || ready) && !skid_valid;
+  assign advance = leave && held_first;
 
   assign read_rest  = rest_beats != 6'd0;
   assign read_head0 = !read_rest && head0_valid && !head_read;
   assign read_head1 = !read_rest && advance && head1_valid;
-
-  // The read enable is formed for both values of accept, which then selects
-  // one, so mac_tready passes only two gates on its way to the memory.
-  logic read_taken;
-  logic read_stalled;
-
-  assign read_taken   = (!held || release_beat) && (read_rest || read_head0 || (!read_rest && release_beat && held_first && head1_valid));
-  assign read_stalled = !held && (read_rest || read_head0);
-  assign read         = accept ? read_taken : read_stalled;
+  assign read       = (!held || leave) && (read_rest || read_head0 || read_head1);
   assign row_freed  = read;
 
   always_ff @(posedge clk)
@@ -184,7 +175,7 @@ module dre_record_release (
     end else begin
       if (read)
         held <= 1'b1;
-      else if (move)
+      else if (leave)
         held <= 1'b0;
       if (read && read_rest)
         rest_beats <= rest_beats - 6'd1;
@@ -244,18 +235,58 @@ module dre_record_release (
     );
   end
 
+  // SKID REGISTER
+  // It is loaded with every beat that leaves the read port, and it counts as
+  // full only when the output register did not take that beat.
+  logic         accept;
+  logic [511:0] skid_data;
+  logic         skid_first;
+  logic         skid_last;
+  logic [6:0]   skid_bytes;
+  logic         skid_error_flag;
+
+  assign accept = !mac_tvalid || mac_tready;
+
+  always_ff @(posedge clk)
+    if (rst)
+      skid_valid <= 1'b0;
+    else
+      skid_valid <= !accept && (skid_valid || leave);
+
+  always_ff @(posedge clk)
+    if (leave) begin
+      skid_data       <= read_data;
+      skid_first      <= held_first;
+      skid_last       <= held_last;
+      skid_bytes      <= held_bytes;
+      skid_error_flag <= held_error_flag;
+    end
+
   // OUTPUT REGISTER
   // The control flops here have no plain reset, because a frame cut by a
   // core reset must still be closed. A beat that continues a started frame
   // becomes one closing beat with tlast and tuser, held until mac_tready,
   // also after the reset. A first beat that was not taken is withdrawn.
+  // mac_tready only enables this register, which loads whenever it may, so
+  // the data under a low mac_tvalid is undefined.
   logic        mac_first;      // the beat on the port is a packet's first
   logic        mac_cut;        // the beat on the port closes a cut frame
+  logic        next_valid;
+  logic        next_first;
+  logic        next_last;
+  logic [6:0]  next_bytes;
+  logic        next_error_flag;
   logic [63:0] last_keep;
+
+  assign next_valid      = skid_valid || leave;
+  assign next_first      = skid_valid ? skid_first : held_first;
+  assign next_last       = skid_valid ? skid_last : held_last;
+  assign next_bytes      = skid_valid ? skid_bytes : held_bytes;
+  assign next_error_flag = skid_valid ? skid_error_flag : held_error_flag;
 
   always_comb
     for (int i = 0; i < 64; i++)
-      last_keep[i] = 7'(i) < held_bytes;
+      last_keep[i] = 7'(i) < next_bytes;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -265,20 +296,18 @@ module dre_record_release (
       mac_tkeep  <= 64'd1;
       mac_first  <= 1'b0;
       mac_cut    <= 1'b1;
-    end else if (move) begin
-      mac_tvalid <= 1'b1;
-      mac_tlast  <= held_last;
-      mac_tuser  <= held_last && held_error_flag;
-      mac_tkeep  <= held_last ? last_keep : '1;
-      mac_first  <= held_first;
+    end else if (accept) begin
+      mac_tvalid <= next_valid;
+      mac_tlast  <= next_last;
+      mac_tuser  <= next_last && next_error_flag;
+      mac_tkeep  <= next_last ? last_keep : '1;
+      mac_first  <= next_first;
       mac_cut    <= 1'b0;
-    end else if (mac_tready) begin
-      mac_tvalid <= 1'b0;
     end
 
   always_ff @(posedge clk)
-    if (move)
-      mac_tdata <= read_data;
+    if (accept)
+      mac_tdata <= skid_valid ? skid_data : read_data;
 
   always_ff @(posedge clk)
     if (rst)
@@ -286,6 +315,6 @@ module dre_record_release (
     else
       sts_packet <= mac_tvalid && mac_tready && mac_tlast && !mac_cut;
 
-  assign busy = head0_valid || head1_valid || fetched != committed || held || read_rest || mac_tvalid;
+  assign busy = head0_valid || head1_valid || fetched != committed || held || read_rest || skid_valid || mac_tvalid;
 
 endmodule

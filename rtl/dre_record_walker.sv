@@ -268,17 +268,25 @@ module dre_record_walker (
   assign record_end_back = gap[2:0] == 3'd7 ? record_end - 9'd8 : record_end;
   assign start_end_word  = start_last ? record_end_back[4:0] : {2'd0, start_word} + 5'd8;
 
+  logic [4:0] new_row;
+  logic [4:0] new_row_b;
+  logic [5:0] new_beats;
+
+  assign new_row   = emit_drop ? walk : fill_row;
+  assign new_row_b = emit_drop ? walk_plus : fill_row_b;
+  assign new_beats = length[11:6] + {5'd0, length[5:0] != 6'd0};
+
   always_ff @(posedge clk)
     if (fill) begin
       entry_drop[queue_write]        <= emit_drop;
       entry_block_first[queue_write] <= block_start;
-      entry_row[queue_write]         <= emit_drop ? walk : fill_row;
-      entry_row_b[queue_write]       <= emit_drop ? walk_plus : fill_row_b;
+      entry_row[queue_write]         <= new_row;
+      entry_row_b[queue_write]       <= new_row_b;
       entry_word[queue_write]        <= start_word;
       entry_last[queue_write]        <= start_last;
       entry_end_word[queue_write]    <= start_end_word;
       entry_length[queue_write]      <= length;
-      entry_beats[queue_write]       <= {length[11:6]} + {5'd0, length[5:0] != 6'd0};
+      entry_beats[queue_write]       <= new_beats;
       entry_flow[queue_write]        <= flow;
       entry_error_flag[queue_write]  <= error_flag;
       entry_delta[queue_write]       <= walk_header[63:32];
@@ -298,35 +306,66 @@ module dre_record_walker (
         count <= count - 3'd1;
     end
 
+  // QUEUE HEAD
+  // The fields that the aligner's decision reads are copied into head
+  // registers, loaded with the entry that is the head after the edge, so the
+  // decision starts at flops and not behind the read pointer's select. An
+  // entry pushed into an empty queue becomes the head at the same edge, so
+  // the head takes the values being written whenever the queue is, or
+  // becomes, empty.
+  logic       head_drop;
+  logic [4:0] head_row;
+  logic [4:0] head_row_b;
+  logic [2:0] head_word;
+  logic       head_last;
+  logic [4:0] head_end_word;
+  logic [5:0] head_beats;
+  logic [1:0] queue_second;
+
+  assign queue_second = queue_read + 2'd1;
+
+  always_ff @(posedge clk)
+    if (queue_pop && count > 3'd1) begin
+      head_drop     <= entry_drop[queue_second];
+      head_row      <= entry_row[queue_second];
+      head_row_b    <= entry_row_b[queue_second];
+      head_word     <= entry_word[queue_second];
+      head_last     <= entry_last[queue_second];
+      head_end_word <= entry_end_word[queue_second];
+      head_beats    <= entry_beats[queue_second];
+    end else if (queue_pop || count == 3'd0) begin
+      head_drop     <= emit_drop;
+      head_row      <= new_row;
+      head_row_b    <= new_row_b;
+      head_word     <= start_word;
+      head_last     <= start_last;
+      head_end_word <= start_end_word;
+      head_beats    <= new_beats;
+    end
+
   always_comb begin
     queue_valid       = count != 3'd0;
-    queue_drop        = entry_drop[queue_read];
+    queue_drop        = head_drop;
     queue_block_first = entry_block_first[queue_read];
-    queue_row         = entry_row[queue_read];
-    queue_row_b       = entry_row_b[queue_read];
-    queue_word        = entry_word[queue_read];
-    queue_last        = entry_last[queue_read];
-    queue_end_word    = entry_end_word[queue_read];
+    queue_row         = head_row;
+    queue_row_b       = head_row_b;
+    queue_word        = head_word;
+    queue_last        = head_last;
+    queue_end_word    = head_end_word;
     queue_length      = entry_length[queue_read];
-    queue_beats       = entry_beats[queue_read];
+    queue_beats       = head_beats;
     queue_flow        = entry_flow[queue_read];
     queue_error_flag  = entry_error_flag[queue_read];
     queue_delta       = entry_delta[queue_read];
   end
 
   // NEXT WINDOW
-  // An entry pushed into an empty queue becomes the head at the same edge,
-  // so its window comes from the entry being written. A drop has no window,
-  // so the step decision is left out.
-  logic [1:0] queue_second;
-
-  assign queue_second = queue_read + 2'd1;
-
+  // A drop has no window, so the step decision is left out.
   always_comb begin
     if (count != 3'd0) begin
-      window_hold_row   = entry_row[queue_read][3:0];
-      window_hold_row_b = entry_row_b[queue_read][3:0];
-      window_hold_word  = entry_word[queue_read];
+      window_hold_row   = head_row[3:0];
+      window_hold_row_b = head_row_b[3:0];
+      window_hold_word  = head_word;
     end else begin
       window_hold_row   = fill_row[3:0];
       window_hold_row_b = fill_row_b[3:0];
