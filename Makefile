@@ -57,8 +57,19 @@ abstract-%: final-%
 	$(call ORFS,$*) CORNERS=fast do-generate_abstract
 	$(call ORFS,$*) CORNERS=typical do-generate_abstract
 
-# The top places the partitions' abstracts.
+# Early views of a partition from an earlier stage (VIEW_SOURCE, a placed or floorplanned
+# database), so that the top's early checks can run before the partitions are finished.
+VIEW_SOURCE ?= 3_place
+views-%:
+	$(call ORFS,$*) ABSTRACT_SOURCE=$(VIEW_SOURCE) CORNERS=slow do-generate_abstract
+	$(call ORFS,$*) ABSTRACT_SOURCE=$(VIEW_SOURCE) CORNERS=fast do-generate_abstract
+	$(call ORFS,$*) ABSTRACT_SOURCE=$(VIEW_SOURCE) CORNERS=typical do-generate_abstract
+
+# The top places the partitions' abstracts. Its netlist alone needs none of their views.
 synth-dre_top: $(addprefix abstract-,$(PARTITIONS))
+
+netlist-%:
+	$(call ORFS,$*) $(CURDIR)/$(call RESULTS,$*)/1_2_yosys.v
 
 # CHECKS
 # CI takes the main partition through placement and holds it to the floorplan and scan targets.

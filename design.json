@@ -84,7 +84,9 @@
   "model": "model/dre_model.py",
   "macros": [
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "dre_lane",
+    "dre_record"
   ],
   "platform": "asap7",
   "flow": {

@@ -10,13 +10,14 @@ block-order, DMA and register rules, which the first fixes had changed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 40 8 32 16
+   :widths: 4 34 7 28 17 10
 
    * - case
      - failing case
      - severity
      - fix
      - covered by
+     - result
    * - 1
      - At 16 bytes a write, a sequence of L bytes takes ceil(L/16) cycles. A
        66-byte frame breaks into sequences of 8 to 24 bytes and decodes at about
@@ -28,16 +29,19 @@ block-order, DMA and register rules, which the first fixes had changed.
        puts a literal run and its match in one write, and a second short
        sequence too when both fit.
      - ``+test=workload``, with the total and each lane's rate
+     - run, passed (58,207)
    * - 2
      - After writes of 3, 4 and 16 bytes and two more, a match at offset 55
        reads a word five writes old from the bank, at the same edge at which an
-       older write still lands in it. The memory returns unknown data.
+       older write still lands in it. A bank returns unknown data there.
      - high
      - The hazard is taken per word. The lane keeps the last 64 written bytes by
        position and takes every source byte within 64 bytes of the write pointer
        from them, so no word is read at the edge where it is written.
      - ``+test=history``, short sequences followed by matches at every offset
-       from 1 to 80, with the memory model returning the inverted word on such a read
+       from 1 to 80, with the memory model returning the stored word inverted
+       on such a read and printing a line
+     - run, passed
    * - 3
      - 66-byte frames need two MAC beats but arrive 1.73 cycles apart at line
        rate. The backlog grows 0.27 cycle a frame until the four-cycle release
@@ -49,6 +53,7 @@ block-order, DMA and register rules, which the first fixes had changed.
        not promised for 65 to 127-byte frames.
      - ``+test=stalls``, a burst of back-to-back small frames under a release
        latency assertion, and long MAC stalls
+     - run, passed
    * - 4
      - A 3,056-byte block ends 48 bytes into row 47. Draining 64 rows wastes 17
        of them, and draining 48 sends 16 stale bytes that the record parser
@@ -57,6 +62,7 @@ block-order, DMA and register rules, which the first fixes had changed.
      - The lane passes the decoded length. The top drains ceil(length/64) rows
        and marks the last with ``drain_last`` and its valid byte count.
      - ``+test=lengths``, blocks of every length in 8-byte steps modulo 64
+     - run, passed
    * - 5
      - Block 9 fails its CRC and is skipped. Its stamp deltas are lost, so every
        later packet leaves early, and flows with a packet in block 9 rebuild all
@@ -67,6 +73,7 @@ block-order, DMA and register rules, which the first fixes had changed.
        cleared context.
      - ``+test=errors``, CRC and offset errors in mid-stream, every later packet
        checked against the model
+     - run, passed
    * - 6
      - A core reset alone while the DMA holds the last beat of an old block.
        After the reset that beat is taken first, lane 2 fails it, the top skips
@@ -78,6 +85,7 @@ block-order, DMA and register rules, which the first fixes had changed.
        core reset is closed with ``mac_tuser``.
      - ``+test=core_reset``, a reset in each cycle of a block transfer and of a
        MAC frame
+     - run, passed
    * - 7
      - A core reset alone while the core answers a register read clears the
        acknowledge and read data in the middle of the crossing. The host takes
@@ -87,6 +95,7 @@ block-order, DMA and register rules, which the first fixes had changed.
        stable data. A new access waits until the core reset has ended.
      - ``+test=core_reset``, ``+test=reg_reset`` and ``+test=both_resets``, a
        reset in each cycle of a register read and write
+     - all three run, passed
    * - 8
      - With the root clock gates closed at idle, a core reset reaches no flop.
        Inferred gates have their test enable tied low, so shift misses their
@@ -98,6 +107,7 @@ block-order, DMA and register rules, which the first fixes had changed.
        that holds packets counts as busy.
      - ``+test=idle``, a reset after idle with the gates closed and a release
        after a long idle, and the scan shift simulation through every chain
+     - ``+test=idle`` run, passed; scan shift simulation not run
    * - 9
      - A register write to flow 7's context lands between a packet's context
        read and its write back. The result matches neither order of the two.
@@ -107,6 +117,7 @@ block-order, DMA and register rules, which the first fixes had changed.
        committed in one slot.
      - ``+test=registers``, context writes and reads interleaved with packets of
        the same flow
+     - run, passed
    * - 10
      - The banks' typical-only view asks 50 ps of hold at every corner. Some
        10,000 bank input pins need about two buffers each, about 20,500 cells
@@ -116,6 +127,7 @@ block-order, DMA and register rules, which the first fixes had changed.
        and the HB delay cells are freed for hold repair. ``LANE_BYTES`` is set
        after a trial placement with hold repair.
      - the trial placement's hold buffer count, recorded in ``runs/``
+     - not run
    * - 11
      - The plan took 56,000 per kcycle as enough whatever ``LANE_BYTES`` is. At
        16 the drain's and the MAC's peak of 64 B per cycle leaves no headroom.
@@ -125,6 +137,7 @@ block-order, DMA and register rules, which the first fixes had changed.
        width is not the sustained figure, since a width of 14 can't sustain 14
        with any sequence overhead.
      - ``+test=workload``
+     - run, passed (58,207)
    * - 12
      - The requirements describe blocks on one stream dealt out by the
        dispatcher, but the plan needs the DMA to interleave four open blocks by
@@ -136,12 +149,15 @@ block-order, DMA and register rules, which the first fixes had changed.
        one lane's rate. The alternative, 64 beats of buffer in each lane, is
        beyond the memories.
      - ``+test=inorder``, checked for correct output
+     - run, passed
    * - 13
      - A corridor 45 um high carries about 1,200 east-west wires, but M4 and M6
        give about 1,160 tracks there after straps and the stock adjustment.
      - medium
-     - The corridor is about 65 um high and the die about 425 um by 265 um.
+     - The corridor is 64.8 um high. The die, first estimated at 425 um by
+       265 um, is 509.328 um by 315.36 um in :doc:`floorplan`.
      - the top's global route, with its congestion map in ``runs/``
+     - not run
    * - 14
      - The lane banks draw 1.6 W/mm2. At that density the drop from the bumps
        alone reads 1.3% to 2.7% at the top, against a planned top share of
@@ -150,6 +166,7 @@ block-order, DMA and register rules, which the first fixes had changed.
      - The drop is divided as 0.5% in each partition and 2.5% at the top.
        Bumps are modelled as pad footprints on the M9 straps.
      - the ``ir`` check at every level
+     - not run
    * - 15
      - Block E is lost and block E + 4 reaches its lane. The top waits for E
        on that lane for ever, and every later block stalls behind it.
@@ -157,8 +174,9 @@ block-order, DMA and register rules, which the first fixes had changed.
      - A good block ahead of E means block E was lost. The top counts it in
        ``COUNT_LOST``, advances E and keeps the offer. The ``SKIP`` command
        advances E when no later block will come, as at the end of a recording.
-     - ``+test=errors``, a block missing in mid-stream and one missing at the
-       end, cleared by ``SKIP``
+     - ``+test=errors``, a block missing in mid-stream, and
+       ``+test=registers``, a block withheld and passed over with ``SKIP``
+     - both run, passed
    * - 16
      - The DMA sends a beat for lane k in the cycle in which
        ``dma_lane_ready[k]`` falls, and another before it has reacted, into a
@@ -169,8 +187,10 @@ block-order, DMA and register rules, which the first fixes had changed.
      - Up to two beats may follow the fall of ``dma_lane_ready[k]``, and it is
        deasserted while the lane still has room for them. A beat outside the
        rule is dropped and counted in ``COUNT_OVERRUN``.
-     - ``+test=stalls`` and ``+test=workload``, with a DMA that uses both beats
-       of slack and ``COUNT_OVERRUN`` checked at 0
+     - ``+test=workload`` and ``+test=stalls``, with a DMA that uses both beats
+       of slack and ``COUNT_OVERRUN`` checked at 0, and ``+test=errors``, with
+       four beats outside the rule counted
+     - all three run, passed
    * - 17
      - The expected sequence number has no defined start. After a core reset or
        at a new replay, the first blocks are taken as stale or as lost depending
@@ -179,8 +199,10 @@ block-order, DMA and register rules, which the first fixes had changed.
      - The controller loads ``EXPECTED_SEQ`` before each replay and after each
        core reset. The DMA discards blocks older than E, including one that a
        reset cut part way.
-     - ``+test=core_reset``, a reload after the reset with older blocks left in
-       the stream, and every run loads ``EXPECTED_SEQ`` before its first beat
+     - ``+test=core_reset``, a restart after each reset, and
+       ``+test=registers``, ``EXPECTED_SEQ`` loaded two behind and one ahead;
+       every run loads ``EXPECTED_SEQ`` before its first beat
+     - both run, passed
    * - 18
      - A register access to a context waits behind packets that are stalled in
        the context pipeline by a stopped MAC or a replay time far behind, and
@@ -189,11 +211,20 @@ block-order, DMA and register rules, which the first fixes had changed.
      - Packets enter the context pipeline only once their space in the release
        buffer is reserved, and a register access gets a slot within 64 cycles
        whatever the MAC and the replay time do.
-     - ``+test=registers``, context accesses with the MAC stopped and the replay
-       time behind, each completed within the bound
+     - ``+test=registers``, a context access with the MAC stalled and the
+       release buffer full, acknowledged within 72 ``core_clk`` cycles; a
+       replay time held behind is not tried on its own
+     - run, passed
 
-None of these runs has been made yet. The testbench runs come with the RTL and
-the testbench. The hold buffer count needs the trial placement with hold
-repair, the congestion map the top's global route, and the ``ir`` check each
-level's routed layout, so they are named here and made later. Each result goes
-into ``runs/`` when it exists.
+Every bench run of ``design.json`` (the eleven named above and
+``+test=smoke``) has been run on the RTL of commit 8119cb6 with ``signoff run
+signoff/dre_top.toml --only bench``, and all twelve pass. The figure of cases
+1 and 11 is recorded in :doc:`workload`.
+
+Three flow runs have not been run yet: the hold buffer count after a trial
+placement with hold repair (case 10), the top's global route with its
+congestion map (case 13) and the ``ir`` check of each level's routed layout
+(case 14). The one hold repair so far, after the lane's stock clock tree in
+lane run 6 of :doc:`floorplan`, did not count its buffers. The scan shift
+simulation of case 8 waits for the top's chains, which are not stitched yet.
+Each result goes into ``runs/`` when it exists.

@@ -15,6 +15,10 @@ other buffer.
      - contents
    * - ``dre_lane.sv``
      - partition top: root clock gate, reset capture, instances, ``sts_busy``
+   * - ``dre_lane_fifo.sv``
+     - input FIFO of eight beats in flops
+   * - ``dre_lane_parser.sv``
+     - block header, sequence walk and checks, op planning
    * - ``dre_lane_copy.sv``
      - copy engine, history, bank read and write ports
    * - ``dre_lane_rotate.sv``
@@ -73,6 +77,47 @@ the same op. A long match is cut into ops of W bytes with the same offset.
 The source of a match byte written at position q is q - offset, so a match
 whose offset is under W repeats its pattern within the op. The parser checks
 offsets and lengths, and after an error it writes nothing more of the block.
+
+Parser
+------
+
+The parser reads compressed beats from the input FIFO and issues at most one op
+a cycle. Five registered steps run at the same time:
+
+- The window holds two consecutive beats of the current block. Beats of the
+  next block enter only after the block has sent its ``op_last`` and taken its
+  last beat.
+- The scanner walks the sequence headers. The block header and the first
+  sequence header are read at their fixed places in beat 0. Every later 4-byte
+  header, at any byte position of the window, is read into a register in one
+  cycle and stepped over in the next, so the byte-variable read and the add
+  that finds the next header are in different cycles.
+- The checker tests each header against ``compressed_length``,
+  ``decoded_length`` and the bytes decoded so far, and puts good sequences into
+  a four-entry queue.
+- The planner cuts the head of the queue into ops of at most W bytes. When the
+  head's remainder fits in an op, the whole next sequence joins it if both fit
+  in W bytes.
+- The extraction step takes 20 bytes from the window at the planned position.
+  ``op_literal`` is the literals of A followed by those of B, which start 4
+  bytes later because B's header lies between them.
+
+The planner must know whether the next sequence joins before it sends the
+head's last op. The next sequence can rule out the join while it is still in
+the checker, so the two-cycle walk does not hold back that op, and the ops are
+the same as with a walk of one header a cycle.
+
+The walk sets the rate for short sequences. Each sequence takes at least two
+cycles, so a run of sequences of 16 bytes or less decodes at most W bytes every
+two cycles. A sequence of more than 16 bytes needs two ops or more and keeps
+pace, as every sequence of the sustained workload does. About four to five
+cycles are lost between blocks (``runs/bench_throughput.rst``).
+
+An error stops the ops of the block at once. After an offset error the scanner
+goes on walking, so that a later length error is still found and the higher
+code is reported. The block then ends with an ``op_last`` that carries no bytes
+and holds ``op_error``. An op with no bytes is dropped unless it carries
+``op_last``.
 
 Block buffers
 -------------
@@ -209,7 +254,8 @@ At the edge where C1 of a write starts, the write three places ahead writes its
 bank words. Its bytes lie at most n' + 32 bytes behind the write pointer, and
 its first word starts at most 39 + n' bytes back. A far read ends at least
 42 + n' bytes back, so no bank word is read at the edge where it is written.
-The memory model stops the simulation if that ever happens.
+If it ever is, the memory model returns the stored word inverted and prints a
+line, so the bench sees wrong data.
 
 Split ops
 ~~~~~~~~~

@@ -39,9 +39,15 @@ blocks to the lanes, drains them in order and holds the registers.
      - 20,000
      - 8 x ``fakeregfile_64x64``, 4 x ``fakeregfile_128x64``
 
-That is 126,000 cells and 76 macros. Every level has its own sign-off
-configuration (``signoff/dre_top.toml``, ``signoff/dre_lane.toml``,
-``signoff/dre_record.toml``), and revision B has its own beside them.
+That is 126,000 cells and 76 macros. The syntheses so far lie far above this
+plan. The lane maps to 62,013 cells and the record partition to 44,352
+(``runs/first_synthesis.rst``), and to 46,059 once it had the skid register of
+its MAC output (run ``build/record_flow_w1``). The planned total is therefore
+not met, and it stays open.
+
+Every level has its own sign-off configuration (``signoff/dre_top.toml``,
+``signoff/dre_lane.toml``, ``signoff/dre_record.toml``), and revision B has its
+own beside them.
 
 Data flow
 ---------
@@ -100,8 +106,11 @@ set once, before RTL freeze, in this order:
    sustain 14, so in practice the choice lies between 15 and 16.
 #. Size. For each width left, the first synthesis and a trial placement with
    hold repair give the placed cells of every level, and we keep the width whose
-   total comes nearest to 126,000. These runs and the choice are recorded in
-   ``runs/``.
+   total comes nearest to 126,000.
+
+The workload rules out 14 and 15 (13.20 and 14.49 B per cycle derived, and the
+measured rate lies about 6% under the derived one), so the width is 16 and the
+size step has no choice left. ``runs/first_synthesis.rst`` records this.
 
 No logic is added or removed to reach a cell count. Hold repair is counted
 because the banks' typical-only view asks 50 ps of hold at every corner, which
@@ -161,7 +170,8 @@ The lane's notes are in :doc:`lane`. In summary:
 - The input FIFO holds 8 beats and reports each entry it frees on ``in_pop``.
 - The parser cuts the sequences into writes of at most ``LANE_BYTES`` bytes in
   output order, each holding up to two sequences, and checks offsets and
-  lengths.
+  lengths. It takes two cycles for each sequence header, so runs of sequences
+  of 16 bytes or less decode more slowly.
 - The copy engine is the critical loop. It runs from a bank read through a
   24-byte rotate and bypass select into the write ports, in four stages (source
   address, bank read with rotate and select, align with byte masks, registered
@@ -169,9 +179,9 @@ The lane's notes are in :doc:`lane`. In summary:
 - The hazard is per word, because after short writes a word can still be in the
   pipeline five or more writes later. The lane keeps the last 64 written bytes
   by position and serves every source byte within 64 bytes of the write pointer
-  from them. No bank word is read at the edge where it is written, and the
-  memory model returns the stored word inverted if it is, so the bench sees
-  wrong data (``+test=history``).
+  from them. No bank word is read at the edge where it is written. If one
+  is, the memory model returns the stored word inverted and prints a line, so
+  the bench sees wrong data (``+test=history``).
 - The CRC-32 takes the written 8-byte words in order, two a cycle at most.
 - A drain read returns a row ``LANE_DRAIN_LATENCY`` (3) cycles later.
 
@@ -195,6 +205,10 @@ The record partition's notes are in :doc:`record`. In summary:
 - The release buffer is eight 64 x 64 banks as 64 rows of 64 bytes. The release
   compare is pipelined, and the head packet's first row is read ahead so the
   release does not wait on the memory.
+- A one-beat skid register stands between the release buffer's read port and
+  the MAC output register. ``mac_tready`` reaches only the output register's
+  enable and the skid register's valid flop, and the port still sends one beat
+  per cycle after a stall.
 - A frame cut by a core reset is closed with ``mac_tuser`` on its last beat.
 
 Top
@@ -211,9 +225,10 @@ lane rows.
   credits. It marks a block's first and last rows and the valid bytes of the
   last.
 - The drain chain is one registered 512-bit mux stage at each lane pair, so a
-  single bus reaches the record partition. ``DRAIN_CREDITS`` covers the chain's
-  round trip, from a drain read through the lane's latency and the chain stages
-  to the credit's return, because the MAC side can be slower than the drain.
+  single bus reaches the record partition. ``DRAIN_CREDITS`` (12) covers the
+  chain's round trip of 10 to 12 cycles, from a drain read through the lane's
+  latency, the chain stages and the record partition's input buffer to the
+  credit's return. Credits are needed because the MAC side can be slower than the drain.
 - The register block holds the registers and counters on ``core_clk``. The
   request and acknowledge of the ``reg_clk`` handshake cross through plain-flop
   synchronizers, with address, data and read data held stable across the
@@ -528,22 +543,23 @@ is vertical.
 Floorplan
 ---------
 
-The die is a landscape rectangle near 1.6:1, about 425 um by 265 um as a first
-estimate. It is derived again from the cell areas of the first synthesis and
-fixed at RTL freeze. :doc:`floorplan` holds the derivation.
+The die is 509.328 um by 315.36 um (1.615:1). :doc:`floorplan` derives it from
+the synthesized and placed sizes of the partitions, which are far above the
+plan's cells, and it is fixed at RTL freeze.
 
-- The lanes form two rows of two, about 150 um by 100 um each at 50%
+- The lanes form two rows of two, 206.928 um by 120.96 um each at 50%
   utilization. Lanes 0 and 1 are placed R0 above the corridor with their pins on
   the south edge, and lanes 2 and 3 mirrored about the x axis below it with
   their pins on the north edge, so every lane's pins face the corridor. Each
   lane's sixteen banks sit in two groups of eight, one per buffer, around the
   copy engine.
-- The corridor is top logic about 65 um high, carrying the DMA bus, the drain
+- The corridor is top logic 64.8 um high, carrying the DMA bus, the drain
   bus and the ``cfg_``, ``sts_`` and ``ctx_`` wires east on M2, M4 and M6.
-- The record partition is a strip on the east edge, about 50 um wide at 54%,
-  with the release buffer toward the MAC pins and the contexts toward the drain
-  input.
-- Plain channels between partitions are at most 12 um wide.
+- The record partition is a strip on the east edge, 73.872 um by 306.72 um at
+  54%, with the release buffer toward the MAC pins and the contexts toward the
+  drain input.
+- Plain channels between partitions are at most 12 um wide. The floorplan uses
+  6.48 um.
 
 Revision B
 ----------
@@ -600,6 +616,8 @@ Targets
      - at most 4% of instances per partition
      - each ECO round's change list
 
-No figure has been measured yet. Each one is recorded in ``runs/`` with the run
-that made it, and figures that rest on the typical-only memory view are marked
-as estimates.
+Only the throughput has been measured so far, 58,207 in the bench run
+``+test=workload`` (:doc:`workload`). The cells have reached synthesis (see
+`Levels`_), and the other targets wait for placement, routing and sign-off.
+Each figure is recorded in ``runs/`` with the run that made it, and figures
+that rest on the typical-only memory view are marked as estimates.

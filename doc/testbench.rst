@@ -244,11 +244,10 @@ Limits
   context and packet memory that the same reset has made unreachable.
 - The replay time is reloaded, lower, after a core reset between cases of one
   run.
-- From a random start (``+verilator+rand+reset+2``), seeds 1, 3 and 5 stop in
-  the same-edge check of the ``fakeregfile_64x64`` model at the first, second or
-  third edge, before the core reset can act. The run uses seed 2, which passes,
-  and the check has to be settled in the memory model, since no RTL can order
-  the macro's ports before its reset has acted.
+- The both_resets run starts from a random state with seed 2 only. With seeds
+  1, 3 and 5 the memory models once stopped on a same-edge read before the core
+  reset could act; they now return the inverted word and print a line instead,
+  but the other seeds have not been run again.
 
 Building
 --------

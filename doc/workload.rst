@@ -37,7 +37,7 @@ order shuffled per group. Each size keeps sending frames of one flow for a
 train, whose length is drawn uniformly from the range above, and then moves to a
 flow of that size drawn uniformly (it may be the same one). The draws come from
 Python's ``random.Random(400)`` in the order of ``capture()``. The workload has
-44 groups, so 528 frames.
+176 groups, so 2,112 frames.
 
 A frame is stored without its FCS, which the MAC adds. Frame n of flow i
 (counting from 0) contains, with multi-byte fields in network order:
@@ -81,7 +81,7 @@ Stamps are in nanoseconds. The first frame follows a running stamp of
 0xFFFFF000, so the stamps carry into bit 32 after about 4 us. Each frame's
 delta is its wire time at 400 Gb/s, ceil((frame + 24) x 8 / 400), plus an idle
 gap that is 0 for half the frames and 1 to 24 ns otherwise. The link load is
-then about 54%. Frames 96, 193, 290 and so on (every 97th) carry the capture
+then about 55%. Frames 96, 193, 290 and so on (every 97th) carry the capture
 error flag.
 
 Records and blocks
@@ -98,8 +98,8 @@ and a record never crosses a block. When the encoded block comes out longer
 than 4,096 bytes, its last record moves to the next block. The block's stamp is
 the stamp of the frame before its first record (0xFFFFF000 for the first
 block), and block n goes to lane
-n mod 4. The workload gives 53 blocks from sequence number 0, of 2,624 to
-4,080 decoded bytes (3,613 on average), 191,488 decoded bytes in all.
+n mod 4. The workload gives 212 blocks from sequence number 0, 53 a lane, of
+2,600 to 4,080 decoded bytes (3,613 on average), 765,952 decoded bytes in all.
 
 Encoder rule
 ------------
@@ -130,21 +130,21 @@ given):
      - B per op at 16
    * - plain greedy, shortest match 4
      - ``--minimum-match 4 --align 1``
-     - 124,121
-     - 64.8%
-     - 15.01
+     - 510,740
+     - 66.7%
+     - 14.99
    * - shortest match 16
      - ``--minimum-match 16 --align 1``
-     - 127,392
-     - 66.5%
+     - 523,861
+     - 68.4%
      - 15.42
    * - shortest match 16, cuts on whole ops (the rule)
      - none
-     - 127,464
-     - 66.6%
-     - 15.49
+     - 524,141
+     - 68.4%
+     - 15.50
 
-So the rule costs 3,343 bytes (2.7%) of compressed size against the plain
+So the rule costs 13,401 bytes (2.6%) of compressed size against the plain
 parse. Most of the compressed size is the first frame of each flow in a block,
 and the 1,500-byte frames are nearly always the first of their flow.
 
@@ -172,54 +172,56 @@ the record in which they start.
      - B per op at 15
      - B per op at 16
    * - 64
-     - 308
+     - 1,232
      - 72
-     - 1.60
-     - 36.2
-     - 5.40
-     - 12.28
-     - 12.80
-     - 13.34
+     - 1.62
+     - 36.6
+     - 5.41
+     - 12.22
+     - 12.76
+     - 13.30
    * - 576
-     - 176
+     - 704
      - 584
-     - 3.42
-     - 175.6
-     - 37.13
+     - 3.37
+     - 175.9
+     - 37.09
      - 13.32
-     - 14.60
-     - 15.73
+     - 14.61
+     - 15.75
    * - 1,500
-     - 44
+     - 176
      - 1,512
-     - 6.68
-     - 231.0
-     - 94.63
-     - 13.35
+     - 6.78
+     - 231.3
+     - 94.58
+     - 13.36
      - 14.98
-     - 15.98
+     - 15.99
    * - all
-     - 528
+     - 2,112
      -
      -
      -
      -
      - 13.20
      - 14.49
-     - 15.49
+     - 15.50
 
-The 1,390 sequences are 19 to 286 bytes long (median 129), and none is 16 bytes
+The 5,555 sequences are 17 to 288 bytes long (median 130), and none is 16 bytes
 or less, so the joining of two sequences in one op is never needed on this
 workload. It matters for streams from a plain encoder, and for the ``history``
-case.
+case. Every sequence also takes at least two ops, so the parser's header walk,
+which takes two cycles a sequence, keeps pace (see :doc:`lane`).
 
-With ``LANE_BYTES`` = 16 the lane needs 12,361 ops for 191,488 bytes, which is
-15.49 B per cycle and meets the required 14. The same stream gives 14.49 at 15
+With ``LANE_BYTES`` = 16 the lanes need 49,427 ops for 765,952 bytes, which is
+15.50 B per cycle and meets the required 14. The same stream gives 14.49 at 15
 and 13.20 at 14, so a width of 14 would miss the requirement. Note that the
 encoder's cuts are chosen for 16, which flatters the width of 16 slightly.
 
 Per lane, from ``python3 model/dre_model.py workload`` (which decodes
-``tests/cases/workload/dma.hex``):
+``tests/cases/workload/dma.hex``), with the rate that the bench run
+``+test=workload`` measured beside it:
 
 .. list-table::
    :header-rows: 1
@@ -227,42 +229,63 @@ Per lane, from ``python3 model/dre_model.py workload`` (which decodes
    * - lane
      - blocks
      - decoded bytes
+     - sequences
      - ops at 16
      - B per op
+     - measured B per kcycle
    * - 0
-     - 14
-     - 51,464
-     - 3,332
-     - 15.45
+     - 53
+     - 193,464
+     - 1,447
+     - 12,509
+     - 15.47
+     - 14,702
    * - 1
-     - 13
-     - 46,656
-     - 3,008
-     - 15.51
+     - 53
+     - 191,544
+     - 1,357
+     - 12,338
+     - 15.52
+     - 14,556
    * - 2
-     - 13
-     - 44,480
-     - 2,884
-     - 15.42
+     - 53
+     - 191,912
+     - 1,378
+     - 12,377
+     - 15.51
+     - 14,584
    * - 3
-     - 13
-     - 48,888
-     - 3,137
-     - 15.58
+     - 53
+     - 189,032
+     - 1,373
+     - 12,203
+     - 15.49
+     - 14,365
 
-Four lanes at 15.49 give 62.0 B per cycle. One transfer a cycle on each path
+Four lanes at 15.50 give 62.0 B per cycle. One transfer a cycle on each path
 carries, for this workload:
 
-- the DMA input, 95.0 decoded bytes per beat (66.6% compressed);
+- the DMA input, 92.4 decoded bytes per beat (68.4% compressed);
 - the drain, 63.6 decoded bytes per row, because the last row of a block is
   part full;
 - the MAC, 65.0 decoded bytes per beat.
 
-The drain is the nearest limit, and it stays above the lanes' 62.0, so we
-expect ``decoded_bytes_per_kcycle`` near 62,000 less the start and the end of
-the run, against the required 56,000.
+The drain is the nearest limit, and it stays above the lanes' 62.0, so the
+derivation puts ``decoded_bytes_per_kcycle`` near 62,000 less the start and the
+end of the run, against the required 56,000.
 
 The op count leaves out whatever the lane spends per block beyond its ops (the
 header, and an ``op_last`` without bytes). One such cycle per block would give
-12,414 cycles and 15.43 B per cycle. It also leaves out input FIFO stalls and
-the order of the drain. The testbench run measures the whole engine.
+49,639 cycles and 15.43 B per cycle. It also leaves out input FIFO stalls, the
+order of the drain and the start of the run, where the first row drains only
+after the first block has decoded.
+
+Measured rate
+-------------
+
+The bench run ``+test=workload`` (``signoff run signoff/dre_top.toml --only
+bench``, RTL of commit 8119cb6) measures 58,207 decoded bytes per kcycle, with
+the lanes at 14,702, 14,556, 14,584 and 14,365. That is 4% above the required
+56,000 and 6% under the derived 62.0 B per cycle. Every lane stays above 14 B
+per cycle. The run and the earlier figures are recorded in
+``runs/bench_throughput.rst``.

@@ -11,18 +11,17 @@ ci-function:
 	signoff run signoff/dre_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
 	$(PYTHON) model/test_model.py
 
+# The flow's own placement check stops it on an unconstrained endpoint, a constraint that
+# matches nothing, an unfixed macro or a supply fault.
 ci-place:
 	$(MAKE) place-dre_lane
-	LEVEL=dre_lane ODB=build/flow/dre_lane/results/asap7/dre_lane/base/3_place.odb \
-		SDC=constraints/dre_lane_func.sdc LOG=$(CI_OUT)/check_placed_dre_lane.log \
-		$(OPENROAD) -no_init -no_splash -exit scripts/check_placed.tcl
 
 ci-early: ci-place
 	signoff run signoff/dre_lane.toml --early build/flow/dre_lane/results/asap7/dre_lane/base/3_place.odb --out $(CI_OUT)/early_lane
-	$(MAKE) synth-dre_record
-	signoff run signoff/dre_record.toml --early build/flow/dre_record/results/asap7/dre_record/base/1_synth.v --out $(CI_OUT)/early_record
-	$(MAKE) synth-dre_top
-	signoff run signoff/dre_top.toml --early build/flow/dre_top/results/asap7/dre_top/base/1_synth.v --out $(CI_OUT)/early_top
+	$(MAKE) netlist-dre_record
+	signoff run signoff/dre_record.toml --early build/flow/dre_record/results/asap7/dre_record/base/1_2_yosys.v --out $(CI_OUT)/early_record
+	$(MAKE) netlist-dre_top
+	signoff run signoff/dre_top.toml --early build/flow/dre_top/results/asap7/dre_top/base/1_2_yosys.v --out $(CI_OUT)/early_top
 
 ci-floorplan: ci-place
 	$(MAKE) check-floorplan-dre_lane

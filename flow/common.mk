@@ -1,0 +1,69 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+export PLATFORM = asap7
+
+# LIBRARIES
+# LVT first, so flops and clock buffers are LVT. SLVT stays out of revision A and is left for the ECO rounds.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/,$(RTL_FILES))
+export SYNTH_HDL_FRONTEND = slang
+# The CRC tables are built by constant functions whose loops run past slang's default of 4,000 steps.
+export SYNTH_SLANG_ARGS = --unroll-limit=4000000
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+# ABC maps for revision B's period.
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# CONSTRAINTS
+# The flow keeps its own copy of the path, because ORFS drops SDC_FILE after synthesis.
+export SDC_FILE = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_func.sdc
+export DESIGN_SDC = $(SDC_FILE)
+export SCAN_ENABLE_PORT = scan_en
+
+# FLOORPLAN
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+# Pins are placed by interface in the floorplan. ORFS reads this hook there and then leaves
+# the pins alone in its own pin placement step.
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_$(DESIGN_NAME).tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_$(DESIGN_NAME).tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# PLACEMENT
+# Revision A closes at 1.0395 ns but repairs to 1.0 ns, so the revision B ECO starts with 40 ps in hand.
+# ORFS drops SETUP_SLACK_MARGIN in the placement stage, so the hook there reads SETUP_MARGIN.
+export SETUP_MARGIN = 40
+export SETUP_SLACK_MARGIN = $(SETUP_MARGIN)
+export HOLD_SLACK_MARGIN = 10
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/keep_pins.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export SCAN_CHAINS = 0:core_clk 1:core_clk
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+

@@ -1,0 +1,42 @@
+export DESIGN_NAME = dre_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export RTL_FILES = dre_pkg.sv dre_clock_gate.sv dre_sync.sv dre_reset_sync.sv dre_ram_64x64.sv dre_ram_128x64.sv \
+  dre_lane_fifo.sv dre_lane_parser.sv dre_lane_rotate.sv dre_lane_crc.sv dre_lane_copy.sv dre_lane_buffer.sv \
+  dre_lane_drain.sv dre_lane.sv dre_record_input.sv dre_record_walker.sv dre_record_align.sv dre_record_context.sv \
+  dre_record_release.sv dre_record.sv dre_top_clock_enable.sv dre_top_dispatcher.sv dre_top_drain_chain.sv \
+  dre_top_drain_control.sv dre_top_register_file.sv dre_top_register_port.sv dre_top.sv
+export SYNTH_BLACKBOXES = dre_lane dre_record
+
+# PARTITIONS
+PARTITION = $(PROJECT_DIR)/build/flow/$(1)/results/asap7/$(1)/base/$(1)
+export MACRO_LEFS = $(call PARTITION,dre_lane).lef $(call PARTITION,dre_record).lef
+export MACRO_LIBS = $(call PARTITION,dre_lane)_slow.lib $(call PARTITION,dre_record)_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call PARTITION,dre_lane)_slow.lib $(call PARTITION,dre_record)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call PARTITION,dre_lane)_fast.lib $(call PARTITION,dre_record)_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call PARTITION,dre_lane)_typical.lib $(call PARTITION,dre_record)_typical.lib
+# Synthesis keeps the partitions as black boxes, so it needs none of their views. It elaborates
+# their RTL down to the memories first, so it reads the memories' views instead.
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/dre_lane/results/asap7/dre_lane/base/6_final.gds \
+  $(PROJECT_DIR)/build/flow/dre_record/results/asap7/dre_record/base/6_final.gds
+
+# FLOORPLAN
+# Lanes of 206.928 x 120.96 um in two columns around the 64.8 um corridor, the record strip of
+# 73.872 um on the east, 6.48 um channels and 4.32 um margins.
+export DIE_AREA = 0 0 509.328 315.36
+# The core ends at the partitions and their halos, so the margins hold only pins and wires.
+export CORE_AREA = 3.24 3.24 506.088 312.12
+export TOP_MARGIN = 4.32
+export TOP_CHANNEL = 6.48
+export CORRIDOR_HEIGHT = 64.8
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+export SCAN_CHAINS = 10:core_clk 11:reg_clk
+# The last stage of a synchronizer is named after its output and may join a chain.
+export SCAN_EXCLUDE = *sync.stage*
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+
+# ROUTING
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,37 @@
+source $::env(FLOW_SCRIPTS)/macro_util.tcl
+
+lassign [macro_util::core_box] core_left core_bottom core_right core_top
+set corridor [expr {[lindex [macro_util::die_box] 1] + $::env(CORRIDOR_CENTER_Y)}]
+
+# RELEASE BUFFER
+# Eight banks in one column along the east side with their pins facing west, centred on the
+# corridor. A strip between them and the east edge holds the MAC output flops.
+set banks [macro_util::find_macros fakeregfile_64x64]
+if {[llength $banks] != 8} {
+  error "dre_record: expected 8 release banks, found [llength $banks]"
+}
+set width [macro_util::master_width [lindex $banks 0]]
+set height [macro_util::stack_pitch [macro_util::master_height [lindex $banks 0]]]
+set strip $::env(RECORD_EAST_STRIP)
+set x [expr {$core_right - $strip - $width}]
+set bottom [expr {max($core_bottom, min($corridor - 4 * $height, $core_top - 8 * $height))}]
+foreach bank $banks {
+  set position [macro_util::rank $bank $banks]
+  macro_util::place $bank $x [expr {$bottom + $position * $height}] R0
+}
+
+# CONTEXTS
+# Four quarters in one column near the west side, centred on the corridor where the drained
+# rows enter, with their pins facing east. A strip between them and the west edge holds the
+# input flops of the drain and context ports.
+set quarters [macro_util::find_macros fakeregfile_128x64]
+if {[llength $quarters] != 4} {
+  error "dre_record: expected 4 context quarters, found [llength $quarters]"
+}
+set height [macro_util::stack_pitch [macro_util::master_height [lindex $quarters 0]]]
+set x [expr {$core_left + $::env(RECORD_WEST_STRIP)}]
+set bottom [expr {$corridor - 2 * $height}]
+foreach quarter $quarters {
+  set position [macro_util::rank $quarter $quarters]
+  macro_util::place $quarter $x [expr {$bottom + $position * $height}] MY
+}

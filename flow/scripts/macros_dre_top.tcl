@@ -1,0 +1,35 @@
+source $::env(FLOW_SCRIPTS)/macro_util.tcl
+
+# Lanes 0 and 1 stand north of the corridor as drawn, lanes 2 and 3 south of it mirrored about
+# the x axis, so that every lane's pins face the corridor. The record strip takes the east side
+# over the full height of the lanes and the corridor.
+lassign [macro_util::die_box] die_left die_bottom die_right die_top
+set margin $::env(TOP_MARGIN)
+set channel $::env(TOP_CHANNEL)
+set corridor $::env(CORRIDOR_HEIGHT)
+
+set lanes [macro_util::find_macros dre_lane]
+if {[llength $lanes] != 4} {
+  error "dre_top: expected 4 lanes, found [llength $lanes]"
+}
+set width [macro_util::master_width [lindex $lanes 0]]
+set height [macro_util::master_height [lindex $lanes 0]]
+
+# LANES
+foreach lane $lanes {
+  set index [macro_util::rank $lane $lanes]
+  set column [expr {$index % 2}]
+  set x [expr {$die_left + $margin + $column * ($width + $channel)}]
+  if {$index < 2} {
+    macro_util::place $lane $x [expr {$die_bottom + $margin + $height + $corridor}] R0
+  } else {
+    macro_util::place $lane $x [expr {$die_bottom + $margin}] MX
+  }
+}
+
+# RECORD
+set record [macro_util::find_macros dre_record]
+if {[llength $record] != 1} {
+  error "dre_top: expected 1 record partition, found [llength $record]"
+}
+macro_util::place [lindex $record 0] [expr {$die_left + $margin + 2 * ($width + $channel)}] [expr {$die_bottom + $margin}] R0

@@ -1,0 +1,31 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORRIDOR GRID
+# The corridor's own cells get rails on M1 and M2 and straps on M5. pdngen builds no via stack
+# through a layer that its grid also uses for straps, so the corridor has no M6 straps: the mesh
+# lands on the M5 straps by stacks through M6 and M7, and M6 stays free for the corridor's wires.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# MESH
+# M8 and M9 carry only supply, fed at the bumps on M9, and M7 stays free for signals. The cut
+# pitch keeps the stacked via arrays within the deck's V6 and V8 spacing.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.44
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Each partition brings its supply pins on its M6 straps, and the mesh lands on them by stacked
+# vias from M9.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {dre_lane dre_record} \
+  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114

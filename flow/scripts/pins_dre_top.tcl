@@ -1,0 +1,52 @@
+source $::env(FLOW_SCRIPTS)/macro_util.tcl
+source $::env(FLOW_SCRIPTS)/pin_util.tcl
+
+# Data flows west to east along the corridor: the DMA enters on the west edge level with the
+# corridor, with the clock and reset at its centre, and the MAC leaves on the east edge along the
+# record strip. The replay time enters on the south edge under the record strip, the register
+# port under the channel between lanes 2 and 3, and scan at the south-west corner.
+lassign [macro_util::die_box] left bottom right top
+set margin $::env(TOP_MARGIN)
+set channel $::env(TOP_CHANNEL)
+set lane [[ord::get_db] findMaster dre_lane]
+set lane_width [macro_util::microns [$lane getWidth]]
+set lane_height [macro_util::microns [$lane getHeight]]
+set record_width [macro_util::microns [[[ord::get_db] findMaster dre_record] getWidth]]
+set corridor_bottom [expr {$bottom + $margin + $lane_height}]
+set corridor_top [expr {$corridor_bottom + $::env(CORRIDOR_HEIGHT)}]
+set corridor_middle [expr {($corridor_bottom + $corridor_top) / 2}]
+set lane_channel [expr {$left + $margin + $lane_width + $channel / 2}]
+set record_left [expr {$right - $margin - $record_width}]
+proc span {from to} {
+  return "[format %.3f $from]-[format %.3f $to]"
+}
+
+# DMA
+set_io_pin_constraint -region left:[span $corridor_bottom [expr {$corridor_middle - 3}]] \
+  -pin_names [pin_util::ports {dma_tdata[*]}]
+set_io_pin_constraint -region left:[span [expr {$corridor_middle + 3}] $corridor_top] \
+  -pin_names [pin_util::ports {dma_tkeep[*] dma_tlast dma_tdest[*] dma_tvalid dma_tready dma_lane_ready[*]}]
+
+# CLOCK AND RESET
+set_io_pin_constraint -region left:[span [expr {$corridor_middle - 3}] [expr {$corridor_middle + 3}]] \
+  -pin_names [pin_util::ports {core_clk core_rst_n}]
+
+# MAC
+set_io_pin_constraint -region right:[span [expr {$bottom + 10}] [expr {$top - 10}]] \
+  -pin_names [pin_util::ports {mac_tdata[*] mac_tkeep[*] mac_tlast mac_tuser mac_tvalid mac_tready}]
+
+# REPLAY TIME
+set_io_pin_constraint -region bottom:[span [expr {$record_left + 2}] [expr {$right - 2}]] \
+  -pin_names [pin_util::ports {replay_time[*]}]
+
+# REGISTER PORT
+set_io_pin_constraint -region bottom:[span [expr {$lane_channel - 40}] [expr {$lane_channel + 40}]] \
+  -pin_names [pin_util::ports {reg_clk reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}]
+
+# SCAN
+set_io_pin_constraint -region bottom:[span [expr {$left + 2}] [expr {$left + 40}]] \
+  -pin_names [pin_util::ports {scan_en scan_in[*] scan_out[*]}]
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+pin_util::check_all_placed
+pin_util::fix_all

@@ -1,0 +1,50 @@
+include = "signoff/dre_lane.limits.toml"
+design = "designs/dre_lane.json"
+
+[files]
+synth = "build/flow/dre_lane/results/asap7/dre_lane/base/1_2_yosys.v"
+odb = "build/flow/dre_lane/results/asap7/dre_lane/base/6_final.odb"
+gds = "build/flow/dre_lane/results/asap7/dre_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dre_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dre_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, their chains and the test enables of the inferred clock gates are added on the database after synthesis"
+
+# PORT BUDGETS
+# Derived from the top's floorplan: the lane's inputs come from flops in the corridor and its
+# outputs go to the corridor's drain chain, so the top keeps 420 ps of each input and 520 ps of
+# each output, and shift leaves the top 5.5 ns of the 10 ns period.
+[[timing.port]]
+name = ["in_valid", "in_data*", "in_keep*", "in_last", "drain_read", "drain_free", "core_rst", "cfg_clock_on", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["in_pop", "drain_offer*", "drain_valid", "drain_data*", "sts_busy", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0

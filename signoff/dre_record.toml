@@ -1,0 +1,61 @@
+include = "signoff/dre_record.limits.toml"
+design = "designs/dre_record.json"
+
+[files]
+synth = "build/flow/dre_record/results/asap7/dre_record/base/1_2_yosys.v"
+odb = "build/flow/dre_record/results/asap7/dre_record/base/6_final.odb"
+gds = "build/flow/dre_record/results/asap7/dre_record/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dre_record_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dre_record_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, their chains and the test enables of the inferred clock gates are added on the database after synthesis"
+
+# PORT BUDGETS
+# Derived from the top's floorplan: drain and context inputs come from flops in the corridor and
+# the replies go back to it, so the top keeps 420 ps of each input and 520 ps of each output. The
+# MAC and replay-time ports run straight to the top's pins, whose 400 ps budget grows by the wire
+# across the east and south margins to 450 ps.
+[[timing.port]]
+name = ["drain_valid", "drain_data*", "drain_first", "drain_last", "drain_bytes*", "drain_stamp*", "ctx_req", "ctx_write", "ctx_flow*", "ctx_wdata*", "core_rst", "cfg_clock_on", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["drain_credit", "ctx_ack", "ctx_rdata*", "sts_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name = ["mac_*", "replay_time*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
