@@ -34,7 +34,7 @@
     {
       "port": "core_clk",
       "period_ns": 1.0395,
-      "target_ns": 1.0
+      "target_ns": 1.0395
     },
     {
       "port": "reg_clk",

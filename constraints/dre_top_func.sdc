@@ -71,7 +71,9 @@ set_input_delay {*}$core -max 0 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_input_delay {*}$register -max 5000 [get_ports reg_rst_n]
 set_input_delay {*}$register -min 0 [get_ports reg_rst_n]
-set_max_delay 1039.5 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay 1039.5 -ignore_clock_latency -from [get_ports core_rst_n]
+# reg_rst_n carries the register port's 5 ns input delay, so its bound is that plus one core_clk period.
+set_max_delay 6039.5 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # CLOCK DOMAIN CROSSINGS

@@ -39,7 +39,7 @@ Outline
      - inset 1.08 on every side
      - 50%
    * - ``dre_record``
-     - 73.872 x 306.72
+     - 73.872 x 304.56
      - inset 1.08 on every side
      - 54%
 
@@ -89,7 +89,7 @@ the lane's cells and 7% to the record's.
      - 21,806 at 54%
    * - core chosen (um)
      - 204.768 x 118.80 (24,326)
-     - 71.712 x 304.56 (21,841)
+     - 71.712 x 302.40 (21,686)
 
 The RTL changed between runs, and both partitions were placed at earlier outlines (lane run 3 at
 47.5% of a 211.68 x 120.96 um core, record run 2 at 60.9% of a 62.64 x 308.88 um core). The
@@ -99,7 +99,8 @@ run 3. They are derived once more from the synthesis at RTL freeze.
 The lane height follows from the top: two lanes and the corridor fill the die's height less its
 margins. The lane width then gives the lane's core area, and the die width follows, so the three
 were solved together for an aspect ratio near 1.6. The record strip spans the height of both lanes
-and the corridor, and its width gives its own core area.
+and the corridor less one 2.16 um step (see `Power grid`_), and its width gives its own core
+area, 53.4% for the cells of record run 3.
 
 Note that the partitions hold about 2.6 and 2.7 times the cells that the plan expected (24,000
 and 20,000). The outlines carry the measured sizes, so the die is larger than the plan's first
@@ -234,13 +235,14 @@ The top has the same rails and M5 straps in the corridor, and a mesh of M8 (hori
 signals. The mesh lands on the corridor's M5 straps by stacked vias from M8, and on the
 partitions' M6 pins by stacked vias from M9. pdngen builds no stack through a layer that the same
 grid uses for straps, so the corridor has no M6 straps, and the partitions' stacks are built in a
-grid of their own, over which pdngen leaves out the M8 straps. The cut pitch of every stacked
-connection is 0.114 um.
+grid of their own. The cut pitch of every stacked connection is 0.114 um.
 
-The M9 straps over the record partition therefore meet no M8 strap, since the record spans the
-die's full height and the corridor's M8 ends at its west edge. They are tied together only by the
-record's own grid, and must be fed by the bumps above them. The flow's ``check_power_grid``
-reports them unconnected, because the bumps are not yet terminals in the database.
+A stack from M9 to a partition's M6 pin also can't pass an M8 strap of the other net. The lanes'
+VDD pins lie under the M8 VDD straps (2.913 um into each 10.8 um period), but the record strip,
+placed at the lanes' margin, had its VDD pins between them, and the top's placement check found
+it unconnected. The strip therefore stands 2.16 um higher than the lanes' margin, at 6.48 um,
+and is one step shorter, so that its pins lie under the straps of their own net. This ties the
+record's height and place to the mesh's pitch and offset, which must change together.
 
 Timing margins
 --------------
@@ -433,19 +435,25 @@ global placement 5.3, repair and detailed placement 4.7. Record run 3 took 21 mi
 global placement took 12.6, and its setup repair after global placement took 11.5 minutes in
 record run 2, where the walker's paths could not be met.
 
-Lane run 4 and record run 3 pass ``check_floorplan.py`` and ``signoff run --early`` (lock, taps,
-SDC, constraints and exceptions in both modes). On lane run 4, each of the four faults of
+Lane run 7 repeats lane run 6 through placement with the flow as it stands now, where the rows
+keep 1.08 um from the banks and the cells added by repair get their supply connections before
+the placement check. Its figures equal those of run 6, it passes ``check_floorplan.py``, and no
+supply pin is left unconnected.
+
+Lane runs 4 and 7 and record run 3 pass ``check_floorplan.py`` and ``signoff run --early`` (lock, taps,
+SDC, constraints and exceptions in both modes). On lane runs 4 and 7, each of the four faults of
 ``make check-floorplan-faults`` made its own item fail.
 
 What was not run
 ----------------
 
-* The top was floorplanned only as a trial, on abstracts written from the placed partitions of
-  lane run 4 and record run 3. It confirmed the partition placement (lanes 2 and 3 mirrored, every
-  lane's pins facing the corridor), the top's pins by edge and the corridor's dimensions. Its
-  ``check_power_grid`` fails on the record's island described in `Power grid`_, and its chains
-  are not stitched, since it was not placed. Its SDC passed the early sign-off checks on its
-  synthesized netlist.
+* The top was floorplanned here only as a trial, on abstracts written from the placed partitions
+  of lane run 4 and record run 3. It confirmed the partition placement (lanes 2 and 3 mirrored,
+  every lane's pins facing the corridor), the top's pins by edge and the corridor's dimensions.
+  Its SDC passed the early sign-off checks on its synthesized netlist, except that
+  ``design.json`` gives ``core_clk`` a target of 1.0 ns while revision A's SDC runs at 1.0395 ns.
+  The top's own placement and the record strip's move are in the run record "Top placement on
+  placed partition views".
 * The clock tree was built once, in lane run 6, with the stock tree builder. Routing, IR drop
   and sign-off have not been run on any level, so the power grid's drop and the via cut pitches
   are not yet checked.

@@ -242,6 +242,9 @@ Limits
   when a failed block is offered. A context write stage that is not cleared
   by the core reset writes once more at the reset's second edge, into
   context and packet memory that the same reset has made unreachable.
+  A fourth survivor of the mutants run at commit 1a0dd7f has no test yet and
+  has not been analysed: ``rtl/dre_record_align.sv:188``, the overrun bit of
+  the active packet's check inverted in the aligner's abort decision.
 - The replay time is reloaded, lower, after a core reset between cases of one
   run.
 - The both_resets run starts from a random state with seed 2 only. With seeds

@@ -1,6 +1,6 @@
 """Renders a placed or routed DEF to a PNG with KLayout, for the run records.
 
-klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd png=FILE [-rd lefs="A B"] [-rd width=N]
+klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd png=FILE [-rd extra_lefs="A B"] [-rd width=N]
 """
 
 import glob
@@ -15,7 +15,7 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 lefs = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
 lefs += sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
 lefs += sorted(glob.glob(os.path.join(platform, "fakeregfile_*.lef")))
-lefs += [path for path in str(globals().get("lefs", "")).split() if path]
+lefs += [path for path in str(globals().get("extra_lefs", "")).split() if path]
 
 def_path = globals().get("def")
 png_path = globals().get("png")

@@ -8,10 +8,10 @@ export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/le
 export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # FLOORPLAN
-export DIE_AREA = 0 0 73.872 306.72
-export CORE_AREA = 1.08 1.08 72.792 305.64
+export DIE_AREA = 0 0 73.872 304.56
+export CORE_AREA = 1.08 1.08 72.792 303.48
 # Centre line of the top's corridor above the partition's south edge.
-export CORRIDOR_CENTER_Y = 153.36
+export CORRIDOR_CENTER_Y = 151.2
 export RECORD_WEST_STRIP = 5.4
 export RECORD_EAST_STRIP = 4.32
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl

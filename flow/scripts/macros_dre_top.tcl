@@ -32,4 +32,7 @@ set record [macro_util::find_macros dre_record]
 if {[llength $record] != 1} {
   error "dre_top: expected 1 record partition, found [llength $record]"
 }
-macro_util::place [lindex $record 0] [expr {$die_left + $margin + 2 * ($width + $channel)}] [expr {$die_bottom + $margin}] R0
+# The strip stands one row pair higher than the lanes' margin, so that its M6 supply pins lie
+# under the mesh's M8 straps of the same net, as the lanes' do; a stack from M9 can't pass an
+# M8 strap of the other net.
+macro_util::place [lindex $record 0] [expr {$die_left + $margin + 2 * ($width + $channel)}] [expr {$die_bottom + $margin + 2.16}] R0

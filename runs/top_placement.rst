@@ -1,0 +1,64 @@
+Top placement on placed partition views
+=======================================
+
+The top was synthesized and placed (``build/top_flow``, 6 threads) on views of
+the placed partitions written from their ``3_place`` databases, one corner a
+session: the lane of run ``build/parser_flow_final`` and the record partition
+of run ``build/record_flow_w1``. The top's own logic synthesizes to 15,607
+cells (2,093 um2), against 10,000 planned.
+
+First run: unconstrained endpoints
+----------------------------------
+
+The flow's placement check stopped detailed placement::
+
+    Error: detail_place.tcl, 42 place: unconstrained endpoints:
+    Warning: There are 3 unconstrained endpoints.
+
+The three endpoints were the first stages of the reset synchronizers
+(``u_core_reset_sync``, ``u_reg_reset_sync``, ``u_register_reset_sync``). The
+reset ports had a ``set_max_delay`` but no input delay, so the timer had no
+start for them. Both ports now have input delays (``reg_rst_n`` with the
+register port's 5 ns budget) and keep their bound of one ``core_clk`` period
+beyond that.
+
+Second run: the record partition's supply
+-----------------------------------------
+
+The same check then stopped on the power grid::
+
+    [WARNING PSM-0039] Unconnected instance u_record/VDD at location (468.072um, 157.497um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The mesh reaches a partition's M6 supply pins by stacks from M9, and pdngen
+builds no stack through M8 where the other net's M8 strap lies. The lanes'
+VDD pins lie under the mesh's VDD straps on M8, at 2.913 um in each 10.8 um
+period. The record strip stood at 4.32 um and its VDD pins fell between the M8
+straps. The strip now stands at 6.48 um, two rows higher, and is 2.16 um
+shorter (304.56 um) so that it stays inside the core; its pins then lie under
+the straps of their own net as the lanes' do.
+
+Timing at this stage
+--------------------
+
+After placement repair the top's paths were grouped by whether they touch a
+partition pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - failing endpoints
+     - worst (ps)
+   * - top only
+     - 60
+     - -4,198 (``reg_rst_n`` into ``u_register_reset_sync``, before its bound was corrected)
+   * - through a partition pin
+     - 2,997
+     - -6,628 (``scan_in[8]`` into ``u_record/scan_in[0]``)
+
+The partition paths are not meaningful yet. Views written before the clock
+tree put a "macro clock tree delay" of about -6.4 ns on every partition
+register, the delay of an unbuffered clock net with thousands of sinks. The
+top's timing across the boundaries waits for views written after each
+partition's clock tree.
