@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Times are in ps at the slow corner;
 overflow, hold and DRC are given once a run reaches the stage that measures
 them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
-:doc:`bench_throughput`.
+:doc:`bench_throughput`, :doc:`top_placement`.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +69,33 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - not run
      - not run
      - 44,352 / 10,139 (synthesis)
+   * - ``build/record_flow_w1``
+     - 86397e5
+     - record
+     - detailed placement
+     - 0 failing
+     - 0
+     - not run
+     - not run
+     - not run
+     - 46,059 / 10,400 (synthesis)
+   * - ``build/record_flow_x1``
+     - 86397e5, outline 73.872 x 304.56
+     - record
+     - detailed placement
+     - 0 failing (-29.0 at global placement)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 46,059
+   * - ``build/top_flow`` (third)
+     - c257992
+     - top
+     - detailed placement
+     - -294 top only, -155 drain control; partition pins not judged
+     - not meaningful
+     - not run
+     - not run
+     - not run
+     - 15,607 / 2,093 own (synthesis)

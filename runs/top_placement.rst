@@ -1,7 +1,7 @@
 Top placement on placed partition views
 =======================================
 
-The top was synthesized and placed (``build/top_flow``, 6 threads) on views of
+The top was synthesized and placed (``build/top_flow``, 6 to 8 threads) on views of
 the placed partitions written from their ``3_place`` databases, one corner a
 session: the lane of run ``build/parser_flow_final`` and the record partition
 of run ``build/record_flow_w1``. The top's own logic synthesizes to 15,607
@@ -38,11 +38,22 @@ straps. The strip now stands at 6.48 um, two rows higher, and is 2.16 um
 shorter (304.56 um) so that it stays inside the core; its pins then lie under
 the straps of their own net as the lanes' do.
 
-Timing at this stage
---------------------
+Third run: placed
+-----------------
 
-After placement repair the top's paths were grouped by whether they touch a
-partition pin:
+With the record strip's views from run ``build/record_flow_x1`` (the new
+outline, 0 failing endpoints after detailed placement), the top passed the
+flow's check::
+
+    [INFO PSM-0040] All shapes on net VDD are connected.
+
+The design area is 126,039 um2, 81% of the top's core, partitions included.
+
+Timing
+------
+
+After detailed placement the top's paths were grouped by whether they touch a
+partition pin (``build/top_flow``, estimated parasitics):
 
 .. list-table::
    :header-rows: 1
@@ -50,15 +61,27 @@ partition pin:
    * - group
      - failing endpoints
      - worst (ps)
-   * - top only
-     - 60
-     - -4,198 (``reg_rst_n`` into ``u_register_reset_sync``, before its bound was corrected)
    * - through a partition pin
      - 2,997
-     - -6,628 (``scan_in[8]`` into ``u_record/scan_in[0]``)
+     - -7,052 (``scan_in[8]`` into ``u_record/scan_in[0]``)
+   * - top only: expected sequence number and drain control
+     - 55
+     - -155
+   * - top only: ``scan_out[10]`` in the functional mode
+     - 1
+     - -294
+   * - top only: other
+     - 38
+     - -38 (a clock gate enable), the rest within -7
 
 The partition paths are not meaningful yet. Views written before the clock
 tree put a "macro clock tree delay" of about -6.4 ns on every partition
 register, the delay of an unbuffered clock net with thousands of sinks. The
 top's timing across the boundaries waits for views written after each
 partition's clock tree.
+
+The drain controller compares a lane's offered sequence number, which comes
+across the die, with the expected one as a 32-bit signed difference and
+decides in the same cycle. Chain 10 ends on a ``ctx_wdata`` flop far from the
+``scan_out`` pins, which the functional mode times at the DMA port's 450 ps.
+Both are open at this stage.

@@ -9,40 +9,43 @@ ASAP7 as a hierarchy: one lane partition placed four times, a record partition
 and a top, with 76 SRAM macros, for 962 MHz (revision A) and then 1.0 GHz by
 timing ECOs (revision B).
 
-![placed lane partition](runs/lane_place.png)
+![placed top](runs/top_place.png)
 
-The placed lane partition (`dre_lane`, run `build/parser_flow_final`, commit
-30655f8): 16 block buffer banks in two groups on the north side, the copy
-engine and parser between and below them, and the ports on the south edge that
-faces the corridor.
+The placed top (`dre_top`, run `build/top_flow`, commit c257992): four lanes
+(orange, the lower two mirrored) above and below the corridor of top logic
+(blue), and the record partition on the east edge where the MAC port leaves.
+The partitions are drawn as the placed views that the top used.
 
-**Status: not signed off.** The RTL, the testbench and the constraints are
-complete at full size; the partitions are placed; the top, the clock trees,
-routing and sign-off are not done yet. Figures below are from commit 30655f8
-for the lane and bench and 8119cb6 for the record partition unless a row says
-otherwise.
+**Status: not signed off.** The RTL, the testbench, the reference model and
+the constraints are complete at full size, and every level has been placed.
+Clock trees, routing, GDS and the sign-off runs at every level are not done,
+and the design is about 2.5 times its planned cell count. Figures come from
+commit c257992 (RTL of commit 86397e5) unless a row says otherwise.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| decoded bytes per 1,000 cycles | at least 56,000 | 58,207 (`+test=workload`) | met |
-| lane rate | 14 to 16 B per cycle | 14.4 to 14.7 per lane | met |
+| decoded bytes per 1,000 cycles | at least 56,000 | 58,207 (bench `+test=workload`) | met |
+| lane rate | 14 to 16 B per cycle | 14.4 to 14.7 per lane (same run) | met |
 | testbench | every run passes | 12 of 12 runs pass | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | met |
-| four-state reset check | no unknown control output | no unknown output in 786 cycles | met |
-| setup at 962 MHz, placed, slow corner | WNS about -52 ps or better | lane +34.4 ps; record -60.8 ps at global placement | lane met, record open |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; four survivors listed in `doc/testbench.rst` | met |
+| four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
+| setup at 962 MHz, placed, slow corner | within about 5% (-52 ps) | lane +34.4 ps (`build/parser_flow_final`), record 0 failing (`build/record_flow_x1`), top's own paths -294 ps (`build/top_flow`) | met in the partitions, open at the top |
+| top timing across partitions | met | not judged: views from before the clock tree carry about -6.4 ns of clock delay | open |
 | 1.0 GHz (revision B) | signed off | not started | open |
-| cells | about 126,000 | lane 62,013, record 44,352 at synthesis | open, about 2.4 times the plan |
-| SRAM macros | 76 | 76 in the RTL, 16 per lane placed | met in the RTL |
-| lane utilization | 50% | 50.0% (cells and macros over core) | met |
-| SLVT share | at most 32% | 0% in the placed lane | met so far |
-| flops behind clock gates | at least 90% | 100% in the placed lane | met so far |
-| clock skew and insertion | 100 ps, 595 ps | no clock tree yet | open |
+| cells | about 126,000 | lane 62,013, record 46,059, top 15,607 at synthesis: about 311,700 | open, about 2.5 times the plan |
+| SRAM macros | 76 | 76 in the RTL, all placed (16 per lane, 12 in the record) | met |
+| utilization | 50% lanes, 54% record | 50.0% lane, 55.0% record at placement | met |
+| SLVT share | at most 32% | 0% in the placed partitions | met so far |
+| flops behind clock gates | at least 90% | 100% in the placed lane (`scripts/area_checks.py`) | met so far |
+| clock skew and insertion | 100 ps, 595 ps | one lane trial with the stock tree: 317 ps skew, 476 ps latency | open |
 | static IR drop | 3% in all | not run | open |
 | idle power | at most 15% of load | not run | open |
-| outline | near 1.6:1 | 509.3 x 315.4 um planned, 1.615:1 | planned |
+| outline | near 1.6:1 | 509.328 x 315.36 um, 1.615:1 | met |
 
 What is open, and why, stands in `signoff/pending` and in the run records
-under `runs/`.
+under `runs/` (table in `runs/runs.rst`). Sign-off has been run only in parts:
+`lock`, `design`, `bench` and `mutants` on the top, and `--early` on every
+level, all passing.
 
 ## Use
 
@@ -50,7 +53,7 @@ The project needs these tools on the path: `signoff` (the project's sign-off
 command), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
-    .ci/run                      # the test command: make ci
+    .ci/run                      # the test command: make ci (about 30 minutes on 4 threads)
     make ci                      # bench, mutants, lane placement, early sign-off, floorplan check
     make place-dre_lane          # one level to one stage (synth, floorplan, place, cts, route, final)
     make check-scripts           # the project's own checks on the final layouts
