@@ -78,8 +78,13 @@ Drain controller
 
 The controller keeps the expected sequence number E. Each lane's
 ``drain_offer``, sequence number and status are registered, and only the
-registered offer of lane E mod 4 is looked at. The decision takes one cycle,
-with D = S - E as a signed 32-bit number.
+registered offer of lane E mod 4 is looked at. A decision takes two cycles. In
+the check cycle we register, for that lane, whether D = S - E is zero and its
+sign as a signed 32-bit number, with the status and the length from the lane
+port. The decision in the next cycle is made from these flops alone. A check is
+made only while no drain runs and no update is pending, and a check is dropped
+in the cycle of a decision, so a decision never acts on a check taken before E
+or the lane changed.
 
 .. list-table::
    :header-rows: 1
@@ -108,10 +113,16 @@ that is freed without advancing E. ``COUNT_BLOCKS`` counts a block when its
 drain starts.
 
 A drain reads ceil(length/64) rows, one per cycle while credits remain, and
-sends ``drain_free`` with the last ``drain_read``. Length and stamp are taken
-from the lane ports, because the offer holds its values until ``drain_free``.
-The next decision can be made in the cycle after the last read, so blocks
-follow each other with one idle row between them.
+sends ``drain_free`` with the last ``drain_read``. The length is registered in
+the check cycle and the stamp is taken from the lane port, because the offer
+holds its values until ``drain_free``. The next check is made in the cycle after
+the last read and the decision in the cycle after that, so blocks follow each
+other with two idle rows between them. A block takes 40 to 64 rows, so the
+second idle row costs little throughput.
+
+E is loaded with E + 1 from a register that follows E one cycle later. That
+register is always current at a decision, because E never changes between a
+check and the decision that uses it.
 
 The old offer can stay on a lane's port for a cycle after the free reaches it,
 and the east lanes see the free a cycle later than the west lanes. The
@@ -119,8 +130,10 @@ controller therefore ignores a lane's offer for four cycles after freeing it.
 
 Writes to ``EXPECTED_SEQ`` and ``COMMAND`` are kept as one pending update (a
 load value, or an offset of skips from E, or a load followed by skips) and are
-applied in the first cycle without a drain. No decision is made while an update
-is pending. A read of ``EXPECTED_SEQ`` returns E itself, so it shows the old
+applied without a drain running. The new E is registered a cycle ahead, and it
+is applied only after a cycle in which neither E nor the pending update
+changed, so an update takes effect one or two cycles after the drain ends. No
+check or decision is made while an update is pending. A read of ``EXPECTED_SEQ`` returns E itself, so it shows the old
 value until the update is applied. A skip is counted in ``COUNT_LOST`` when it
 is written.
 
@@ -262,8 +275,8 @@ in the RTL.
 Timing notes
 ------------
 
-The deepest top paths are the block decision (4:1 mux of the registered offer,
-32-bit compare with E, update of E and the commands) and the credit check,
+The deepest top paths are the sequence check (4:1 mux of the registered offer
+and a 32-bit compare with E into the check flops) and the credit check,
 which takes ``drain_credit`` from the record partition across the corridor
 without a register. The 512-bit stages carry only a 2:1 or 3:1 mux, and the
 register read mux closes into a holding flop. Paths between ``reg_clk`` and

@@ -66,40 +66,52 @@ module dre_top_drain_control (
         holdoff[k] <= holdoff[k] - 3'd1;
   end
 
-  // SEQUENCE DECISION
+  // SEQUENCE CHECK
+  // The offer of lane E mod 4 is compared with E one cycle ahead of the
+  // decision. A check is dropped when a decision or a pending update can change
+  // E or the lane before it is used, so a decision never sees a stale check.
+  logic        update_pending;
   logic [1:0]  select;
   logic [31:0] seq;
-  logic [1:0]  status;
   logic        candidate;
-  logic        same;
-  logic        behind;
-  logic        good;
   logic        decide;
-  logic        start_drain;
-  logic        free_only;
-  logic        keep;
-  logic        advance;
+  logic        check_valid;
+  logic        check_same;
+  logic        check_behind;
+  logic [1:0]  check_status;
+  logic [12:0] check_length;
 
   assign select = expected[1:0];
   assign seq = seq_held[select];
-  assign status = status_held[select];
-  assign same = seq == expected;
-  assign behind = 1'((seq - expected) >> 31);
-  assign good = status == 2'd0;
-
-  // EXPECTED_SEQ and SKIP wait for the end of a drain, and hold off decisions
-  // until they are applied.
-  logic        update_pending;
-  logic        update_load;
-  logic [31:0] update_offset;
-  logic        apply_update;
-
   assign candidate = offer_valid[select] & (holdoff[select] == 3'd0);
-  assign decide = ~draining & ~update_pending & candidate;
-  assign start_drain = decide & good & same;
-  assign free_only = decide & (~good | behind);
-  assign keep = decide & good & ~same & ~behind;
-  assign advance = decide & (same | keep);
+
+  always_ff @(posedge clk)
+    if (rst)
+      check_valid <= 1'b0;
+    else
+      check_valid <= candidate & ~draining & ~update_pending & ~decide;
+
+  always_ff @(posedge clk)
+    if (candidate) begin
+      check_same <= seq == expected;
+      check_behind <= 1'((seq - expected) >> 31);
+      check_status <= status_held[select];
+      check_length <= offer_length[select];
+    end
+
+  // SEQUENCE DECISION
+  logic good;
+  logic start_drain;
+  logic free_only;
+  logic keep;
+  logic advance;
+
+  assign good = check_status == 2'd0;
+  assign decide = check_valid & ~update_pending;
+  assign start_drain = decide & good & check_same;
+  assign free_only = decide & (~good | check_behind);
+  assign keep = decide & good & ~check_same & ~check_behind;
+  assign advance = decide & (check_same | keep);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -111,28 +123,49 @@ module dre_top_drain_control (
       event_lost <= 1'b0;
     end else begin
       event_block <= start_drain;
-      event_crc <= decide & (status == 2'd1);
-      event_offset <= decide & (status == 2'd2);
-      event_length <= decide & (status == 2'd3);
-      event_stale <= decide & ~same & (~good | behind);
+      event_crc <= decide & (check_status == 2'd1);
+      event_offset <= decide & (check_status == 2'd2);
+      event_length <= decide & (check_status == 2'd3);
+      event_stale <= decide & ~check_same & (~good | check_behind);
       event_lost <= keep;
     end
 
   // EXPECTED SEQUENCE NUMBER
+  // EXPECTED_SEQ and SKIP wait for the end of a drain, and hold off checks
+  // until they are applied.
+  logic        update_load;
+  logic [31:0] update_offset;
+  logic        update_ready;        // update_target is current
+  logic [31:0] update_target;
+  logic        apply_update;
   logic [31:0] expected_plus_one;
-  logic [31:0] applied;
 
-  assign apply_update = ~draining & update_pending & ~load_strobe & ~skip_strobe;
-  assign expected_plus_one = expected + 32'd1;
-  assign applied = update_load ? update_offset : expected + update_offset;
+  assign apply_update = ~draining & update_ready & ~load_strobe & ~skip_strobe;
 
   always_ff @(posedge clk)
     if (rst)
       expected <= 32'd0;
     else if (apply_update)
-      expected <= applied;
+      expected <= update_target;
     else if (advance)
       expected <= expected_plus_one;
+
+  // E + 1 lags E by a cycle. That is enough, because E never changes between
+  // a check and the decision that uses it.
+  always_ff @(posedge clk)
+    expected_plus_one <= expected + 32'd1;
+
+  // The new E is formed a cycle before it is applied, and the update waits
+  // for a cycle in which neither E nor the pending update changed.
+  always_ff @(posedge clk)
+    if (update_pending)
+      update_target <= update_load ? update_offset : expected + update_offset;
+
+  always_ff @(posedge clk)
+    if (rst)
+      update_ready <= 1'b0;
+    else
+      update_ready <= update_pending & ~load_strobe & ~skip_strobe & ~apply_update;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -153,9 +186,6 @@ module dre_top_drain_control (
     end
 
   // ROW COUNT
-  // The offer holds its values until drain_free, so the length and the stamp
-  // are taken from the lane ports and only the compared fields are registered.
-  logic [12:0] length;
   logic [1:0]  drain_lane;
   logic [5:0]  rows_left;           // rows after the next one
   logic [5:0]  last_bytes;          // length modulo 64
@@ -164,7 +194,6 @@ module dre_top_drain_control (
   logic        issue;
   logic        issue_last;
 
-  assign length = offer_length[select];
   assign issue = draining & ((credits != 4'd0) | credit);
   assign issue_last = issue & (rows_left == 6'd0);
 
@@ -179,14 +208,14 @@ module dre_top_drain_control (
   always_ff @(posedge clk)
     if (start_drain) begin
       drain_lane <= select;
-      last_bytes <= length[5:0];
+      last_bytes <= check_length[5:0];
     end
 
   always_ff @(posedge clk)
     if (rst)
       rows_left <= 6'd0;
     else if (start_drain)
-      rows_left <= 6'((length - 13'd1) >> 6);
+      rows_left <= 6'((check_length - 13'd1) >> 6);
     else if (issue)
       rows_left <= rows_left - 6'd1;
 
