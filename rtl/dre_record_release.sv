@@ -268,7 +268,8 @@ module dre_record_release (
   // becomes one closing beat with tlast and tuser, held until mac_tready,
   // also after the reset. A first beat that was not taken is withdrawn.
   // mac_tready only enables this register, which loads whenever it may, so
-  // the data under a low mac_tvalid is undefined.
+  // the data under a low mac_tvalid is undefined; the sideband bits are held
+  // at a defined value then.
   logic        mac_first;      // the beat on the port is a packet's first
   logic        mac_cut;        // the beat on the port closes a cut frame
   logic        next_valid;
@@ -298,9 +299,9 @@ module dre_record_release (
       mac_cut    <= 1'b1;
     end else if (accept) begin
       mac_tvalid <= next_valid;
-      mac_tlast  <= next_last;
-      mac_tuser  <= next_last && next_error_flag;
-      mac_tkeep  <= next_last ? last_keep : '1;
+      mac_tlast  <= next_valid && next_last;
+      mac_tuser  <= next_valid && next_last && next_error_flag;
+      mac_tkeep  <= (next_valid && next_last) ? last_keep : '1;
       mac_first  <= next_first;
       mac_cut    <= 1'b0;
     end
