@@ -34,6 +34,11 @@ the last MAC beat, since the last drained row is not seen at the ports.
      - 12
      - 58,207
      - 14,702, 14,556, 14,584, 14,365
+   * - 0bbebed
+     - 212 blocks
+     - 12
+     - 58,189
+     - 14,697, 14,551, 14,579, 14,360
 
 Cause and fix
 -------------
@@ -51,8 +56,9 @@ The rest was start-up: the first row drains only once the first block has
 arrived and decoded, 283 cycles after the first beat, which was 8% of a
 53-block window. The workload was made four times longer (212 blocks, 765,952
 decoded bytes), as a sustained measurement should be, and the figure rose to
-56,981. The later parser and record changes brought it to 58,207, with every
-lane above the 14 bytes a cycle that the specification requires.
+56,981. The later parser and record changes brought it to 58,207, and the drain
+controller's extra decision cycle, which leaves two idle rows between blocks,
+to 58,189, with every lane above the 14 bytes a cycle that the specification requires.
 
 The margin over 56,000 is 4%. The parser loses four to five cycles between
 blocks, which is the next place to gain.

@@ -99,3 +99,13 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - not run
      - not run
      - 15,607 / 2,093 own (synthesis)
+   * - ``build/top_flow2``
+     - f43c9b0
+     - top
+     - detailed placement
+     - -294 top only (``scan_out[10]``); partition pins not judged
+     - not meaningful
+     - not run
+     - not run
+     - not run
+     - own logic at synthesis, as above

@@ -84,4 +84,14 @@ The drain controller compares a lane's offered sequence number, which comes
 across the die, with the expected one as a 32-bit signed difference and
 decides in the same cycle. Chain 10 ends on a ``ctx_wdata`` flop far from the
 ``scan_out`` pins, which the functional mode times at the DMA port's 450 ps.
-Both are open at this stage.
+Both were open after this run.
+
+Fourth run: the drain controller registered
+-------------------------------------------
+
+The drain controller now registers the compare results for lane E mod 4 and
+decides from flops a cycle later (commit f43c9b0). The top placed again
+(``build/top_flow2``) on the same views, and of its own paths only
+``scan_out[10]`` still fails, at -294 ps; the 55 drain controller endpoints and
+the 38 others pass. The chain's order is set by placement, and a chain end
+next to its port is the fix still to make.

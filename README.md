@@ -20,16 +20,16 @@ The partitions are drawn as the placed views that the top used.
 the constraints are complete at full size, and every level has been placed.
 Clock trees, routing, GDS and the sign-off runs at every level are not done,
 and the design is about 2.5 times its planned cell count. Figures come from
-commit c257992 (RTL of commit 86397e5) unless a row says otherwise.
+the RTL of commit 0bbebed unless a row names another run.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| decoded bytes per 1,000 cycles | at least 56,000 | 58,207 (bench `+test=workload`) | met |
+| decoded bytes per 1,000 cycles | at least 56,000 | 58,189 (bench `+test=workload`) | met |
 | lane rate | 14 to 16 B per cycle | 14.4 to 14.7 per lane (same run) | met |
 | testbench | every run passes | 12 of 12 runs pass | met |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; four survivors listed in `doc/testbench.rst` | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
-| setup at 962 MHz, placed, slow corner | within about 5% (-52 ps) | lane +34.4 ps (`build/parser_flow_final`), record 0 failing (`build/record_flow_x1`), top's own paths -294 ps (`build/top_flow`) | met in the partitions, open at the top |
+| setup at 962 MHz, placed, slow corner | within about 5% (-52 ps) | lane +34.4 ps (`build/parser_flow_final`), record 0 failing (`build/record_flow_x1`), top's own paths: only `scan_out[10]` fails, -294 ps (`build/top_flow2`) | met in the partitions, open at the top |
 | top timing across partitions | met | not judged: views from before the clock tree carry about -6.4 ns of clock delay | open |
 | 1.0 GHz (revision B) | signed off | not started | open |
 | cells | about 126,000 | lane 62,013, record 46,059, top 15,607 at synthesis: about 311,700 | open, about 2.5 times the plan |
