@@ -29,7 +29,7 @@ block-order, DMA and register rules, which the first fixes had changed.
        puts a literal run and its match in one write, and a second short
        sequence too when both fit.
      - ``+test=workload``, with the total and each lane's rate
-     - run, passed (58,207)
+     - run, passed (58,189 in the bench check of ``build/verif/mutants``)
    * - 2
      - After writes of 3, 4 and 16 bytes and two more, a match at offset 55
        reads a word five writes old from the bank, at the same edge at which an
@@ -137,7 +137,7 @@ block-order, DMA and register rules, which the first fixes had changed.
        width is not the sustained figure, since a width of 14 can't sustain 14
        with any sequence overhead.
      - ``+test=workload``
-     - run, passed (58,207)
+     - run, passed (58,189 in the bench check of ``build/verif/mutants``)
    * - 12
      - The requirements describe blocks on one stream dealt out by the
        dispatcher, but the plan needs the DMA to interleave four open blocks by

@@ -5,7 +5,8 @@ The top-level testbench ``tb/dre_tb.sv`` (module ``dre_tb``) drives the ports of
 ``dre_top`` as the DMA, the MAC, the replay clock and the register host would,
 and compares everything that leaves the engine with the generated cases in
 ``tests/cases/`` (see :doc:`verification`). It was written from
-:doc:`interface` and :doc:`verification` alone, without the RTL's internals. It
+:doc:`interface` and :doc:`verification`, without the RTL's internals. One
+check also rests on the parser's rule in :doc:`lane` (see `Checks`_). It
 instantiates the design once as ``dut``, overrides no parameter, reaches into
 no instance, uses no DPI and writes no file. It is built with
 ``verilator --binary --timing`` and runs from the project root, once per run
@@ -28,7 +29,7 @@ modes on falling edges so that it never races the cycle process.
   the in-order driver sends the file order as it stands. Both honour ``gap``.
   The driver sees ``dma_lane_ready`` 0, 1 or 2 edges late, and sends a beat after
   a fall only within the two-beat allowance, so every beat it sends keeps to the
-  rule.
+  rule. One beat can be held back while the others go on.
 - MAC. ``mac_tready`` is always high, random, random with stalls of 100 to 800
   cycles, or held low.
 - Replay time. It either counts one a cycle from 10^6 above the case's highest
@@ -56,6 +57,13 @@ Every check fails the run with an ``ERROR`` line, and the last line is
   last beat was taken.
 - At the end of each case every counter is read and compared with
   ``summary.hex`` (``COUNT_OVERRUN`` with 0), and ``STATUS`` must read 0.
+- A block whose header alone shows a length error (``decoded_length`` or
+  ``compressed_length`` out of range) must be judged while the DMA holds back
+  its last beat. Length is the highest code, so the lane's result is final once
+  the header is read, and :doc:`lane` ends a block's ops at once on an error.
+  The bench reads ``COUNT_LENGTH_ERRORS`` every 100 cycles, 40 times at most,
+  and expects it to count every block with a length error whose sequence
+  number is not after the held one's.
 - Core reset. The reset acts three edges after ``core_rst_n`` is first sampled
   low, so the registered outputs show it from the fourth edge and release in
   the same way. In that window ``dma_tready`` and ``dma_lane_ready`` must be low
@@ -91,13 +99,15 @@ Runs
    * - ``+test=errors``
      - ``errors`` with random ``mac_tready`` (offset errors followed by length
        errors, a ``decoded_length`` that is no multiple of 8, and two blocks
-       in a row whose first record is bad); then ``workload`` backed up behind
+       in a row whose first record is bad), with the last beat of the block
+       whose header is bad held back; then ``workload`` backed up behind
        a stalled MAC, and six beats for one full lane, four of them outside
        the ``dma_lane_ready`` rule
-     - output and counters; ``COUNT_OVERRUN`` = 4, one length error, and no other
-       block lost
+     - the held block counted in ``COUNT_LENGTH_ERRORS`` before its last beat
+       is sent; output and counters; ``COUNT_OVERRUN`` 1 to 4, one length error,
+       and no other block lost
    * - ``+test=lengths``
-     - ``lengths``
+     - ``lengths``, then ``records`` with random ``mac_tready``
      - output and counters
    * - ``+test=history``
      - ``history``, DMA two edges late
@@ -230,27 +240,130 @@ Limits
 - A write to ``EXPECTED_SEQ`` or ``COMMAND`` during a drain, and counter events in
   the cycle of a clearing write, are not exercised.
 - Scan ports are held at 0. Scan shift has its own simulation.
-- Three changes to the RTL that the mutants check draws are not seen at the
-  ports, and the specification gives no rule that would tell them apart.
-  A record walker that waits for room in its descriptor queue before it
-  steps over a row without a header only delays that queue, which the
-  release bound does not cover (``+test=workload`` on the mutants check's
-  build printed ``decoded_bytes_per_kcycle`` 56,981 with and without it,
-  before the walker's step logic was last changed).
-  A parser that holds a length error until the block's last beat has been
-  taken reports the same code later, and the specification does not say
-  when a failed block is offered. A context write stage that is not cleared
-  by the core reset writes once more at the reset's second edge, into
-  context and packet memory that the same reset has made unreachable.
-  A fourth survivor of the mutants run at commit 1a0dd7f has no test yet and
-  has not been analysed: ``rtl/dre_record_align.sv:188``, the overrun bit of
-  the active packet's check inverted in the aligner's abort decision.
+- Two changes to the RTL that the mutants check draws survive (see
+  `Mutants`_). The specification gives no rule that would tell the walker's
+  one apart from the RTL, and the other is not seen at the ports.
+- Two branches of the aligner are not reached (see `Coverage`_).
 - The replay time is reloaded, lower, after a core reset between cases of one
   run.
 - The both_resets run starts from a random state with seed 2 only. With seeds
   1, 3 and 5 the memory models once stopped on a same-edge read before the core
   reset could act; they now return the inverted word and print a line instead,
   but the other seeds have not been run again.
+
+Coverage
+--------
+
+``signoff run signoff/dre_top.toml --only coverage`` counts the lines and
+branches of the RTL that the twelve runs reach together. The run in
+``build/verif/coverage`` gave the figures below, against a bar of 90% for
+each. The run before the ``records`` case and the last two ``history`` blocks
+were added (``build/verif/coverage0``) is shown beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - before
+     - now
+   * - lines
+     - 98.42% (1,685 of 1,712)
+     - 100% (1,712 of 1,712)
+   * - branches
+     - 98.33% (708 of 720)
+     - 99.72% (718 of 720)
+
+The points that were missing before were packets shorter than 57 bytes, whose
+first beat does not leave its row, headers with a bad field or an overrun in a
+block's last row, records that run past their block and are cut by the aligner
+in their first or a later beat, and a second short sequence in one write that
+copies from the first sequence's literals. The ``records`` case and the pairs
+at the end of ``history`` now reach them.
+
+Two branches are still not reached, both in ``rtl/dre_record_align.sv``: the
+active packet (line 187) and the queue head (line 196) waiting for a row that
+has not yet arrived. Rows of one block arrive one a cycle, and the walker
+queues a packet only after its header row is in, so the aligner meets a
+missing row only when the drain falls behind it inside a block. That needs
+more than 12 rows in the credit loop, which :doc:`record` sizes at 10 to 12
+cycles. We found no way to force it from the ports. These branches are not
+excluded, so the figure above counts them as missed.
+
+Mutants
+-------
+
+``signoff run signoff/dre_top.toml --only bench,mutants`` in
+``build/verif/mutants`` caught 29 of 30 mutants drawn over all modules (bar 26)
+and 19 of 20 in control logic (bar 14). The check proved three mutants
+equivalent and set one aside by its own rule, without proof, because it changes
+only a clock gate's test enable, which is seen in scan mode alone (number 24).
+Each of these four was replaced by another draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - before
+     - now
+   * - ``rtl/dre_lane_parser.sv:537``, ``status == ERROR_LENGTH`` stuck at 0
+       in ``error_move``, so a length error waits for the block's last beat
+     - survived
+     - caught by ``+test=errors`` (the held last beat)
+   * - ``rtl/dre_record_align.sv:188``, ``active_check`` bit 3 inverted in
+       the abort decision
+     - survived
+     - caught by ``+test=lengths`` (``records`` hangs)
+   * - ``rtl/dre_record_walker.sv:152``, ``!(emit_packet || emit_drop)``
+       stuck at 0 in ``step``
+     - survived
+     - survived
+   * - ``rtl/dre_record_context.sv:202``, reset of ``write_valid`` lost
+     - survived
+     - survived
+
+The walker mutant makes the walker wait for room in the descriptor queue
+before it steps over a row that holds no header. This happens only while the
+queue is full, and it costs the walker at most the rows of the last queued
+packet that were already in the row buffer. The aligner can't overtake it,
+because that packet is taken only after the three before it, and its beats
+free its rows no faster than one a cycle. We rebuilt the bench with a line for
+each MAC beat and each DMA cycle, and ran all twelve runs on the RTL and on the
+mutant: the traces were the same in every cycle, although the stalled step
+happens in ``+test=stalls`` (71 cycles), ``+test=lengths`` (5),
+``+test=reg_reset`` (4) and ``+test=errors`` (1), counted by a copy of the
+walker with a print added. It is not proved equivalent. A later descriptor can be
+queued a few cycles late, and the specification bounds neither that nor the
+packet's entry into the release buffer, which the release bound counts from.
+It therefore stays a survivor without a test.
+
+The context mutant is equivalent for every core reset that the specification
+allows. Without its reset, ``write_valid`` takes the value of
+``rebuild_beat || slot_valid`` at the first edge of the reset, and 0 from the
+second edge on, because ``beat_valid`` and ``slot_valid`` are reset at the
+first. The extra write stage in the first reset cycle reaches only these:
+
+- the context memory, whose words read as zero until they are written again,
+  because ``flow_valid`` is cleared by the same reset;
+- ``done_context`` and ``match_done``, which are loaded again at the edge of
+  every later write, and which no result uses during the reset, since
+  ``beat_valid`` and ``slot_valid`` are low;
+- ``running_high``, which is not used by the first packet after the reset,
+  since that packet starts a block and takes the block's own stamp;
+- the release buffer's row and stamp memories, written again by every packet
+  before its commit, and ``committed``, which the reset holds at 0;
+- ``busy``, which reaches ``sts_busy`` only through a flop that is in reset
+  too.
+
+The synchronizer passes the port's low time through unchanged, so the internal
+reset lasts at least the 16 cycles that :doc:`interface` asks of
+``core_rst_n``, and the second edge is always in reset. Only a reset of a single
+cycle, which the specification does not allow, would let the stale stage write
+a row and commit a packet after the reset.
+
+Misses
+------
+
+No run fails on the RTL, so ``tb/pending`` lists nothing.
 
 Building
 --------

@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
-# The bench and the lock on RTL, the main partition's flow through global placement, the early
-# sign-off of every level, and the floorplan and scan targets on the placed lane.
+# The bench, its coverage and the lock on RTL, the main partition's flow through global placement,
+# the early sign-off of every level, and the floorplan and scan targets on the placed lane.
 CI_OUT = build/ci
 
 .PHONY: ci ci-function ci-place ci-early ci-floorplan
@@ -8,7 +8,7 @@ CI_OUT = build/ci
 ci: ci-function ci-place ci-early ci-floorplan
 
 ci-function:
-	signoff run signoff/dre_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/dre_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	$(PYTHON) model/test_model.py
 
 # The flow's own placement check stops it on an unconstrained endpoint, a constraint that

@@ -2,6 +2,7 @@
 import argparse
 import os
 import random
+import struct
 import sys
 
 import dre_encoder
@@ -200,6 +201,79 @@ def lengths():
 
 
 @case
+def records():
+    """Frames of 32 to 63 bytes, records that end past their block, and bad headers in a last row."""
+    rng = random.Random(13)
+    first = 0x50
+    blocks = []
+    seq = first
+    stamp = STAMP_BASE
+    numbers = [0] * 32
+
+    def frames(lengths):
+        nonlocal stamp
+        captures = []
+        for length in lengths:
+            index = 12 + rng.randrange(6)
+            stamp += traffic.wire_time(length) + rng.randint(0, 4)
+            captures.append(Capture(stamp, flow_number(index), rng.randrange(2) if length < 48 else 0,
+                                    build_frame(index, length, numbers[index])))
+            numbers[index] += 1
+        return captures
+
+    # short frames, often two headers in one row
+    for count in range(17, 25):
+        base = stamp
+        blocks.append(dre_encoder.encode_block(seq, base, frames([rng.randint(32, 63) for _ in range(count)])))
+        seq += 1
+
+    # The last record claims more bytes than its block holds. The longer frames
+    # are caught by the aligner in a later beat, the shorter ones in their first
+    # beat or, with the header in the last row, by the walker.
+    for last, extra in ((576, 64), (200, 300), (1500, 8), (130, 24), (72, 40), (40, 16),
+                        (48, 56), (56, 8), (64, 1000), (100, 72)):
+        base = stamp
+        lengths = [rng.choice((64, 128, 576)) for _ in range(rng.randint(1, 4))] + [last]
+        blocks.append(with_long_record(dre_encoder.encode_block(seq, base, frames(lengths)), extra))
+        seq += 1
+
+    # bad fields in a header in the block's last row
+    for field in ("flow", "flags", "length"):
+        base = stamp
+        lengths = [rng.choice((64, 576)) for _ in range(3)] + [rng.randint(32, 40)]
+        blocks.append(dre_encoder.with_bad_record(dre_encoder.encode_block(seq, base, frames(lengths)), 3, field))
+        seq += 1
+
+    # a good block after the bad ones, to show that they leave nothing behind
+    base = stamp
+    blocks.append(dre_encoder.encode_block(seq, base, frames([64, 40, 576, 33])))
+    return blocks, first
+
+
+def with_long_record(block, extra):
+    """Makes the last record's length field claim `extra` bytes more than the block holds."""
+    data = bytearray(block.decoded)
+    position = 0
+    index = 0
+    while True:
+        length = struct.unpack_from("<H", data, position)[0]
+        following = position + dre_model.RECORD_HEADER_BYTES + dre_model.pad8(length)
+        if following >= len(data):
+            break
+        position = following
+        index += 1
+    claimed = length + extra
+    if claimed > dre_model.PACKET_MAX:
+        raise ValueError("block %d: a claimed length of %d is out of range" % (block.seq, claimed))
+    struct.pack_into("<H", data, position, claimed)
+    decoded = bytes(data)
+    rebuilt = dre_encoder.EncodedBlock(block.seq, block.stamp, decoded, dre_encoder.parse(decoded), block.captures)
+    rebuilt.record_error = True
+    rebuilt.bad_record = index
+    return rebuilt
+
+
+@case
 def history():
     """Short sequences of 3 to 7 bytes, then a match at every offset from 1 to 80."""
     rng = random.Random(5)
@@ -252,6 +326,43 @@ def history():
             block = directed_block(seq, start_stamp, fold_literals(sequences))
             blocks.append(block)
             seq += 1
+
+    # Pairs of short sequences in one write, the second matching back into the
+    # first's bytes. These are not folded, so a literal run can stand alone.
+    for _ in range(2):
+        sequences = []
+        start_stamp = stamp
+        length = 0
+        for record in range(2):
+            body = [(bytes(rng.randrange(256) for _ in range(40)), 0, 0)]
+            written = 40
+            while written < 1400:
+                literal_a = rng.randint(1, 12)
+                match_a = rng.choice((0, 0, rng.randint(1, 4)))
+                literal_b = rng.randint(0, 3)
+                room = 16 - literal_a - match_a - literal_b
+                if room < 1:
+                    continue
+                offset_b = rng.randint(literal_b + 1, literal_a + match_a + literal_b)
+                body.append((bytes(rng.randrange(256) for _ in range(literal_a)), match_a,
+                             rng.randint(1, written) if match_a else 0))
+                body.append((bytes(rng.randrange(256) for _ in range(literal_b)), rng.randint(1, room), offset_b))
+                written += literal_a + match_a + literal_b + body[-1][1]
+                if rng.random() < 0.5:
+                    filler = rng.randint(1, 15)
+                    body.append((bytes(rng.randrange(256) for _ in range(filler)), 0, 0))
+                    written += filler
+            delta = traffic.wire_time(written) + 5
+            stamp += delta
+            header = written.to_bytes(2, "little") + bytes([next(flows), 0]) + delta.to_bytes(4, "little")
+            padding = bytes(dre_model.pad8(written) - written)
+            sequences.append((header + body[0][0], 0, 0))
+            sequences += body[1:]
+            sequences.append((padding, 0, 0) if padding else (b"", 0, 0))
+            length += 8 + dre_model.pad8(written)
+        sequences = [sequence for sequence in sequences if sequence[0] or sequence[1]]
+        blocks.append(directed_block(seq, start_stamp, sequences))
+        seq += 1
     return blocks, 0x40
 
 

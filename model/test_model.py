@@ -129,6 +129,12 @@ class ErrorTest(unittest.TestCase):
         self.assertEqual(result.counters["COUNT_RECORD_ERRORS"], 1)
         self.assertEqual(len(result.packets), 1)
 
+    def test_record_past_block_end(self):
+        encoded = gen_cases.with_long_record(self.blocks()[0], 64)
+        result = dre_model.run(encoded.beats(), 0)
+        self.assertEqual(result.counters["COUNT_RECORD_ERRORS"], 1)
+        self.assertEqual(len(result.packets), encoded.bad_record)
+
 
 class CaseFileTest(unittest.TestCase):
     def test_generated_cases_match_model(self):

@@ -19,6 +19,7 @@ module dre_tb;
   localparam logic [11:0] ADDR_EXPECTED_SEQ = 12'h008;
   localparam logic [11:0] ADDR_COMMAND      = 12'h00C;
   localparam logic [11:0] ADDR_COUNT_BLOCKS = 12'h020;
+  localparam logic [11:0] ADDR_COUNT_LENGTH_ERRORS = 12'h02C;
   localparam logic [11:0] ADDR_COUNT_LOST   = 12'h034;
   localparam logic [11:0] ADDR_COUNT_PACKETS = 12'h038;
   localparam logic [11:0] ADDR_COUNT_OVERRUN = 12'h03C;
@@ -470,6 +471,7 @@ module dre_tb;
   int       dma_head [4] = '{-1, -1, -1, -1};
   int       dma_order_next = 0;
   int       dma_stop = DMA_WORDS;     // beats from here on wait
+  int       dma_hold = -1;            // this beat alone waits
   int       dma_idle_run = 0;
   bit       dma_valid_now = 1'b0;      // a beat is on the port in this cycle
   int       dma_beat_now = 0;
@@ -560,7 +562,7 @@ module dre_tb;
                  !(dma_idle_percent > 0 && engine_range(100) < dma_idle_percent)) begin
       dma_skip_omitted();
       if (dma_inorder) begin
-        if (dma_order_next < dma_count && dma_order_next < dma_stop) begin
+        if (dma_order_next < dma_count && dma_order_next < dma_stop && dma_order_next != dma_hold) begin
           lane = beat_lane(dma_order_next);
           if (view[lane] && (ready_seen[0][lane] || late_beats[lane] < 2) &&
               dma_idle_run >= beat_gap(dma_order_next))
@@ -569,7 +571,7 @@ module dre_tb;
       end else begin
         count = 0;
         for (int k = 0; k < 4; k++)
-          if (dma_head[k] >= 0 && dma_head[k] < dma_stop && view[k] &&
+          if (dma_head[k] >= 0 && dma_head[k] < dma_stop && dma_head[k] != dma_hold && view[k] &&
               (ready_seen[0][k] || late_beats[k] < 2) &&
               dma_idle_run >= beat_gap(dma_head[k])) begin
             candidates[count] = k;
@@ -1323,7 +1325,7 @@ module dre_tb;
     logic [31:0] dropped;
     logic [31:0] expected [COUNTERS];
 
-    run_case("errors", 1'b0, 1, READY_RANDOM);
+    errors_with_held_tail();
     if (!case_ok)
       return;
     core_reset_pulse(16);
@@ -1371,6 +1373,80 @@ module dre_tb;
       fail($sformatf("overrun: COUNT_OVERRUN %0d, expected 1 to 4", dropped));
     expected[7] = dropped;
     check_counters(expected, "overrun");
+  endtask
+
+  // First block whose header alone shows a length error, or -1.
+  function automatic int header_error_block();
+    logic [511:0] data;
+    int           decoded;
+    int           compressed;
+    for (int b = 0; b < block_count; b++) begin
+      if ((block_status(b) & 8'h13) != 8'h03 || block_first_beat[b + 1] - block_first_beat[b] < 2)
+        continue;
+      data = dma_mem[block_first_beat[b]][511:0];
+      decoded = int'({data[47:40], data[39:32]});
+      compressed = int'({data[63:56], data[55:48]});
+      if (decoded % 8 != 0 || decoded < 8 || decoded > 4096 || compressed < 36 || compressed > 4096)
+        return b;
+    end
+    return -1;
+  endfunction
+
+  // The errors case, with the last beat of a block whose header shows a length
+  // error held back. Length is the highest code, so the lane's result is final
+  // once the header is read, and the block must be judged without its tail.
+  task automatic errors_with_held_tail();
+    int          held;
+    int          lower;
+    logic [31:0] count;
+
+    load_case("errors");
+    if (!case_ok)
+      return;
+    watchdog_cycles = cycle + 2 * traffic_limit() + 20000;
+    replay_far_ahead();
+    mac_ready_mode = READY_RANDOM;
+    mac_ready_percent = 70;
+    dma_inorder = 1'b0;
+    dma_lag = 1;
+    held = header_error_block();
+    require(held >= 0, "errors: no block of two beats or more whose header shows a length error");
+    dma_hold = held >= 0 ? block_first_beat[held + 1] - 1 : -1;
+    traffic_start(0, summary[11]);
+
+    if (held >= 0) begin
+      lower = 0;
+      for (int b = 0; b < block_count; b++)
+        if ((block_status(b) & 8'h13) == 8'h03 && $signed(block_seq(b) - block_seq(held)) <= 0)
+          lower++;
+      wait_dma_settled();
+      count = '0;
+      for (int i = 0; i < 40 && count < 32'(lower); i++) begin
+        reg_read_word(ADDR_COUNT_LENGTH_ERRORS, count);
+        if (count < 32'(lower))
+          wait_cycles(100);
+      end
+      if (count < 32'(lower))
+        fail($sformatf("block %0d (seq %0d) with a bad header is not judged while its last beat is held: COUNT_LENGTH_ERRORS %0d, expected at least %0d",
+                       held, block_seq(held), count, lower));
+      else
+        note($sformatf("errors: block %0d judged with its last beat held, COUNT_LENGTH_ERRORS %0d", held, count));
+      @(negedge core_clk);
+      dma_hold = -1;
+    end
+
+    wait_traffic_done(traffic_limit(), mac_count);
+    require(beats_checked > 0, "errors: no MAC beat was compared");
+    check_summary_counters();
+    check_idle_status("errors");
+  endtask
+
+  task automatic test_lengths();
+    run_case("lengths", 1'b0, 0, READY_ALWAYS);
+    if (!case_ok)
+      return;
+    core_reset_pulse(16);
+    run_case("records", 1'b0, 1, READY_RANDOM);
   endtask
 
   task automatic test_stalls();
@@ -2180,7 +2256,7 @@ module dre_tb;
         "workload":   test_workload();
         "inorder":    test_inorder();
         "errors":     test_errors();
-        "lengths":    run_case("lengths", 1'b0, 0, READY_ALWAYS);
+        "lengths":    test_lengths();
         "history":    run_case("history", 1'b0, 2, READY_ALWAYS);
         "stalls":     test_stalls();
         "registers":  test_registers();
