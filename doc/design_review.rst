@@ -217,14 +217,15 @@ block-order, DMA and register rules, which the first fixes had changed.
      - run, passed
 
 Every bench run of ``design.json`` (the eleven named above and
-``+test=smoke``) has been run on the RTL of commit 8119cb6 with ``signoff run
-signoff/dre_top.toml --only bench``, and all twelve pass. The figure of cases
-1 and 11 is recorded in :doc:`workload`.
+``+test=smoke``) has been run on the RTL of commit 0bbebed with ``signoff run
+signoff/dre_top.toml --only bench,mutants`` (``build/verif/mutants``), and all
+twelve pass. The figure of cases 1 and 11 is recorded in :doc:`workload`.
 
 Three flow runs have not been run yet: the hold buffer count after a trial
 placement with hold repair (case 10), the top's global route with its
 congestion map (case 13) and the ``ir`` check of each level's routed layout
 (case 14). The one hold repair so far, after the lane's stock clock tree in
 lane run 6 of :doc:`floorplan`, did not count its buffers. The scan shift
-simulation of case 8 waits for the top's chains, which are not stitched yet.
+simulation of case 8 has not been run, although the top's chains 10 and 11 are
+now stitched in its placement (``build/top_flow2``).
 Each result goes into ``runs/`` when it exists.

@@ -94,7 +94,9 @@ the lane's cells and 7% to the record's.
 The RTL changed between runs, and both partitions were placed at earlier outlines (lane run 3 at
 47.5% of a 211.68 x 120.96 um core, record run 2 at 60.9% of a 62.64 x 308.88 um core). The
 outlines above are derived from those runs' figures and are placed again in lane run 4 and record
-run 3. They are derived once more from the synthesis at RTL freeze.
+run 3. They are not derived again at RTL freeze. The outline is fixed there as it stands, because
+the latest placements at these outlines lie within three points of their targets (see
+:doc:`specification`, section "RTL freeze").
 
 The lane height follows from the top: two lanes and the corridor fill the die's height less its
 margins. The lane width then gives the lane's core area, and the die width follows, so the three

@@ -193,7 +193,13 @@ higher code is reported.
      - ``decoded_length`` or ``compressed_length`` out of range; the beat with ``dma_tlast`` is not the one that holds byte ``compressed_length`` - 1; a sequence runs past ``compressed_length``; or the decoded bytes differ from ``decoded_length``
 
 After an error the lane consumes the block's beats up to ``dma_tlast`` and
-writes nothing more into the buffer.
+writes nothing more into the buffer. A block with a length error is closed as
+soon as the error is found, for a bad header field once beat 0 is read. It is
+then offered and judged in its turn, and counted, without waiting for its last
+beat. A block with an offset error is closed only after its last beat, because
+a later length error would still raise its code, and a CRC error is known only
+once the last word is written. The lane takes no beat of its next block before
+the last beat of the failed one.
 
 Decoded data and records
 ------------------------
@@ -423,7 +429,7 @@ in the cycle of its clearing write is lost.
    * - 0x100
      - ``CTX_FLOW``
      - RW
-     - bits 6 to 0: flow of the next context access
+     - bits 6 to 0: flow of the next context access, 0 after a core reset; bits 31 to 7 read 0
    * - 0x104
      - ``CTX_COMMAND``
      - WO

@@ -116,8 +116,11 @@ cycles are lost between blocks (``runs/bench_throughput.rst``).
 An error stops the ops of the block at once. After an offset error the scanner
 goes on walking, so that a later length error is still found and the higher
 code is reported. The block then ends with an ``op_last`` that carries no bytes
-and holds ``op_error``. An op with no bytes is dropped unless it carries
-``op_last``.
+and holds ``op_error``. After a length error (a bad header field, a sequence
+check or a misplaced last beat) this ``op_last`` leaves at once, and the
+block's remaining beats are discarded as they arrive. After an offset error it
+waits until the walk has reached the block's end and the last beat has been
+taken. An op with no bytes is dropped unless it carries ``op_last``.
 
 Block buffers
 -------------

@@ -235,7 +235,9 @@ with ``tlast`` and ``tuser`` set and one byte kept, which is held until
 ``mac_tready``, also after the reset. A first beat that was not taken is
 withdrawn, and a beat in the skid register or the read port is discarded. The
 output register loads in every cycle in which it may, so ``mac_tdata`` is
-undefined while ``mac_tvalid`` is low. ``sts_packet`` is not pulsed for the
+undefined while ``mac_tvalid`` is low. ``mac_tlast`` and ``mac_tuser`` are then
+0 and ``mac_tkeep`` is all ones, which keeps the four-state check free of
+unknown control outputs. ``sts_packet`` is not pulsed for the
 closing beat.
 
 Timing

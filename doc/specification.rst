@@ -421,42 +421,13 @@ Partition budgets
 Every partition port is driven or captured by a flop on both sides of the
 boundary, except the record partition's ``mac_`` and ``replay_time`` ports,
 which run straight to the top's ports. A lane's ports face the corridor, and the
-corridor flop at the other end lies at most about a lane's width away. The
-partition side is a clock-to-output or a setup with a short wire to the pin, so
-the top gets the larger share. Budgets are given as a share of the period, so
-that they follow the clock to revision B.
+corridor flop at the other end lies at most about a lane's width away.
+:doc:`floorplan` derives the budgets from the top's floorplan (section
+"Partition port budgets"), and each partition's SDC and sign-off configuration
+carries them, in ps for revision A's period.
 
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - budget outside the partition
-     - reason
-   * - lane ``in_``, ``drain_read``, ``drain_free``, ``core_rst``; record
-       ``drain_``, ``ctx_`` inputs, ``core_rst``
-     - 60% of the period
-     - driven by a corridor flop across the corridor
-   * - lane ``in_pop``, ``drain_offer*``, ``drain_valid``, ``drain_data``,
-       ``sts_busy``; record ``drain_credit``, ``ctx_ack``, ``ctx_rdata``,
-       ``sts_``
-     - 60% of the period
-     - captured by a corridor flop across the corridor
-   * - ``cfg_clock_on``
-     - 25% of the period
-     - checked at the root gate, whose clock arrives a partition tree's delay
-       before the registers; its top flop stands beside the partition's clock
-       pin
-   * - record ``mac_``, ``replay_time``
-     - 450 ps
-     - the top's 400 ps and 50 ps for the top's port buffer and the short wire
-       from the partition's east and south edges
-   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``shift``
-     - 50% of the period
-     - shift at 10 ns leaves both sides ample time
-
-Each partition's configuration carries these budgets. Whether the levels'
-budgets match is checked by the project's flat timing run across the hierarchy,
-not by each level's sign-off.
+Whether the levels' budgets match is checked by the project's flat timing run
+across the hierarchy, not by each level's sign-off.
 
 Clock plan
 ----------
@@ -555,11 +526,49 @@ plan's cells, and it is fixed at RTL freeze.
   copy engine.
 - The corridor is top logic 64.8 um high, carrying the DMA bus, the drain
   bus and the ``cfg_``, ``sts_`` and ``ctx_`` wires east on M2, M4 and M6.
-- The record partition is a strip on the east edge, 73.872 um by 306.72 um at
+- The record partition is a strip on the east edge, 73.872 um by 304.56 um at
   54%, with the release buffer toward the MAC pins and the contexts toward the
   drain input.
 - Plain channels between partitions are at most 12 um wide. The floorplan uses
   6.48 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0bbebed. Revision A is built from ``rtl/`` as it
+stands at that commit, and every ECO round of revision B is proved equivalent to
+it. A later change to the RTL needs a reason from a report, a review or a failing
+test, and the change names that reason.
+
+The outline is fixed at the same commit. The lanes are sized for 50%
+utilization and the record partition for 54%, and :doc:`floorplan` derives the
+outlines from those targets. The values below stand as ``DIE_AREA`` in
+``flow/dre_top/config.mk``, ``flow/dre_lane/config.mk`` and
+``flow/dre_record/config.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - made up of
+   * - ``dre_top``
+     - 509.328 x 315.36 (1.615:1)
+     - width: two lane columns, the record strip, two 6.48 um channels and two
+       4.32 um margins; height: two lanes, the 64.8 um corridor and two margins
+   * - ``dre_lane``
+     - 206.928 x 120.96
+     - a core of 204.768 x 118.80 for the placed cells and sixteen banks at 50%
+   * - ``dre_record``
+     - 73.872 x 304.56
+     - a core of 71.712 x 302.40 for the placed cells and twelve macros at
+       54%; the height of two lanes and the corridor less one 2.16 um step, so
+       that its supply pins lie under the top's M8 straps of their own net
+
+Placed at these outlines, the lane reached 49.9% (run
+``build/parser_flow_final``, the lane RTL as frozen) and the record partition
+55.3% (run ``build/record_flow_x1``, RTL of commit 86397e5), both within the
+three points that ``scripts/check_floorplan.py`` allows.
 
 Revision B
 ----------
@@ -616,8 +625,9 @@ Targets
      - at most 4% of instances per partition
      - each ECO round's change list
 
-Only the throughput has been measured so far, 58,207 in the bench run
-``+test=workload`` (:doc:`workload`). The cells have reached synthesis (see
-`Levels`_), and the other targets wait for placement, routing and sign-off.
-Each figure is recorded in ``runs/`` with the run that made it, and figures
-that rest on the typical-only memory view are marked as estimates.
+The throughput measures 58,189 in the bench run ``+test=workload`` (the bench
+check in ``build/verif/mutants``, RTL of commit 0bbebed, see :doc:`workload`).
+The cells have been counted at synthesis and placement (see `Levels`_), and
+the other targets wait for the clock trees, routing and sign-off. Each figure
+is recorded in ``runs/`` with the run that made it, and figures that rest on
+the typical-only memory view are marked as estimates.

@@ -221,7 +221,8 @@ encoder's cuts are chosen for 16, which flatters the width of 16 slightly.
 
 Per lane, from ``python3 model/dre_model.py workload`` (which decodes
 ``tests/cases/workload/dma.hex``), with the rate that the bench run
-``+test=workload`` measured beside it:
+``+test=workload`` measured beside it (the bench check in
+``build/verif/mutants``, RTL of commit 0bbebed):
 
 .. list-table::
    :header-rows: 1
@@ -239,28 +240,28 @@ Per lane, from ``python3 model/dre_model.py workload`` (which decodes
      - 1,447
      - 12,509
      - 15.47
-     - 14,702
+     - 14,697
    * - 1
      - 53
      - 191,544
      - 1,357
      - 12,338
      - 15.52
-     - 14,556
+     - 14,551
    * - 2
      - 53
      - 191,912
      - 1,378
      - 12,377
      - 15.51
-     - 14,584
+     - 14,579
    * - 3
      - 53
      - 189,032
      - 1,373
      - 12,203
      - 15.49
-     - 14,365
+     - 14,360
 
 Four lanes at 15.50 give 62.0 B per cycle. One transfer a cycle on each path
 carries, for this workload:
@@ -283,9 +284,10 @@ after the first block has decoded.
 Measured rate
 -------------
 
-The bench run ``+test=workload`` (``signoff run signoff/dre_top.toml --only
-bench``, RTL of commit 8119cb6) measures 58,207 decoded bytes per kcycle, with
-the lanes at 14,702, 14,556, 14,584 and 14,365. That is 4% above the required
-56,000 and 6% under the derived 62.0 B per cycle. Every lane stays above 14 B
-per cycle. The run and the earlier figures are recorded in
+The bench run ``+test=workload`` measures 58,189 decoded bytes per kcycle, with
+the lanes at 14,697, 14,551, 14,579 and 14,360. This is the bench check of
+``signoff run signoff/dre_top.toml --only bench,mutants`` in
+``build/verif/mutants``, on the RTL of commit 0bbebed. That is 4% above the
+required 56,000 and 6% under the derived 62.0 B per cycle. Every lane stays
+above 14 B per cycle. The run and the earlier figures are recorded in
 ``runs/bench_throughput.rst``.
