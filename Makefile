@@ -51,19 +51,27 @@ final-%:
 	$(call ORFS,$*) finish
 
 # Each corner's view is written in a session of its own, since a session with several corners
-# gives every view the slow clock-to-output.
-abstract-%: final-%
-	$(call ORFS,$*) CORNERS=slow do-generate_abstract
-	$(call ORFS,$*) CORNERS=fast do-generate_abstract
-	$(call ORFS,$*) CORNERS=typical do-generate_abstract
+# gives every view the slow clock-to-output. The views come from a copy of the database under an
+# SDC without driving cells: the top drives the clock pin from its own tree, and a driving cell
+# there would count into every arc.
+VIEWS = $(call RESULTS,$(1))/$(firstword $(subst _, ,$(2)))_views
+define write_views
+	cp $(call RESULTS,$(1))/$(2).odb $(call VIEWS,$(1),$(2)).odb
+	if [ -f $(call RESULTS,$(1))/$(2).spef ]; then cp $(call RESULTS,$(1))/$(2).spef $(call VIEWS,$(1),$(2)).spef; fi
+	grep -v '^set_driving_cell' $(call RESULTS,$(1))/$(2).sdc > $(call VIEWS,$(1),$(2)).sdc
+	$(call ORFS,$(1)) ABSTRACT_SOURCE=$(notdir $(call VIEWS,$(1),$(2))) CORNERS=slow do-generate_abstract
+	$(call ORFS,$(1)) ABSTRACT_SOURCE=$(notdir $(call VIEWS,$(1),$(2))) CORNERS=fast do-generate_abstract
+	$(call ORFS,$(1)) ABSTRACT_SOURCE=$(notdir $(call VIEWS,$(1),$(2))) CORNERS=typical do-generate_abstract
+endef
 
-# Early views of a partition from an earlier stage (VIEW_SOURCE, a placed or floorplanned
-# database), so that the top's early checks can run before the partitions are finished.
+abstract-%: final-%
+	$(call write_views,$*,6_final)
+
+# Early views of a partition from an earlier stage (VIEW_SOURCE, a placed or clocked database),
+# so that the top can start before the partitions are finished.
 VIEW_SOURCE ?= 3_place
 views-%:
-	$(call ORFS,$*) ABSTRACT_SOURCE=$(VIEW_SOURCE) CORNERS=slow do-generate_abstract
-	$(call ORFS,$*) ABSTRACT_SOURCE=$(VIEW_SOURCE) CORNERS=fast do-generate_abstract
-	$(call ORFS,$*) ABSTRACT_SOURCE=$(VIEW_SOURCE) CORNERS=typical do-generate_abstract
+	$(call write_views,$*,$(VIEW_SOURCE))
 
 # The top places the partitions' abstracts. Its netlist alone needs none of their views.
 synth-dre_top: $(addprefix abstract-,$(PARTITIONS))
@@ -111,3 +119,4 @@ clean-flow:
 	rm -rf build/flow
 
 include mk/checks.mk mk/ci.mk
+include mk/signoff.mk

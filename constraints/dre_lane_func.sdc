@@ -37,9 +37,13 @@ set_output_delay {*}$core -max 520 $drain_outputs
 set_output_delay {*}$core -min 0 $drain_outputs
 
 # CONTROL AND STATUS
-set control_inputs [get_ports {core_rst cfg_clock_on scan_en}]
+set control_inputs [get_ports {core_rst scan_en}]
 set_input_delay {*}$core -max 420 $control_inputs
 set_input_delay {*}$core -min 0 $control_inputs
+# The root clock gate stands at the head of the tree, about half a period ahead of the
+# registers that the budgets count from, so its enable keeps only a quarter of the period.
+set_input_delay {*}$core -max 260 [get_ports cfg_clock_on]
+set_input_delay {*}$core -min 0 [get_ports cfg_clock_on]
 set_output_delay {*}$core -max 520 [get_ports sts_busy]
 set_output_delay {*}$core -min 0 [get_ports sts_busy]
 

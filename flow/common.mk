@@ -61,9 +61,22 @@ export SCAN_CHAINS = 0:core_clk 1:core_clk
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
 
 # CLOCK TREE
+# BUFx12 throughout, sized on M5's resistance, with leaf clusters of 30 sinks to save a level.
+# Each bank gets its own clock buffer, hung on the tree BANK_CLOCK_LEAD ps ahead of the registers
+# that drive the bank.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
+  -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
+export ROOT_GATE_CELL = ICGx4_ASAP7_75t_L
+export BANK_CLOCK_LEAD = 40
+export BANK_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+# The lane overflowed by 19 edges on M4 and M5 at the platform's 25% reduction of every layer.
+export ROUTING_LAYER_ADJUSTMENT = 0.20
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
 

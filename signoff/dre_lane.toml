@@ -29,9 +29,16 @@ reason = "scan flops, their chains and the test enables of the inferred clock ga
 # outputs go to the corridor's drain chain, so the top keeps 420 ps of each input and 520 ps of
 # each output, and shift leaves the top 5.5 ns of the 10 ns period.
 [[timing.port]]
-name = ["in_valid", "in_data*", "in_keep*", "in_last", "drain_read", "drain_free", "core_rst", "cfg_clock_on", "scan_en", "scan_in*"]
+name = ["in_valid", "in_data*", "in_keep*", "in_last", "drain_read", "drain_free", "core_rst", "scan_en", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.42]
+
+# The root clock gate is clocked at the head of the tree, so its enable keeps a quarter of the
+# period.
+[[timing.port]]
+name = ["cfg_clock_on"]
+modes = ["func"]
+input_ns = [0.0, 0.26]
 
 [[timing.port]]
 name = ["in_pop", "drain_offer*", "drain_valid", "drain_data*", "sts_busy", "scan_out*"]

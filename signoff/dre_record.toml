@@ -34,9 +34,16 @@ reason = "scan flops, their chains and the test enables of the inferred clock ga
 # MAC and replay-time ports run straight to the top's pins, whose 400 ps budget grows by the wire
 # across the east and south margins to 450 ps.
 [[timing.port]]
-name = ["drain_valid", "drain_data*", "drain_first", "drain_last", "drain_bytes*", "drain_stamp*", "ctx_req", "ctx_write", "ctx_flow*", "ctx_wdata*", "core_rst", "cfg_clock_on", "scan_en", "scan_in*"]
+name = ["drain_valid", "drain_data*", "drain_first", "drain_last", "drain_bytes*", "drain_stamp*", "ctx_req", "ctx_write", "ctx_flow*", "ctx_wdata*", "core_rst", "scan_en", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.42]
+
+# The root clock gate is clocked at the head of the tree, so its enable keeps a quarter of the
+# period.
+[[timing.port]]
+name = ["cfg_clock_on"]
+modes = ["func"]
+input_ns = [0.0, 0.26]
 
 [[timing.port]]
 name = ["drain_credit", "ctx_ack", "ctx_rdata*", "sts_*", "scan_out*"]

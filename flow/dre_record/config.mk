@@ -21,3 +21,6 @@ export PLACE_DENSITY = 0.64
 
 # ROUTING
 export MAX_ROUTING_LAYER = M6
+# The release banks' rows cross the strip's height on M3 and M5, which overflowed about 8,800
+# gcells at the common 20% reduction.
+export ROUTING_LAYER_ADJUSTMENT = 0.10

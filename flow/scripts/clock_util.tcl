@@ -1,0 +1,439 @@
+namespace eval clock_util {
+
+  proc block {} {
+    return [ord::get_db_block]
+  }
+
+  proc microns {dbu} {
+    return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+  }
+
+  # Clock pins of the SRAM banks, as {instance pin net} lists. A hardened partition is a block
+  # master too, but it is clocked by the top's tree and stays on it.
+  proc bank_clock_pins {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+      if {![string match fakeregfile* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "" && [sta::is_clock $pin]} {
+          lappend found [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+        }
+      }
+    }
+    return $found
+  }
+
+  proc iterm {inst_name pin_name} {
+    set inst [[block] findInst $inst_name]
+    return [$inst findITerm $pin_name]
+  }
+
+  # Takes the banks off their clock nets, so that the tree builder neither puts them on its
+  # macro tree nor balances the registers against them.
+  proc detach_banks {} {
+    set pins [bank_clock_pins]
+    foreach entry $pins {
+      lassign $entry inst_name pin_name net_name
+      [iterm $inst_name $pin_name] disconnect
+    }
+    puts "clock_util: detached [llength $pins] bank clock pins"
+    return $pins
+  }
+
+  # Latest arrival of a rising clock edge at a timing pin, over the loaded corners.
+  proc arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set time [[$paths next] arrival]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    $paths finish
+    return $latest
+  }
+
+  proc update_arrivals {} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+
+  # The net of a driven clock net, with the buffers below it, as {net driver_pin x y}: every
+  # one of them carries the same gated clock.
+  proc tree_nets {net_name} {
+    set found {}
+    set queue [list $net_name]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue name]
+      set net [[block] findNet $name]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      set location [$driver getAvgXY]
+      set driver_pin [pin_of $driver]
+      lappend found [list $name $driver_pin [microns [lindex $location 1]] [microns [lindex $location 2]]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![is_buffer $inst]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [[$output getNet] getName]
+          }
+        }
+      }
+    }
+    return $found
+  }
+
+  # Mean late clock arrival at the registers that launch into one bank.
+  proc launch_arrival {inst_name} {
+    set inputs {}
+    foreach pin [get_pins "$inst_name/*"] {
+      if {[get_property $pin direction] eq "input" && ![sta::is_clock $pin]} {
+        lappend inputs $pin
+      }
+    }
+    set starts {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      if {![catch {sta::is_clock $start} clocked] && $clocked} {
+        lappend starts $start
+      }
+    }
+    return [mean_arrival $starts]
+  }
+
+  proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+  }
+
+  proc pin_of {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+
+  proc mean_arrival {pins} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+      set time [arrival $pin]
+      if {$time ne ""} {
+        set total [expr {$total + $time}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      return ""
+    }
+    return [expr {$total / $count}]
+  }
+
+  # The tree net nearest in arrival to the target, among those whose driver lies within reach
+  # of the pin when there are any.
+  proc nearest_net {candidates target iterm reach {taken {}} {per_net 1000000}} {
+    set location [$iterm getAvgXY]
+    set x [microns [lindex $location 1]]
+    set y [microns [lindex $location 2]]
+    set best ""
+    set best_cost 0
+    foreach candidate $candidates {
+      lassign $candidate name driver_pin driver_x driver_y
+      set time [arrival $driver_pin]
+      if {$time eq ""} {
+        continue
+      }
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      set cost [expr {abs($time - $target) + ($distance > $reach ? 1.0e-9 : 0.0)}]
+      if {[dict exists $taken $name] && [dict get $taken $name] >= $per_net} {
+        set cost [expr {$cost + 1.0e-8}]
+      }
+      if {$best eq "" || $cost < $best_cost} {
+        set best $name
+        set best_cost $cost
+      }
+    }
+    return $best
+  }
+
+  # A clock buffer of its own for one bank, placed at the bank's clock pins. A bank's two clock
+  # pins load a leaf net with 50 fF, which would slow every register on it.
+  proc bank_buffer {inst_name pins index} {
+    set master [[ord::get_db] findMaster $::env(BANK_CLOCK_BUFFER)]
+    set buffer [odb::dbInst_create [block] $master "bank_clock_buffer_$index"]
+    set net [odb::dbNet_create [block] "bank_clock_$index"]
+    $net setSigType CLOCK
+    set location [[iterm $inst_name [lindex $pins 0]] getAvgXY]
+    $buffer setLocation [lindex $location 1] [lindex $location 2]
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    foreach pin $pins {
+      [iterm $inst_name $pin] connect $net
+    }
+    return $buffer
+  }
+
+  proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $iterm
+      }
+    }
+    error "clock_util: [$inst getName] has no input"
+  }
+
+  # Hangs each bank, through its own buffer, on the net of its old clock's tree whose arrival is
+  # nearest to the lead before the registers that drive the bank. The first pass guesses the
+  # buffer's delay, the second uses the delay that the first one gives.
+  proc hang_banks {pins lead_ps reach per_net} {
+    if {[llength $pins] == 0} {
+      return
+    }
+    update_arrivals
+    set banks {}
+    foreach entry $pins {
+      lassign $entry inst_name pin_name net_name
+      dict lappend banks $inst_name $pin_name
+      dict set roots $inst_name $net_name
+    }
+
+    set candidates {}
+    foreach root [lsort -unique [dict values $roots]] {
+      dict set candidates $root [tree_nets $root]
+    }
+
+    set index 0
+    set buffers {}
+    dict for {inst_name bank_pins} $banks {
+      set launch [launch_arrival $inst_name]
+      if {$launch eq ""} {
+        error "clock_util: no launching register found for $inst_name"
+      }
+      set buffer [bank_buffer $inst_name $bank_pins $index]
+      lappend buffers [list $inst_name [lindex $bank_pins 0] $buffer $launch [dict get $roots $inst_name] 30e-12]
+      incr index
+    }
+
+    foreach pass {1 2} {
+      set taken {}
+      set hung {}
+      foreach entry $buffers {
+        lassign $entry inst_name pin_name buffer launch root delay
+        set input [input_iterm $buffer]
+        set target [expr {$launch - $lead_ps * 1e-12 - $delay}]
+        set name [nearest_net [dict get $candidates $root] $target [iterm $inst_name $pin_name] $reach $taken $per_net]
+        dict incr taken $name
+        $input disconnect
+        $input connect [[block] findNet $name]
+        lappend hung [list $inst_name $pin_name $buffer $launch $root $name]
+      }
+      update_arrivals
+      set buffers {}
+      foreach entry $hung {
+        lassign $entry inst_name pin_name buffer launch root name
+        set bank_arrival [arrival [pin_of [iterm $inst_name $pin_name]]]
+        set delay [expr {$bank_arrival - [arrival [pin_of [input_iterm $buffer]]]}]
+        lappend buffers [list $inst_name $pin_name $buffer $launch $root $delay]
+        if {$pass == 2} {
+          puts [format "clock_util: %s on %s, %.1f ps ahead of its launching registers" \
+            $inst_name $name [expr {($launch - $bank_arrival) * 1e12}]]
+        }
+      }
+    }
+  }
+
+  # Buffers that placement's repair put on a clock net before the tree exists. The tree builder
+  # would keep them as a chain ahead of its root.
+  proc remove_clock_buffers {port_name} {
+    set bterm [[block] findBTerm $port_name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      return
+    }
+    set removed 0
+    set queue [list [$bterm getNet]]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![is_buffer $inst]} {
+          continue
+        }
+        set output [$inst getFirstOutput]
+        set output_net [$output getNet]
+        foreach load [$output_net getITerms] {
+          if {[$load getInst] ne $inst} {
+            $load disconnect
+            $load connect $net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        incr removed
+        lappend queue $net
+        break
+      }
+    }
+    puts "clock_util: removed $removed buffers from $port_name"
+  }
+
+  # Clock pins of the hardened partitions, as {instance pin net} lists.
+  proc detach_partitions {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] || [string match fakeregfile* [$master getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "" && [sta::is_clock $pin]} {
+          lappend found [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+          $iterm disconnect
+        }
+      }
+    }
+    puts "clock_util: detached [llength $found] partition clock pins"
+    return $found
+  }
+
+  # Mean of a partition's earliest and latest register clock arrival behind its clock pin, from
+  # the clock tree arcs of its slow view, in seconds.
+  proc partition_latency {master_name pin_name} {
+    foreach path $::env(SLOW_LIB_FILES) {
+      if {[file tail $path] ne "${master_name}_slow.lib"} {
+        continue
+      }
+      set handle [open $path]
+      set text [read $handle]
+      close $handle
+      set times {}
+      foreach kind {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+          error "clock_util: no $kind in $path"
+        }
+        lappend times $value
+      }
+      return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0 * 1e-12}]
+    }
+    error "clock_util: no slow view of $master_name among SLOW_LIB_FILES"
+  }
+
+  proc new_buffer {master_name name x y input_net} {
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master_name] $name]
+    set net [odb::dbNet_create [block] "${name}_out"]
+    $net setSigType CLOCK
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [input_iterm $inst] connect $input_net
+    [$inst getFirstOutput] connect $net
+    return $net
+  }
+
+  # The partitions' clock pins hang on a trunk of their own from the clock port: one buffer at
+  # the port and one at each pin. The top's registers are then held back by a chain of buffers
+  # ahead of their tree, until they arrive with the partitions' registers.
+  proc feed_partitions {pins port_name trunk_cell leaf_cell pad_cell} {
+    if {[llength $pins] == 0} {
+      return
+    }
+    set port_net [[[block] findBTerm $port_name] getNet]
+    set tree_loads [$port_net getITerms]
+    lassign [[[block] findBTerm $port_name] getFirstPinLocation] found port_x port_y
+    set trunk_net [new_buffer $trunk_cell partition_clock_trunk $port_x $port_y $port_net]
+
+    set index 0
+    set latencies {}
+    foreach entry $pins {
+      lassign $entry inst_name pin_name net_name
+      set pin_iterm [iterm $inst_name $pin_name]
+      set location [$pin_iterm getAvgXY]
+      set leaf_net [new_buffer $leaf_cell partition_clock_$index [lindex $location 1] [lindex $location 2] $trunk_net]
+      $pin_iterm connect $leaf_net
+      lappend latencies [partition_latency [[[[block] findInst $inst_name] getMaster] getName] $pin_name]
+      incr index
+    }
+
+    update_arrivals
+    set total 0.0
+    foreach entry $pins latency $latencies {
+      lassign $entry inst_name pin_name
+      set total [expr {$total + [arrival [pin_of [iterm $inst_name $pin_name]]] + $latency}]
+    }
+    set target [expr {$total / [llength $pins]}]
+    set top_mean [mean_arrival [top_registers $port_name]]
+    set count 0
+    set chain_net $port_net
+    set step 23e-12
+    while {$top_mean + $count * $step < $target - $step / 2} {
+      set chain_net [new_buffer $pad_cell partition_clock_pad_$count $port_x $port_y $chain_net]
+      incr count
+    }
+    foreach iterm $tree_loads {
+      $iterm disconnect
+      $iterm connect $chain_net
+    }
+    update_arrivals
+    puts [format "clock_util: partitions' registers at %.1f ps, top registers from %.1f to %.1f ps with %d pad buffers" \
+      [expr {$target * 1e12}] [expr {$top_mean * 1e12}] [expr {[mean_arrival [top_registers $port_name]] * 1e12}] $count]
+  }
+
+  # Clock pins of the top's own registers on the clock of a port.
+  proc top_registers {port_name} {
+    set blocks {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[$master isBlock]} {
+          lappend blocks [$master getName]
+        }
+      }
+    }
+    set found {}
+    foreach pin [all_registers -clock [get_clocks $port_name] -clock_pins] {
+      if {[get_name [[$pin instance] cell]] ni $blocks} {
+        lappend found $pin
+      }
+    }
+    return $found
+  }
+
+  # The HB delay cells are barred in DONT_USE_CELLS with the other weak cells. A stage that
+  # applies the list after its hook gets it rewritten here without them, for hold repair.
+  proc free_delay_cells {} {
+    set barred {}
+    foreach pattern $::env(DONT_USE_CELLS) {
+      foreach cell [get_lib_cells -quiet */$pattern] {
+        set name [get_name $cell]
+        if {![string match HB* $name]} {
+          lappend barred $name
+        }
+      }
+    }
+    set ::env(DONT_USE_CELLS) [lsort -unique $barred]
+    unset_dont_use [get_lib_cells */HB*]
+  }
+}
