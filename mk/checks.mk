@@ -13,18 +13,21 @@ CHECK_CORNERS = slow fast typical
 
 check_results = build/flow/$(1)/results/asap7/$(1)/base
 check_signoff = build/signoff/$(1)
-check_pick = $(firstword $(wildcard $(1)) $(lastword $(1)))
 
 # Each level's files, unless set on the command line. The final netlist and parasitics are
-# signoff's own where a signoff run has written them, else the flow's. The flow extracts with
-# the kit's one RC set, so its SPEF serves every corner.
+# signoff's own where its run is newer than the flow's final database, else the flow's. The
+# flow extracts with the kit's one RC set, so its SPEF serves every corner.
+check_corner_slow = SS WC slow
+check_corner_fast = FF BC fast
+check_corner_typical = TT TC typical
+check_newer = $(firstword $(foreach file,$(wildcard $(1)),$(shell test $(file) -nt $(2) && echo $(file))))
+check_pick = $(or $(call check_newer,$(1),$(2)),$(3))
 $(foreach level,$(CHECK_LEVELS),\
-  $(eval CHECK_NETLIST_$(level) ?= $$(call check_pick,$(call check_signoff,$(level))/layout/final.v $(call check_results,$(level))/6_final.v))\
   $(eval CHECK_ODB_$(level) ?= $(call check_results,$(level))/6_final.odb)\
   $(eval CHECK_PLACED_$(level) ?= $(call check_results,$(level))/3_place.odb)\
-  $(eval CHECK_SPEF_$(level)_slow ?= $$(call check_pick,$(foreach corner,slow SS WC,$(call check_signoff,$(level))/parasitics/*$(corner)*.spef) $(call check_results,$(level))/6_final.spef))\
-  $(eval CHECK_SPEF_$(level)_fast ?= $$(call check_pick,$(foreach corner,fast FF BC,$(call check_signoff,$(level))/parasitics/*$(corner)*.spef) $(call check_results,$(level))/6_final.spef))\
-  $(eval CHECK_SPEF_$(level)_typical ?= $$(call check_pick,$(foreach corner,typical TT TC,$(call check_signoff,$(level))/parasitics/*$(corner)*.spef) $(call check_results,$(level))/6_final.spef)))
+  $(eval CHECK_NETLIST_$(level) ?= $$(call check_pick,$(call check_signoff,$(level))/layout/final.v,$$(CHECK_ODB_$(level)),$(call check_results,$(level))/6_final.v))\
+  $(foreach corner,$(CHECK_CORNERS),\
+    $(eval CHECK_SPEF_$(level)_$(corner) ?= $$(call check_pick,$(foreach name,$(check_corner_$(corner)),$(call check_signoff,$(level))/parasitics/$(name).spef),$$(CHECK_ODB_$(level)),$(call check_results,$(level))/6_final.spef))))
 CHECK_SDC_func ?= constraints/$(CHECK_TOP)_func.sdc
 CHECK_SDC_shift ?= constraints/$(CHECK_TOP)_shift.sdc
 CHECK_BENCH ?= tb/dre_tb.sv
@@ -92,8 +95,8 @@ check-idle-power: $(POWER)/windows.txt
 # them all.
 FAULTS = $(CHECK_WORK)/faults
 LANE = $(firstword $(CHECK_PARTITIONS))
-SCRIPT_FAULTS = fourstate scan-hold scan-cut flat-timing-fast-clock flat-timing-no-parasitics \
-	clock-tree-late-source area-slvt idle-power-busy-idle
+SCRIPT_FAULTS = fourstate scan-hold scan-cut scan-clock flat-timing-fast-clock flat-timing-no-clock \
+	flat-timing-no-parasitics clock-tree-late-source area-slvt area-utilization idle-power-busy-idle
 
 .PHONY: $(addprefix fault-,$(SCRIPT_FAULTS))
 check-scripts-fail: $(addprefix fault-,$(SCRIPT_FAULTS))
@@ -114,11 +117,25 @@ fault-scan-hold fault-scan-cut: fault-scan-%: | $(FAULTS)
 	scripts/expect_fail.sh $@ '$(if $(filter hold,$*),lose the pattern,is broken)' \
 		$(PYTHON) scripts/scan_shift.py --level $(LANE) --netlist $(FAULTS)/scan_$*.v --work $(FAULTS)/scan_$*
 
+# The first scan flop of the netlist is clocked from scan_en.
+fault-scan-clock: | $(FAULTS)
+	sed -E '0,/^ SDF.*\(\.CLK\(/s/\(\.CLK\([^)]*\)/(.CLK(scan_en)/' $(CHECK_NETLIST_$(LANE)) > $(FAULTS)/scan_clock.v
+	grep -q 'CLK(scan_en)' $(FAULTS)/scan_clock.v
+	scripts/expect_fail.sh $@ 'not on one clock port' \
+		$(PYTHON) scripts/scan_shift.py --level $(LANE) --netlist $(FAULTS)/scan_clock.v --work $(FAULTS)/scan_clock
+
 fault-flat-timing-fast-clock: | $(FAULTS)
 	sed 's/^create_clock -name core_clk -period [0-9.]*/create_clock -name core_clk -period 100/' \
 		$(CHECK_SDC_func) > $(FAULTS)/fast_clock.sdc
 	scripts/expect_fail.sh $@ 'negative slack' env $(flat_env) CHECK_SDC_func=$(FAULTS)/fast_clock.sdc \
 		CHECK_WORK=$(FAULTS)/flat_timing $(STA) -no_splash -exit scripts/flat_timing.tcl
+
+# The first scan flop of the lane loses its clock.
+fault-flat-timing-no-clock: | $(FAULTS)
+	sed -E '0,/^ SDF.*\(\.CLK\(/s/\(\.CLK\([^)]*\)/(.CLK()/' $(CHECK_NETLIST_$(LANE)) > $(FAULTS)/no_clock.v
+	grep -q 'CLK()' $(FAULTS)/no_clock.v
+	scripts/expect_fail.sh $@ 'unclocked' env $(flat_env) CHECK_NETLIST_$(LANE)=$(FAULTS)/no_clock.v \
+		CHECK_WORK=$(FAULTS)/flat_no_clock $(STA) -no_splash -exit scripts/flat_timing.tcl
 
 fault-flat-timing-no-parasitics: | $(FAULTS)
 	scripts/expect_fail.sh $@ 'did not run' env $(flat_env) CHECK_SPEF_$(LANE)_fast=$(FAULTS)/missing.spef \
@@ -133,7 +150,12 @@ fault-clock-tree-late-source: | $(FAULTS)
 fault-area-slvt: | $(FAULTS)
 	$(OPENROAD) -no_init -no_splash -exit -python tests/faults/slvt_swap.py $(CHECK_ODB_$(LANE)) $(FAULTS)/slvt.odb
 	scripts/expect_fail.sh $@ 'SLVT .* over' $(OPENROAD) -no_init -no_splash -exit -python \
-		scripts/area_checks.py --level $(LANE) --odb $(FAULTS)/slvt.odb
+		scripts/area_checks.py --level $(LANE) --odb $(FAULTS)/slvt.odb --placed $(CHECK_PLACED_$(LANE))
+
+# The lane's utilization is taken from the top's placed database, where the partitions count as macros.
+fault-area-utilization:
+	scripts/expect_fail.sh $@ 'utilization .* off the' $(OPENROAD) -no_init -no_splash -exit -python \
+		scripts/area_checks.py --level $(LANE) --odb $(CHECK_ODB_$(LANE)) --placed $(CHECK_PLACED_$(CHECK_TOP))
 
 # The idle window is given the load window's activity.
 fault-idle-power-busy-idle: $(POWER)/windows.txt | $(FAULTS)

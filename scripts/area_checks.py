@@ -5,9 +5,11 @@ import sys
 
 import odb
 
-# Utilization is the standard-cell area (taps included, fill and decap left out) over the core
-# area less the macros' and partitions' area.
-UTILIZATION_LIMIT = {"dre_lane": 50.0, "dre_record": 54.0}
+# Utilization is counted as the floorplan counts it: placed cells, taps and macros over the core
+# area, fill and decap left out. The placed database is held to the target within the
+# floorplan's tolerance. The final figure, with the clock tree and hold buffers, is reported.
+UTILIZATION_TARGET = {"dre_lane": 50.0, "dre_record": 54.0}
+UTILIZATION_TOLERANCE = 3.0
 CHANNEL_LIMIT = 12.0
 ASPECT_RANGE = (1.5, 1.7)
 SLVT_LIMIT = 32.0
@@ -54,9 +56,9 @@ def utilization(block):
             hard += area
         elif not is_fill(master):
             cells += area
-    if core_area <= hard:
-        raise CheckError("no core area left after the macros")
-    return 100.0 * cells / (core_area - hard), cells, core_area, hard
+    if core_area <= 0:
+        raise CheckError("no core area")
+    return 100.0 * (cells + hard) / core_area, cells, core_area, hard
 
 
 def slvt_share(block):
@@ -75,57 +77,61 @@ def slvt_share(block):
 
 
 def gated_flops(block):
-    """Flops whose clock pin is reached through a clock gate, tracing back from each clock pin
-    through buffers and inverters."""
+    """Each flop's clock traced back through buffers, inverters and clock gates to where it
+    starts (a port, a macro or another cell), with the number of gates on the way."""
     verdict = {}
 
     def trace(net):
-        seen = []
-        result = None
-        while result is None:
+        path = []
+        end = None
+        while end is None:
             if net is None:
-                result = "open"
+                end = ("open", 0)
                 break
             name = net.getName()
             if name in verdict:
-                result = verdict[name]
+                end = verdict[name]
                 break
-            seen.append(name)
-            if len(seen) > 256:
+            if len(path) > 256:
                 raise CheckError(f"clock trace does not end at {name}")
             drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(drivers) > 1:
+                raise CheckError(f"clock net {name} has {len(drivers)} drivers")
             if not drivers:
-                result = "port" if net.getBTerms() else "open"
+                end = ("port" if net.getBTerms() else "open", 0)
                 break
             cell = drivers[0].getInst()
             master = cell.getMaster().getName()
             if GATE.match(master):
-                result = "gated"
+                path.append((name, 1))
+                source = cell.findITerm("CLK")
             elif PASSING.match(master):
+                path.append((name, 0))
                 source = cell.findITerm("A")
-                net = source.getNet() if source is not None else None
-            elif cell.getMaster().isBlock():
-                result = "block"
             else:
-                result = "other " + master
-        for name in seen:
-            verdict[name] = result
-        return result
+                end = ("block" if cell.getMaster().isBlock() else "other " + master, 0)
+                break
+            net = source.getNet() if source is not None else None
+        start, gates = end
+        for name, gate in reversed(path):
+            gates += gate
+            verdict[name] = (start, gates)
+        return start, gates
 
     flops = 0
-    gated = 0
+    depth = {}
     others = {}
     for inst in block.getInsts():
         if not FLOP.match(inst.getMaster().getName()):
             continue
         flops += 1
         clock = inst.findITerm("CLK")
-        result = trace(clock.getNet() if clock is not None else None)
-        if result == "gated":
-            gated += 1
-        else:
-            others[result] = others.get(result, 0) + 1
-    return flops, gated, others
+        start, gates = trace(clock.getNet() if clock is not None else None)
+        depth[gates] = depth.get(gates, 0) + 1
+        if start != "port":
+            others[start] = others.get(start, 0) + 1
+    gated = flops - depth.get(0, 0)
+    return flops, gated, depth, others
 
 
 def channels(block, partitions):
@@ -184,13 +190,18 @@ def main():
         partitions = dict(item.split("=", 1) for item in args.partition)
 
         # UTILIZATION
-        placed = load(args.placed) if args.placed else block
-        percent, cells, core, hard = utilization(placed)
-        stage = "placed" if args.placed else "final"
-        print(f"utilization ({stage}): {percent:.1f}%, {cells:.1f} um2 of cells in {core:.1f} um2 of core less {hard:.1f} um2 of macros")
-        figures.append(f"utilization {percent:.1f}%")
-        if args.level in UTILIZATION_LIMIT and percent > UTILIZATION_LIMIT[args.level]:
-            failures.append(f"utilization {percent:.1f}% over {UTILIZATION_LIMIT[args.level]}%")
+        percent, cells, core, hard = utilization(block)
+        print(f"utilization (final): {percent:.1f}%, {cells:.1f} um2 of cells and {hard:.1f} um2 of macros in {core:.1f} um2 of core")
+        if args.placed:
+            placed = load(args.placed)
+            percent, cells, core, hard = utilization(placed)
+            print(f"utilization (placed): {percent:.1f}%, {cells:.1f} um2 of cells and {hard:.1f} um2 of macros in {core:.1f} um2 of core")
+        figures.append(f"utilization {percent:.1f}% {'placed' if args.placed else 'final'}")
+        target = UTILIZATION_TARGET.get(args.level)
+        if target is not None and not args.placed:
+            failures.append("utilization is judged on the placed database, and none was given")
+        elif target is not None and abs(percent - target) > UTILIZATION_TOLERANCE:
+            failures.append(f"utilization {percent:.1f}% off the {target}% target by more than {UTILIZATION_TOLERANCE} points")
 
         # THRESHOLD FLAVOURS
         share, slvt, total = slvt_share(block)
@@ -200,16 +211,22 @@ def main():
             failures.append(f"SLVT {share:.1f}% over {SLVT_LIMIT}%")
 
         # CLOCK GATES
-        flops, gated, others = gated_flops(block)
-        print(f"flops behind a clock gate: {gated} of {flops}; the rest end at {others or 'nothing'}")
+        flops, gated, depth, others = gated_flops(block)
+        if others:
+            failures.append(f"clock of {sum(others.values())} flops starts at no port ({others})")
+        layers = ", ".join(f"{count} behind {gates}" for gates, count in sorted(depth.items()))
+        print(f"flops by clock gates on the way from the port: {layers}")
         total_flops, total_gated = flops, gated
         for level, path in partitions.items():
             part = load(path)
             copies = sum(1 for inst in block.getInsts() if inst.getMaster().getName() == level)
             if copies == 0:
                 raise CheckError(f"the top holds no instance of {level}")
-            part_flops, part_gated, part_others = gated_flops(part)
-            print(f"{level}: {part_gated} of {part_flops} flops behind a clock gate, {copies} copies")
+            part_flops, part_gated, part_depth, part_others = gated_flops(part)
+            if part_others:
+                failures.append(f"clock of {sum(part_others.values())} flops of {level} starts at no port ({part_others})")
+            layers = ", ".join(f"{count} behind {gates}" for gates, count in sorted(part_depth.items()))
+            print(f"{level}, {copies} copies: {part_gated} of {part_flops} flops behind a clock gate ({layers})")
             total_flops += copies * part_flops
             total_gated += copies * part_gated
         if total_flops == 0:

@@ -101,11 +101,39 @@ if {![file exists $sdc] || [catch {read_sdc $sdc} message]} {
 }
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no clock edge through a gate whose test enable is held at 1, which would leave
+# every gated flop unclocked in shift. So in shift the constant on scan_en is moved from the
+# port to the scan flops' own enables, and the gates pass the clock.
+if {$mode eq "shift"} {
+  set flop_enables {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend flop_enables $pin
+    }
+  }
+  if {![llength $flop_enables]} {
+    flat_fail "no scan flop enable found for shift"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $flop_enables
+}
+
 # The top's SDC names no bank, so the partitions' derate on their typical-only view is repeated.
 set banks [get_lib_cells -quiet */fakeregfile_*]
 if {[llength $banks]} {
   set_timing_derate -cell_delay -early 0.90 $banks
   set_timing_derate -cell_delay -late 1.10 $banks
+}
+
+# Every register must be clocked and every endpoint constrained, since the slack and the clock
+# arrivals below see nothing of the rest.
+sta::redirect_string_begin
+check_setup -no_clock -unconstrained_endpoints
+set unchecked [sta::redirect_string_end]
+foreach line [split [string trim $unchecked] \n] {
+  if {$line ne ""} {
+    flat_fail "check_setup: $line"
+  }
 }
 
 # A driver with no parasitics is allowed only where its net has no load (an unused output or
@@ -117,17 +145,22 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   flat_fail "unparsed parasitic annotation report: [string range $annotation 0 200]"
 }
 set loaded {}
+set listed 0
 foreach line [split $annotation \n] {
   if {[regexp {^ (\S+)$} $line -> name]} {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      set pin [get_ports -quiet $name]
+    incr listed
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      flat_fail "unannotated driver $name is neither a pin nor a port"
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    set net [$pin net]
+    if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       lappend loaded $name
     }
   }
+}
+if {$listed != $unannotated} {
+  flat_fail "the parasitic annotation report lists $listed of its $unannotated unannotated drivers"
 }
 if {[llength $loaded]} {
   flat_fail "[llength $loaded] loaded nets without parasitics, first driven by [lindex $loaded 0]"

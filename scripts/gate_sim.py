@@ -59,11 +59,15 @@ def kit_libraries(cells):
     return libraries
 
 
-def cell_models(cells, instances, work, macro_libs=MACRO_LIBS, timeout=600):
+def cell_models(cells, instances, work, macro_libs=MACRO_LIBS, macro_models=(), timeout=600):
     """Verilog models for every cell that the netlist uses: Liberty functions for logic and
-    flops, a latch model for clock gates, blackboxes for macros and empty modules for cells
-    with no signal pins. instances maps each cell to the pins that the netlist connects."""
+    flops, a latch model for clock gates, the given models of macros or else blackboxes, and
+    empty modules for cells with no signal pins. instances maps each cell to the pins that
+    the netlist connects."""
     need("yosys")
+    for path in macro_models:
+        if not os.path.exists(path):
+            raise SimError(f"macro model missing: {path}")
     os.makedirs(work, exist_ok=True)
     libraries = kit_libraries(cells)
     for path in macro_libs:
@@ -98,7 +102,22 @@ def cell_models(cells, instances, work, macro_libs=MACRO_LIBS, timeout=600):
     with open(os.path.join(work, "cells.v"), "w") as handle:
         handle.write("".join(modules))
 
-    defined = set()
+    # A macro with a model of its own loses its blackbox, so that each module is defined once.
+    modelled = set()
+    for path in macro_models:
+        with open(path) as handle:
+            modelled.update(re.findall(r"^module\s+(\w+)", handle.read(), re.M))
+    with open(os.path.join(work, "macros.v")) as handle:
+        blackboxes = re.split(r"(?m)^(?=module )", handle.read())
+    kept = []
+    for box in blackboxes:
+        name = re.match(r"module\s+(\w+)", box)
+        if name is None or name.group(1) not in modelled:
+            kept.append(box)
+    with open(os.path.join(work, "macros.v"), "w") as handle:
+        handle.write("".join(kept))
+
+    defined = set(modelled)
     for name in ("cells.v", "macros.v"):
         with open(os.path.join(work, name)) as handle:
             defined.update(re.findall(r"^module\s+(\S+)\s*\(", handle.read(), re.M))
@@ -114,7 +133,7 @@ def cell_models(cells, instances, work, macro_libs=MACRO_LIBS, timeout=600):
             raise SimError(f"no model for {cell}, which connects {sorted(instances[cell])}")
     with open(os.path.join(work, "extra.v"), "w") as handle:
         handle.write("\n".join(extra))
-    return [os.path.join(work, name) for name in ("cells.v", "macros.v", "extra.v")]
+    return [os.path.join(work, name) for name in ("cells.v", "macros.v", "extra.v")] + list(macro_models)
 
 
 def verilator_build(top, files, work, includes=(), defines=(), trace=None, timeout=3600, threads=2):

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import os
 import re
 import sys
@@ -49,6 +50,8 @@ def main():
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--bench", action="append", default=[], help="bench files, dre_tb first")
     parser.add_argument("--run", default="+test=workload", help="the bench's plusargs for the workload")
+    parser.add_argument("--macro-model", action="append", default=[],
+                        help="behavioural model of a macro, by default those under models/")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
@@ -66,7 +69,11 @@ def main():
         cells = {}
         for path, cell, pins in design.leaves:
             cells.setdefault(cell, set()).update(pins)
-        models = gate_sim.cell_models(set(cells), cells, os.path.join(args.work, "models"))
+        macro_models = args.macro_model or sorted(glob.glob("models/fakeregfile_*.sv"))
+        if not macro_models:
+            raise gate_sim.SimError("no macro model under models/")
+        models = gate_sim.cell_models(set(cells), cells, os.path.join(args.work, "models"),
+                                      macro_models=macro_models)
         binary = gate_sim.verilator_build("dre_power_tb", models + args.netlist + bench + [wrapper],
                                           args.work, trace="--trace-saif", timeout=args.timeout)
 

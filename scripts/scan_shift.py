@@ -11,7 +11,11 @@ import netlist
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
+GATE = re.compile(r"^ICG")
 CLOCKS = ("core_clk", "reg_clk")
+# The first two stages of each synchronizer stay plain flops, so that no chain ends on them.
+SYNCHRONIZER = re.compile(r"sync\.stage\[[01]\]")
 
 
 class ChainError(Exception):
@@ -94,6 +98,51 @@ def trace_chains(design):
     return chains, scan_flops
 
 
+def clock_sources(design):
+    """The port that clocks each flop, traced back through buffers, inverters and clock gates."""
+    drivers = {}
+    for path, cell, pins in design.leaves:
+        if (BUFFER.match(cell) or INVERTER.match(cell)) and "Y" in pins and "A" in pins:
+            drivers[pins["Y"]] = pins["A"]
+        elif GATE.match(cell) and "GCLK" in pins and "CLK" in pins:
+            drivers[pins["GCLK"]] = pins["CLK"]
+    ports = {}
+    for bit, net in design.ports.items():
+        ports.setdefault(net, bit)
+    sources = {}
+    for path, cell, pins in design.leaves:
+        if not FLOP.match(cell):
+            continue
+        net = pins.get("CLK")
+        steps = 0
+        while net is not None and net not in ports and net in drivers and steps < 256:
+            net = drivers[net]
+            steps += 1
+        sources[path] = ports.get(net, "no port")
+    return sources
+
+
+def check_flops(design, chains):
+    """Every flop is a scan flop except the synchronizers' first two stages, and every chain
+    stays on one clock."""
+    plain = [path for path, cell, pins in design.leaves
+             if FLOP.match(cell) and not SCAN_FLOP.match(cell)]
+    stray = [path for path in plain if not SYNCHRONIZER.search(path)]
+    if stray:
+        raise ChainError(f"{len(stray)} flops are not scan flops, first {stray[0]}")
+    sources = clock_sources(design)
+    domains = []
+    for chain, flops, inverted in chains:
+        clocks = {}
+        for path in flops:
+            clocks.setdefault(sources[path], []).append(path)
+        if len(clocks) != 1 or set(clocks) - set(CLOCKS):
+            where = ", ".join(f"{len(paths)} on {clock} (first {paths[0]})" for clock, paths in clocks.items())
+            raise ChainError(f"chain {chain} is not on one clock port: {where}")
+        domains.append(next(iter(clocks)))
+    return len(plain), domains
+
+
 def write_bench_includes(design, chains, work):
     count = max(chain for chain, _, _ in chains) + 1
     if [chain for chain, _, _ in chains] != list(range(count)):
@@ -159,6 +208,9 @@ def main():
                 raise ChainError(f"chain {chain} holds no flop")
         if loose:
             return result(name, False, len(loose), f"scan flops on no chain, first {loose[0]}")
+        plain, domains = check_flops(design, chains)
+        print(f"clocks of the chains: {', '.join(f'{chain} {clock}' for (chain, _, _), clock in zip(chains, domains))}; "
+              f"{plain} synchronizer flops left out of the chains")
         write_bench_includes(design, chains, args.work)
 
         # SIMULATION

@@ -18,6 +18,11 @@ sdc = ["constraints/dre_lane_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# The bench drives the lane inside the whole design, whose record partition holds these.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

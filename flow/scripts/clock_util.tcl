@@ -377,6 +377,10 @@ namespace eval clock_util {
       lappend latencies [partition_latency [[[[block] findInst $inst_name] getMaster] getName] $pin_name]
       incr index
     }
+    # The trunk spans the die. Repeaters every 60 um keep its delay in the cells, so that it
+    # scales with the corner as the pad chain does.
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length 60
 
     update_arrivals
     set total 0.0

@@ -158,6 +158,22 @@ namespace eval scan_util {
       error "scan: no port $name"
     }
     set old [$bterm getNet]
+
+    # Once placement has buffered the port, the chain moves onto the buffer's input instead.
+    if {$old ne "NULL"} {
+      foreach pin [$old getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+              reconnect $input $net
+              return
+            }
+          }
+        }
+      }
+    }
+
     if {$old ne "NULL"} {
       $bterm disconnect
       if {[$old getITermCount] == 1 && [$old getBTermCount] == 0} {
