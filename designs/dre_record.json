@@ -55,7 +55,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_record",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=inorder",
+      "+test=errors",
+      "+test=lengths",
+      "+test=history",
+      "+test=stalls",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=idle",
+      "+test=smoke +seed=3"
     ]
   },
   "spec": "doc/partitions.rst",
