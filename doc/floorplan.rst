@@ -171,6 +171,11 @@ Record macros
 * The four context quarters stand in one column near the west side, centred on the corridor line
   where the drained rows enter, with their pins facing east. A 5.4 um strip between them and the
   west edge holds the input flops of the drain and context ports.
+* Each column shares its write and read buses among its macros, so those nets run the column's
+  height along its pin edge, where the macros and their M5 straps leave no vertical track. A
+  4.32 um strip along each pin edge is kept free of cells by a soft blockage
+  (``RECORD_PIN_CHANNEL``). Without it, global routing overflowed by about 8,800 gcells
+  (``runs/clock_trees.rst``).
 
 Pins
 ----
@@ -206,8 +211,8 @@ Pins
      - ``dma_*`` over the corridor's height, ``core_clk`` and ``core_rst_n`` at its centre
    * - ``dre_top``
      - east
-     - 580 on M4 and M6
-     - ``mac_*``
+     - 580 on M4
+     - ``mac_*``, each level with the record's pin of the same name
    * - ``dre_top``
      - south
      - 64 + 81 + 25 on M5 and M7
@@ -217,6 +222,12 @@ Pins
 Pins are at least two tracks apart. A lane's south edge has 4.1 slots per pin on M3 and M5 at
 that spacing. Pins are placed in the floorplan and fixed there, because the mirrored lanes and
 the corridor depend on their order.
+
+Every top port has a buffer. The MAC ports' buffers stand in two rows' width of core that the
+top keeps east of the record strip, level with their pins, so that no MAC wire runs along the
+strip. The record's context pins, 40 to 100 um above the corridor line, face the 6.48 um channel
+beside lane 1 rather than the corridor, and that channel has too few vertical tracks for them
+(``runs/clock_trees.rst``). They belong within the corridor's span, on M4 and M6.
 
 Power grid
 ----------

@@ -14,6 +14,7 @@ export CORE_AREA = 1.08 1.08 72.792 303.48
 export CORRIDOR_CENTER_Y = 151.2
 export RECORD_WEST_STRIP = 5.4
 export RECORD_EAST_STRIP = 4.32
+export RECORD_PIN_CHANNEL = 4.32
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
 # PLACEMENT

@@ -25,8 +25,10 @@ export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/dre_lane/results/asap7/dre_lan
 # Lanes of 206.928 x 120.96 um in two columns around the 64.8 um corridor, the record strip of
 # 73.872 um on the east, 6.48 um channels and 4.32 um margins.
 export DIE_AREA = 0 0 509.328 315.36
-# The core ends at the partitions and their halos, so the margins hold only pins and wires.
-export CORE_AREA = 3.24 3.24 506.088 312.12
+# The core ends at the partitions and their halos on three sides, so those margins hold only
+# pins and wires. On the east it runs on to 1.08 um from the edge, so that the MAC ports' buffers
+# stand in rows beside the record strip rather than across it.
+export CORE_AREA = 3.24 3.24 508.248 312.12
 export TOP_MARGIN = 4.32
 export TOP_CHANNEL = 6.48
 export CORRIDOR_HEIGHT = 64.8
@@ -40,3 +42,8 @@ export PLACE_DENSITY = 0.50
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7
+# The record's context pins face the 6.48 um channel beside lane 1, above the corridor, and the
+# channel lacks the vertical tracks for them: global routing keeps about 5,300 edges of overflow
+# there. The first pass routes on regardless, so that the top has a layout to judge; the fix is
+# to move those pins into the corridor's span.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -35,3 +35,24 @@ foreach quarter $quarters {
   set position [macro_util::rank $quarter $quarters]
   macro_util::place $quarter $x [expr {$bottom + $position * $height}] MY
 }
+
+# PIN CHANNELS
+# Each column shares its write and read buses among its macros, so those nets run the column's
+# height along its pin edge, where the macros and their straps leave no vertical track. Soft
+# blockages there keep global placement's cells out of a RECORD_PIN_CHANNEL strip, while its
+# rows keep their taps.
+set channel $::env(RECORD_PIN_CHANNEL)
+foreach column [list $banks $quarters] side {left right} {
+  set first [[lindex $column 0] getBBox]
+  set last [[lindex $column end] getBBox]
+  if {$side eq "left"} {
+    set x2 [$first xMin]
+    set x1 [expr {$x2 - [macro_util::dbu $channel]}]
+  } else {
+    set x1 [$first xMax]
+    set x2 [expr {$x1 + [macro_util::dbu $channel]}]
+  }
+  set blockage [odb::dbBlockage_create [ord::get_db_block] $x1 [$first yMin] $x2 [$last yMax]]
+  $blockage setSoft
+  puts [format "channel %.3f to %.3f" [macro_util::microns $x1] [macro_util::microns $x2]]
+}

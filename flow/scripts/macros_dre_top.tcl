@@ -36,3 +36,4 @@ if {[llength $record] != 1} {
 # under the mesh's M8 straps of the same net, as the lanes' do; a stack from M9 can't pass an
 # M8 strap of the other net.
 macro_util::place [lindex $record 0] [expr {$die_left + $margin + 2 * ($width + $channel)}] [expr {$die_bottom + $margin + 2.16}] R0
+

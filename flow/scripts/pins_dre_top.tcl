@@ -32,8 +32,17 @@ set_io_pin_constraint -region left:[span [expr {$corridor_middle - 3}] [expr {$c
   -pin_names [pin_util::ports {core_clk core_rst_n}]
 
 # MAC
-set_io_pin_constraint -region right:[span [expr {$bottom + 10}] [expr {$top - 10}]] \
-  -pin_names [pin_util::ports {mac_tdata[*] mac_tkeep[*] mac_tlast mac_tuser mac_tvalid mac_tready}]
+# Each MAC port stands level with the record's pin of the same name, so that its buffer sits in
+# the rows east of the strip and no wire has to run along the strip. The record's origin is the
+# one that flow/scripts/macros_dre_top.tcl gives it.
+set record_master [[ord::get_db] findMaster dre_record]
+set record_bottom [expr {$bottom + $margin + 2.16}]
+foreach name [pin_util::ports {mac_tdata[*] mac_tkeep[*] mac_tlast mac_tuser mac_tvalid mac_tready}] {
+  set box [[lindex [[$record_master findMTerm $name] getMPins] 0] getBBox]
+  set y [expr {$record_bottom + ([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set height [expr {double([$box dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  place_pin -pin_name $name -layer M4 -location [list $right $y] -pin_size [list 0.096 $height] -force_to_die_boundary
+}
 
 # REPLAY TIME
 set_io_pin_constraint -region bottom:[span [expr {$record_left + 2}] [expr {$right - 2}]] \
