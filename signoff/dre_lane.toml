@@ -23,6 +23,13 @@ model = ["models/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# The lane takes every beat whole and counts a block's bytes from the header's compressed length,
+# so it reads no keep bit. The port stays, so that the lane's beat equals the dispatcher's.
+[[allow]]
+what = "unread_input"
+names = ["in_keep*"]
+reason = "the lane counts a block's bytes from its header's compressed length and reads no keep bit; the port stays so that the lane's beat equals the dispatcher's"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
