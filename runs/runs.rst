@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. Times are in ps at the slow corner;
 overflow, hold and DRC are given once a run reaches the stage that measures
 them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
-:doc:`bench_throughput`, :doc:`top_placement`.
+:doc:`bench_throughput`, :doc:`top_placement`, :doc:`clock_trees`,
+:doc:`signoff`, :doc:`own_checks`.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,63 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - not run
      - not run
      - own logic at synthesis, as above
+   * - ``build/flow/dre_lane`` tree, first
+     - 0bbebed
+     - lane
+     - clock tree
+     - +34.2
+     - 0
+     - +9.8 after 6,453 hold buffers
+     - not run
+     - not run
+     - not recorded
+   * - ``build/flow/dre_lane`` tree, chains by clock net
+     - 0bbebed
+     - lane
+     - clock tree
+     - +29.7
+     - 0
+     - +9.3 after 1,505 hold buffers
+     - 19 at 25% layer reduction
+     - not run
+     - not recorded
+   * - ``build/flow/dre_lane``
+     - 0bbebed
+     - lane
+     - final
+     - -91.1 (signoff, SS)
+     - -2,438
+     - -6.1 (signoff, FF), 1,159 + 309 hold buffers
+     - 0 at 20%
+     - 0 (DRT), drc check passes
+     - 61,917 at synthesis / 8,719 cell area
+   * - ``build/flow/dre_record`` tree, ICGx1 root gate
+     - 0bbebed
+     - record
+     - clock tree
+     - -78.4
+     - not recorded
+     - +7.6 after 801 hold buffers
+     - about 8,800 gcells at 20%
+     - not run
+     - not recorded
+   * - ``build/flow/dre_record`` tree, ICGx4, pin channels
+     - 0bbebed
+     - record
+     - global route
+     - +11.7 at the tree
+     - 0
+     - +9.7 after 402 hold buffers
+     - 0 at 10%; repair then stopped on congestion
+     - not run
+     - not recorded
+   * - ``build/flow/dre_top`` tree, partitions on their own trunk
+     - 0bbebed
+     - top
+     - clock tree
+     - -508 (scan ports only)
+     - not recorded
+     - -60.7 after 2,659 hold buffers
+     - about 5,300 edges beside lane 1
+     - not run
+     - not recorded

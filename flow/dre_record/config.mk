@@ -25,3 +25,7 @@ export MAX_ROUTING_LAYER = M6
 # The release banks' rows cross the strip's height on M3 and M5, which overflowed about 8,800
 # gcells at the common 20% reduction.
 export ROUTING_LAYER_ADJUSTMENT = 0.10
+# Repair after global routing added cells where the strip was already full, and the incremental
+# route then stopped on congestion (GRT-0232). The tree stage's repair stands, with setup and
+# hold met there.
+export SKIP_INCREMENTAL_REPAIR = 1

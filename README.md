@@ -9,45 +9,45 @@ ASAP7 as a hierarchy: one lane partition placed four times, a record partition
 and a top, with 76 SRAM macros, for 962 MHz (revision A) and then 1.0 GHz by
 timing ECOs (revision B).
 
-![placed top](runs/top_place.png)
+![routed lane](runs/lane_routed.png)
 
-The placed top (`dre_top`, run `build/top_flow`, commit c257992): four lanes
-(orange, the lower two mirrored) above and below the corridor of top logic
-(blue), and the record partition on the east edge where the MAC port leaves.
-The partitions are drawn as the placed views that the top used.
+The routed lane (`dre_lane`, run `build/flow/dre_lane`, flow of commit 471b000): sixteen
+banks (orange) in two groups at the north corners and the lane's cells (blue), placed once
+and used four times at the top.
 
-**Status: not signed off.** The RTL, the testbench, the reference model and
-the constraints are complete at full size, and every level has been placed.
-Clock trees, routing, GDS and the sign-off runs at every level are not done,
-and the design is about 2.5 times its planned cell count. Figures come from
-the RTL of commit 0bbebed unless a row names another run. The RTL and the
-outline are frozen at commit 0bbebed (`doc/specification.rst`, "RTL freeze").
+**Status: not signed off.** The RTL, the testbench, the reference model and the constraints
+are complete at full size, and the RTL and the outline are frozen at commit 0bbebed
+(`doc/specification.rst`, "RTL freeze"). The lane has been routed to GDS and judged by a whole
+`signoff run`: 22 checks pass, and structure, electrical, slack, clocks, IR drop and the run
+record are open (`runs/signoff.rst`). The record partition and the top have clock trees and
+are in routing; the top's first pass routes with known overflow. Figures come from the RTL of
+commit 0bbebed unless a row names another run.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | decoded bytes per 1,000 cycles | at least 56,000 | 58,189 (bench `+test=workload`) | met |
 | lane rate | 14 to 16 B per cycle | 14.4 to 14.7 per lane (same run) | met |
-| testbench | every run passes | 12 of 12 runs pass (`build/verif/mutants`) | met |
+| testbench | every run passes | 12 of 12 runs pass (`build/verif/mutants`; also in `build/signoff/dre_lane`) | met |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (`build/verif/mutants`); two survivors listed in `doc/testbench.rst` | met |
-| coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,712 of 1,712), branches 99.72% (718 of 720) (`build/verif/coverage`) | met |
+| coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,712 of 1,712), branches 99.72% (718 of 720) (`build/verif/coverage`); each partition above 90% at its own level | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
-| setup at 962 MHz, placed, slow corner | within about 5% (-52 ps) | lane +34.4 ps (`build/parser_flow_final`), record 0 failing (`build/record_flow_x1`), top's own paths: only `scan_out[10]` fails, -294 ps (`build/top_flow2`) | met in the partitions, open at the top |
-| top timing across partitions | met | not judged: views from before the clock tree carry about -6.4 ns of clock delay | open |
+| lane, routed, signoff | SIGNOFF PASS | 22 checks pass; setup -91 ps, hold -6 ps, 192 slew misses, IR 1.0% against 0.5% (`build/signoff/dre_lane`) | open |
+| record, routed | SIGNOFF PASS | tree +11.7 ps setup, +9.7 ps hold; global routing without overflow; detailed routing running (`build/flow/dre_record`) | open |
+| top, routed | SIGNOFF PASS | tree built; scan ports miss up to -508 ps in the functional mode; about 5,300 edges of global routing overflow beside lane 1 (`build/flow/dre_top`) | open |
 | 1.0 GHz (revision B) | signed off | not started | open |
-| cells | about 126,000 | lane 62,013, record 46,059, top 15,607 at synthesis: about 311,700 | open, about 2.5 times the plan |
+| cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
 | SRAM macros | 76 | 76 in the RTL, all placed (16 per lane, 12 in the record) | met |
-| utilization | 50% lanes, 54% record | 49.9% lane (`build/parser_flow_final`), 55.3% record (`build/record_flow_x1`) at placement | met |
-| SLVT share | at most 32% | 0% in the placed partitions | met so far |
-| flops behind clock gates | at least 90% | 100% in the placed lane (`scripts/area_checks.py`) | met so far |
-| clock skew and insertion | 100 ps, 595 ps | one lane trial with the stock tree: 317 ps skew, 476 ps latency | open |
-| static IR drop | 3% in all | not run | open |
-| idle power | at most 15% of load | not run | open |
+| utilization | 50% lanes, 54% record | 49.9% lane, 55.6% record at placement (`runs/own_checks.rst`) | met |
+| SLVT share | at most 32% | 0% in the partitions | met so far |
+| flops behind clock gates | at least 90% | 100% in the lane, every flop behind the root gate (`runs/own_checks.rst`) | met so far |
+| clock skew and insertion | 100 ps, 595 ps | about 780 ps insertion at the top's tree stage; the partitions' own spread is 115 ps (lane) and 200 ps (record) (`runs/clock_trees.rst`) | open |
+| static IR drop | 3% in all, 0.5% a partition | lane 1.0% (`build/signoff/dre_lane`) | open |
+| idle power | at most 15% of load | 31.1% on placed netlists without trees, estimate (`runs/own_checks.rst`) | open |
 | outline | near 1.6:1 | 509.328 x 315.36 um, 1.615:1 | met |
 
 What is open, and why, stands in `signoff/pending` and in the run records
-under `runs/` (table in `runs/runs.rst`). Sign-off has been run only in parts:
-`lock`, `design`, `bench`, `mutants` and `coverage` on the top, and `--early`
-on every level, all passing.
+under `runs/` (table in `runs/runs.rst`). Sign-off has run whole on the lane, and in parts on
+the top (`lock`, `design`, `bench`, `coverage`, `mutants` and `--early`).
 
 ## Use
 
@@ -58,6 +58,7 @@ command), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
     .ci/run                      # the test command: make ci (about 30 minutes on 4 threads)
     make ci                      # bench, coverage, mutants, lane placement, early sign-off, floorplan check
     make place-dre_lane          # one level to one stage (synth, floorplan, place, cts, route, final)
+    make signoff                 # every level to GDS, signoff run at each, then the own checks
     make check-scripts           # the project's own checks on the final layouts
     python3 model/gen_cases.py   # regenerate tests/cases from the reference model
 
