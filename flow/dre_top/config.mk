@@ -47,3 +47,9 @@ export MAX_ROUTING_LAYER = M7
 # there. The first pass routes on regardless, so that the top has a layout to judge; the fix is
 # to move those pins into the corridor's span.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Repair after global routing spent over 20 minutes on the congested nets without an end in
+# sight; the tree stage's repair stands for this pass.
+export SKIP_INCREMENTAL_REPAIR = 1
+# With that overflow the router can't reach zero violations, so this pass stops it after ten
+# iterations and keeps what remains for the report.
+export DETAILED_ROUTE_END_ITERATION = 10
