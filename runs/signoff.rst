@@ -44,6 +44,13 @@ From the report::
   fail slew/func/TT: 151.17 ps (at most 60), ...write_enable$_SDFF_PP0_/CLK; 218 of 8774 pins over
   fail drop/VDD: 0.99357 % (at most 0.5), 6.95 mV at u_buffer.g_buffer[1].g_bank[0].u_bank.u_macro
 
+A second whole run with ``--record`` (``build/signoff/dre_lane_2``, after the
+``[[allow]]`` entry for ``in_keep``) passed structure, and wrote the lane's
+figures to ``runs/signoff.csv``, which ``signoff run --record`` generates and
+the record check compares against. It left ir, slack, clocks and electrical
+open, as listed in ``signoff/pending``: SIGNOFF OPEN once the two rows that no
+longer fail were removed.
+
 Causes, as far as the reports show them:
 
 * ``in_keep`` is not read by design; the configuration now lists it under
