@@ -1,15 +1,129 @@
-Own checks on the placed databases
-==================================
+Own checks on the placed and routed databases
+=============================================
 
 The project's own checks (``make check-scripts``) had run only on a small
-stand-in design before. We ran each of them on the real levels, from what the
-flow had written by 11:15, and fixed what broke. No level was routed yet, so
-every figure here comes from a placed or clock-tree database with estimated
-parasitics. The figures show that each check reads the full design and gives a
-result. The timing, clock and power figures say little about the routed layout.
+stand-in design before. We ran each of them on the real levels, first on the
+placed and clock-tree databases that the flow had written by 11:15, and fixed
+what broke. The lane was then routed, and its own checks ran again on its
+final database. The routed lane comes first below. The placed figures show
+that each check reads the full design and gives a result, but their timing,
+clock and power figures say little about a routed layout.
 
-Databases
----------
+Routed lane
+-----------
+
+The checks ran between 14:05 and 14:35 on ``build/flow/dre_lane``, whose
+``6_final.odb`` was written at 13:44 from RTL 0bbebed. The netlist and
+parasitics are those of the lane's signoff run, ``layout/final.v`` and
+``parasitics/{SS,FF,TT}.spef`` in ``build/signoff/dre_lane`` (13:50), which
+make takes because they are newer than the final database. They match the
+flow's ``6_final.v`` and ``6_final.spef`` apart from the SPEF date line. The
+area check read ``6_final.odb`` and ``3_place.odb``. No script broke on this
+data, so none was changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - lane tree, ``4_cts.odb`` (11:01)
+     - lane routed, ``6_final.odb`` (13:44)
+   * - scan shift, ``check-scan-dre_lane``
+     - PASS on the placed lane
+     - PASS. Two chains of 4,387 flops on ``core_clk``, inverted, every bit
+       out after the chain length
+   * - area, ``check-area-dre_lane``
+     - PASS. Utilization 51.4%, no SLVT cell of 64,747
+     - PASS. Utilization 49.9% placed and 51.8% final, no SLVT cell of
+       65,476, all 8,774 flops behind a gate and 8,611 behind two
+   * - clock tree, slow (insertion and skew, ps)
+     - FAIL, 525.5 and 103.9
+     - FAIL, 533.0 and 126.8
+   * - clock tree, typical
+     - PASS, 398.8 and 87.0
+     - FAIL, 400.8 and 107.3
+   * - clock tree, fast
+     - PASS, 329.5 and 78.7
+     - PASS, 327.9 and 97.6
+   * - idle power, lanes 0 and 3
+     - not run
+     - 0.28% and 0.30% of load, outside make (see below)
+
+The clock tree ran as ``make check-clock-tree CHECK_TOP=dre_lane
+CHECK_PARTITIONS=``, so that the sessions hold the lane alone and read
+``constraints/dre_lane_func.sdc``. Skew and insertion are specified flat
+across the hierarchy, so the lane's figures are its own share. Routing added
+about 20 ps of skew at every corner, and the lane alone now spends more than
+the whole skew budget at the slow and typical corners.
+
+At the slow corner the earliest flop is ``u_copy.u_crc.c4_late[18]`` at
+406.2 ps, and the latest are the write enables of banks 1 and 6 at 533.0 and
+531.8 ps. Their leaf net is long. From ``report_checks -format
+full_clock_expanded`` at the slow corner::
+
+    13   38.5   43.8   31.7 1464.3 ^ clkbuf_4_5__f_clk_regs/Y (BUFx12_ASAP7_75t_L)
+              155.2   45.8 1510.1 ^ u_buffer.g_buffer[0].g_bank[1].u_bank.write_enable$_SDFF_PP0_/CLK (SDFHx2_ASAP7_75t_R)
+
+The signoff run's clock slew check fails on the same pin (151 ps at the
+typical corner, limit 60 ps). The two write enables are not the whole
+cause, because without them the spread is still 113 ps, up to
+``u_copy.recent[56]`` at 519.4 ps.
+
+``check-idle-power`` can't run for one level. ``power_activity.py`` needs
+the gate netlist of every level, because the bench drives the top, and the
+top is not routed. ``idle_power.tcl`` itself takes one level through
+``CHECK_LEVELS`` and ``CHECK_SAIF_SCOPE``. The activity was therefore recorded
+once outside make, from a Verilator build of the routed lane netlist in all four
+lane instances with the RTL of the top and the record partition. The workload
+passed on it with 58,189 decoded bytes per 1,000 cycles, as on the RTL.
+Verilator wrote the package ``dre_pkg`` as a second top scope into the SAIF,
+which ``read_saif`` rejects (``Error: 169 ... load.saif line 301``), so that
+scope was cut from the files before ``idle_power.tcl`` read them. The
+figures are at the typical corner, with the load window from 229 to
+13,919 ns and the idle window from 14,988 to 19,148 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - standard cells, load (mW)
+     - standard cells, idle (mW)
+     - banks, load and idle (mW)
+   * - ``u_lane0``
+     - 20.48
+     - 0.058
+     - 83.6 and 2.06
+   * - ``u_lane3``
+     - 19.60
+     - 0.058
+     - 84.7 and 2.06
+
+The root gate stops the whole tree while the engine idles, so the idle
+figure is nearly all leakage. The bank figures rest on the typical-only bank
+model and are estimates. The limit of 15% holds for the whole design, whose
+figure waits for the routed top.
+
+The five faults that need the lane alone were run again on the routed data,
+and each check failed for its planted reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - result line
+   * - ``fault-scan-hold``
+     - ``CHECK scan_shift_dre_lane FAIL 1 of 2 chains lose the pattern``
+   * - ``fault-scan-cut``
+     - ``CHECK scan_shift_dre_lane FAIL - chain 0 is broken after u_fifo.entry_data[2][16]$_DFFE_PP_ (2834 flops)``
+   * - ``fault-scan-clock``
+     - ``CHECK scan_shift_dre_lane FAIL - chain 1 is not on one clock port: 4386 on core_clk (...), 1 on scan_en (...)``
+   * - ``fault-area-slvt``
+     - ``CHECK area_dre_lane FAIL 1 SLVT 50.0% over 32.0%``
+   * - ``fault-area-utilization``
+     - ``CHECK area_dre_lane FAIL 1 utilization 80.6% off the 50.0% target by more than 3.0 points``
+       (on the top's ``3_place.odb`` of 13:11)
+
+Placed databases
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +153,8 @@ parasitics by ``estimate_parasitics -placement -spef_file``. Both went into
 ``build/checks_work/own`` and were passed to make as ``CHECK_NETLIST_*``,
 ``CHECK_SPEF_*``, ``CHECK_ODB_*`` and ``CHECK_PLACED_*``.
 
-Results
--------
+Results on the placed databases
+-------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +264,11 @@ placement left there. So the old end of the chain was not taken off the port
 when the chain was stitched again. The lane's ``4_cts.odb`` traces whole. We
 did not look into the stitching hook further.
 
+The record was placed and treed again at 13:11. On a netlist written from that
+``4_cts.odb`` both chains trace whole and shift (7,268 flops, and 7,269
+inverted), and the area check passes with 55.8% placed and 58.2% after the
+tree, no SLVT cell of 53,196 and all 14,537 flops behind a gate.
+
 Idle power
 ----------
 
@@ -248,10 +367,17 @@ again on the routed data, where the clean checks can pass.
 What was not run
 ----------------
 
-* ``make check-scripts`` as a whole and ``make signoff``: no level has a final
-  database yet. ``make signoff`` was tried only with ``make -n``, and its
-  ``signoff run`` step once with ``--only lock`` into a folder of its own.
-* The flat checks on the clock-tree databases of both partitions together,
-  because the top has no placement on their current views.
-* Every figure from a routed layout. This record is to be followed by the
-  same checks on ``6_final.odb`` of each level.
+* The record's final database. At 14:03 its global route stopped with
+  ``[ERROR GRT-0232] Routing congestion too high``, a second global route
+  ended at 14:17, and detailed routing had not finished by 15:35. None of the
+  record's checks ran on routed data.
+* The top's final database, and with it ``make check-scripts`` as a whole,
+  ``check-scan-dre_top``, ``check-area-dre_top``, the flat timing, the flat
+  clock tree and the idle power of the whole design. ``make signoff`` was
+  tried only with ``make -n``.
+* ``check-fourstate`` and ``fault-fourstate``, which read the RTL only, were
+  not run again.
+* The faults ``fault-flat-timing-*``, ``fault-clock-tree-late-source`` and
+  ``fault-idle-power-busy-idle``, which need the top. The last two, and
+  ``fault-flat-timing-fast-clock``, have not yet been seen to fail against a
+  clean check that passes.

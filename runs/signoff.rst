@@ -48,8 +48,9 @@ A second whole run with ``--record`` (``build/signoff/dre_lane_2``, after the
 ``[[allow]]`` entry for ``in_keep``) passed structure, and wrote the lane's
 figures to ``runs/signoff.csv``, which ``signoff run --record`` generates and
 the record check compares against. It left ir, slack, clocks and electrical
-open, as listed in ``signoff/pending``: SIGNOFF OPEN once the two rows that no
-longer fail were removed.
+open, as listed in ``signoff/pending``. Its verdict was FAIL only because the
+pending rows for structure and record no longer failed; those rows have been
+removed, and no run has been made since.
 
 Causes, as far as the reports show them:
 
