@@ -368,8 +368,9 @@ What was not run
 ----------------
 
 * The record's final database. At 14:03 its global route stopped with
-  ``[ERROR GRT-0232] Routing congestion too high``, a second global route
-  ended at 14:17, and detailed routing had not finished by 15:35. None of the
+  ``[ERROR GRT-0232] Routing congestion too high``, and a second global route
+  ended at 14:17. Detailed routing still had 35,952 violations after its
+  second iteration at 15:02, where the lane's had 5,480, so none of the
   record's checks ran on routed data.
 * The top's final database, and with it ``make check-scripts`` as a whole,
   ``check-scan-dre_top``, ``check-area-dre_top``, the flat timing, the flat
