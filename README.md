@@ -40,9 +40,9 @@ commit 0bbebed unless a row names another run.
 | utilization | 50% lanes, 54% record | 49.9% lane, 55.6% record at placement (`runs/own_checks.rst`) | met |
 | SLVT share | at most 32% | 0% in the partitions | met so far |
 | flops behind clock gates | at least 90% | 100% in the lane, every flop behind the root gate (`runs/own_checks.rst`) | met so far |
-| clock skew and insertion | 100 ps, 595 ps | about 780 ps insertion at the top's tree stage; the partitions' own spread is 115 ps (lane) and 200 ps (record) (`runs/clock_trees.rst`) | open |
+| clock skew and insertion | 100 ps, 595 ps | about 780 ps insertion at the top's tree stage; the routed lane alone: 533 ps and 127 ps at SS (`runs/own_checks.rst`, `runs/clock_trees.rst`) | open |
 | static IR drop | 3% in all, 0.5% a partition | lane 1.0% (`build/signoff/dre_lane`) | open |
-| idle power | at most 15% of load | 31.1% on placed netlists without trees, estimate (`runs/own_checks.rst`) | open |
+| idle power | at most 15% of load | whole design not run on routed netlists; 0.3% in each routed lane (`runs/own_checks.rst`) | open |
 | outline | near 1.6:1 | 509.328 x 315.36 um, 1.615:1 | met |
 
 What is open, and why, stands in `signoff/pending` and in the run records
