@@ -183,3 +183,12 @@ The partitions' trees are deep because each of the synthesized clock gates
 drives its own subtree, of up to five levels for the FIFO's 512-flop enables,
 below a macro tree of four levels. Cloning those gates by location, so that
 every gate drives one leaf cluster, is the change that the next pass needs.
+
+Global routing of the top ends after 30 iterations with about 2,800 edges of
+overflow (5,300 at 20 iterations), all in and around the 6.48 um channel
+between lane 1 and the record strip, on the context port's nets. The record's
+context pins lie 40 to 100 um above the corridor line and face that channel
+instead of the corridor. Two tries to route on regardless, with
+``-allow_congestion``, stopped in the stage's own incremental routes (GRT-0116,
+then EST-0005), so the top has no detailed routing in this pass. The pins
+belong within the corridor's span, on M4 and M6.

@@ -43,13 +43,5 @@ export PLACE_DENSITY = 0.50
 # ROUTING
 export MAX_ROUTING_LAYER = M7
 # The record's context pins face the 6.48 um channel beside lane 1, above the corridor, and the
-# channel lacks the vertical tracks for them: global routing keeps about 5,300 edges of overflow
-# there. The first pass routes on regardless, so that the top has a layout to judge; the fix is
-# to move those pins into the corridor's span.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Repair after global routing spent over 20 minutes on the congested nets without an end in
-# sight; the tree stage's repair stands for this pass.
-export SKIP_INCREMENTAL_REPAIR = 1
-# With that overflow the router can't reach zero violations, so this pass stops it after ten
-# iterations and keeps what remains for the report.
-export DETAILED_ROUTE_END_ITERATION = 10
+# channel lacks the vertical tracks for them: global routing ends with about 2,800 edges of
+# overflow there and stops. The fix is to move those pins into the corridor's span.

@@ -19,8 +19,8 @@ and used four times at the top.
 are complete at full size, and the RTL and the outline are frozen at commit 0bbebed
 (`doc/specification.rst`, "RTL freeze"). The lane has been routed to GDS and judged by a whole
 `signoff run`: 22 checks pass, and structure, electrical, slack, clocks, IR drop and the run
-record are open (`runs/signoff.rst`). The record partition and the top have clock trees and
-are in routing; the top's first pass routes with known overflow. Figures come from the RTL of
+record are open (`runs/signoff.rst`). The record partition is in detailed routing; the top has its clock tree,
+but its global routing stops on overflow in the channel beside lane 1. Figures come from the RTL of
 commit 0bbebed unless a row names another run.
 
 | target | specification | measured | state |
@@ -33,7 +33,7 @@ commit 0bbebed unless a row names another run.
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
 | lane, routed, signoff | SIGNOFF PASS | 22 checks pass; setup -91 ps, hold -6 ps, 192 slew misses, IR 1.0% against 0.5% (`build/signoff/dre_lane`) | open |
 | record, routed | SIGNOFF PASS | tree +11.7 ps setup, +9.7 ps hold; global routing without overflow; detailed routing running (`build/flow/dre_record`) | open |
-| top, routed | SIGNOFF PASS | tree built; scan ports miss up to -508 ps in the functional mode; about 5,300 edges of global routing overflow beside lane 1 (`build/flow/dre_top`) | open |
+| top, routed | SIGNOFF PASS | tree built; scan ports miss up to -508 ps in the functional mode; global routing stops with about 2,800 edges of overflow beside lane 1, so no top GDS (`build/flow/dre_top`) | open |
 | 1.0 GHz (revision B) | signed off | not started | open |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
 | SRAM macros | 76 | 76 in the RTL, all placed (16 per lane, 12 in the record) | met |
