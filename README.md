@@ -18,8 +18,9 @@ and used four times at the top.
 **Status: not signed off.** The RTL, the testbench, the reference model and the constraints
 are complete at full size, and the RTL and the outline are frozen at commit 0bbebed
 (`doc/specification.rst`, "RTL freeze"). The lane has been routed to GDS and judged by a whole
-`signoff run`: 24 checks pass, and electrical, slack, clock-pin slew and IR drop are open
-(`runs/signoff.rst`). The record partition is in detailed routing. The top has its clock tree,
+`signoff run`: 22 checks pass, structure and the run record are met (their stale pending
+rows, which made them fail, are removed), and electrical, slack, clock-pin slew and IR drop are
+open (`runs/signoff.rst`). The record partition is in detailed routing. The top has its clock tree,
 but its global routing stops on overflow in the channel beside lane 1. Figures come from the
 RTL of commit 0bbebed unless a row names another run.
 
@@ -31,7 +32,7 @@ RTL of commit 0bbebed unless a row names another run.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (`build/verif/mutants`); two survivors listed in `doc/testbench.rst` | met |
 | coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,712 of 1,712), branches 99.72% (718 of 720) (`build/verif/coverage`); each partition above 90% at its own level | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
-| lane, routed, signoff | SIGNOFF PASS | 24 checks pass; setup -91 ps, hold -6 ps, 192 slew misses, IR 1.0% against 0.5% (`build/signoff/dre_lane_2`) | open |
+| lane, routed, signoff | SIGNOFF PASS | 22 checks pass, 2 more met; setup -91 ps, hold -6 ps, 192 slew misses, IR 1.0% against 0.5% (`build/signoff/dre_lane_2`) | open |
 | record, routed | SIGNOFF PASS | tree +11.7 ps setup, +9.7 ps hold; global routing without overflow; detailed routing running (`build/flow/dre_record`) | open |
 | top, routed | SIGNOFF PASS | tree built; scan ports miss up to -508 ps in the functional mode; global routing stops with about 2,800 edges of overflow beside lane 1, so no top GDS (`build/flow/dre_top`) | open |
 | 1.0 GHz (revision B) | signed off | not started | open |
