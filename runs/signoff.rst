@@ -68,3 +68,62 @@ Causes, as far as the reports show them:
 * The lane's grid has M5 straps and M6 pins only, fed at its 22 pin shapes.
   Half of the 0.5% budget would need about twice the M6 pins, or straps on M6
   across the banks.
+
+Record
+------
+
+``signoff run signoff/dre_record.toml --out build/signoff/dre_record``, on the
+layout of ``build/flow/dre_record`` (placed again with the pin channels at
+12:42, tree at 13:05, global routing without repair, RTL of 0bbebed).
+Detailed routing took eleven iterations from 49,122 violations to none
+(13,314, 11,494, 1,378, 466, 262, 166, 104, 55, then 1 and 0), and the run
+took 21 minutes.
+
+.. image:: record_routed.png
+   :width: 150
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass (18)
+     - lock, size, placement, design, grid, crossings, bench, macros,
+       coverage, parasitics, corners, lvs, mutants, drc, routing, exceptions,
+       constrained, sdc
+   * - not applicable
+     - frozen, rebuilt, antenna, levels, goals, faults
+   * - fail
+     - equiv, rtl, gatesim, power, ir, structure, electrical, slack, clocks,
+       record
+
+From the report::
+
+  fail macros: 1 of 1736 macro inputs differ from the synthesised netlist:
+       u_release.g_bank[6].u_ram.u_macro/wdata_in[36]
+  fail final/test=workload: ... MAC beat 2 (packet 1) differs ... first bad byte 52
+  fail unread_input: 3 unread inputs: drain_bytes[0], drain_bytes[1], drain_bytes[2]
+  fail slew/func/SS: 811 pins over; worst u_input.row_data[8][502]$_DFFE_PP_/SI 0.8994 ns
+  fail setup/func/SS: -0.31118 ns, u_context.context_valid$_DFF_P_/QN to row_data[32]$_DFFE_PP_/D;
+       1203 of 30132 endpoints miss
+  fail hold/func/SS: -0.045668 ns, drain_data[168] to u_input.row_data[4][168]$_DFFE_PP_/D
+  fail slew/func/TT: 510.95 ps (at most 60), u_input.row_data[9][177]$_DFFE_PP_/CLK; 1681 of 14537 pins over
+  fail port_skew/func/SS/core_clk: 0.12697 ns (at most 0.051975); 3262 of 9460 port registers over
+
+The final netlist is wrong: one write-data input of release bank 6 differs
+from the synthesized netlist, and byte 52 of every MAC beat (bank 6, bit 36)
+comes out wrong in every gate-level run, so power and IR, which run the
+workload on that netlist, could not run either. The lane's layout, built
+before commit 0ce91a3, passes equivalence. That commit let a chain stitched
+again after the tree take over the buffer on its scan output port's net. A
+buffer there that repair had put on the old chain end's functional net also
+drives logic, and moving its input takes that logic's signal with it. The
+flow now moves the chain onto such a buffer only where the buffer drives the
+port alone. That mechanism was not traced to bank 6's pin in this run; the
+record has not been built again since.
+
+The other misses follow from the layout as it stands. Repair after global
+routing was turned off, since it stopped the incremental route on congestion,
+so setup is -311 ps and 811 pins miss the slew limit. The clock-pin slew and
+port skew show long leaf wires in the strip, and the three low bits of
+``drain_bytes`` are not read, by the design's count of whole words.

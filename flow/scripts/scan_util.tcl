@@ -159,8 +159,10 @@ namespace eval scan_util {
     }
     set old [$bterm getNet]
 
-    # Once placement has buffered the port, the chain moves onto the buffer's input instead.
-    if {$old ne "NULL"} {
+    # Once placement has buffered the port, the chain moves onto the buffer's input instead,
+    # where that buffer drives the port alone. A buffer that repair put on the old chain end's
+    # functional net also drives logic, which must keep its signal.
+    if {$old ne "NULL" && [$old getITermCount] == 1 && [$old getBTermCount] == 1} {
       foreach pin [$old getITerms] {
         set inst [$pin getInst]
         if {[$pin isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
