@@ -20,7 +20,8 @@ are complete at full size, and the RTL and the outline are frozen at commit 0bbe
 (`doc/specification.rst`, "RTL freeze"). The lane has been routed to GDS and judged by a whole
 `signoff run`: 22 checks pass, structure and the run record are met (their stale pending
 rows, which made them fail, are removed), and electrical, slack, clock-pin slew and IR drop are
-open (`runs/signoff.rst`). The record partition is in detailed routing. The top has its clock tree,
+open (`runs/signoff.rst`). The record partition is routed to GDS and judged too, but its final netlist differs from
+synthesis at one bank input (`runs/signoff.rst`). The top has its clock tree,
 but its global routing stops on overflow in the channel beside lane 1. Figures come from the
 RTL of commit 0bbebed unless a row names another run.
 
@@ -33,7 +34,7 @@ RTL of commit 0bbebed unless a row names another run.
 | coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,712 of 1,712), branches 99.72% (718 of 720) (`build/verif/coverage`); each partition above 90% at its own level | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
 | lane, routed, signoff | SIGNOFF PASS | 22 checks pass, 2 more met; setup -91 ps, hold -6 ps, 192 slew misses, IR 1.0% against 0.5% (`build/signoff/dre_lane_2`) | open |
-| record, routed | SIGNOFF PASS | tree +11.7 ps setup, +9.7 ps hold; global routing without overflow; detailed routing running (`build/flow/dre_record`) | open |
+| record, routed, signoff | SIGNOFF PASS | routed to GDS with no routing violation; 18 checks pass; its final netlist differs from synthesis at one bank input, and setup is -311 ps without repair after global routing (`build/signoff/dre_record`, `runs/signoff.rst`) | open |
 | top, routed | SIGNOFF PASS | tree built; scan ports miss up to -508 ps in the functional mode; global routing stops with about 2,800 edges of overflow beside lane 1, so no top GDS (`build/flow/dre_top`) | open |
 | 1.0 GHz (revision B) | signed off | not started | open |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
