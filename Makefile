@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RESULTS = build/flow/$(1)/results/asap7/$(1)/base
 
-.PHONY: all synth floorplan place cts route final abstract ci-flow check-floorplan check-floorplan-faults clean-flow
+.PHONY: all synth floorplan place cts route eco final abstract ci-flow check-floorplan check-floorplan-faults clean-flow
 all: final-dre_top
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -28,6 +28,7 @@ floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 cts: $(addprefix cts-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
+eco: $(addprefix eco-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS))
 abstract: $(addprefix abstract-,$(PARTITIONS))
 
@@ -46,6 +47,18 @@ cts-%:
 
 route-%:
 	$(call ORFS,$*) route
+
+# The ECO round repairs the routed layout (flow/scripts/eco.tcl) after an extraction in a session
+# of its own (flow/scripts/eco_extract.tcl). It starts from the routed database with its fill
+# cells, so it runs again whenever routing does, and hands 5_route.odb to the finishing stage.
+# No level has finished a round yet (runs/routing.rst), so final-LEVEL does not call it: run
+# eco-LEVEL and then final-LEVEL.
+eco-%: route-%
+	if [ ! -f $(call RESULTS,$*)/5_4_eco.odb ] || \
+		[ $(call RESULTS,$*)/5_3_fillcell.odb -nt $(call RESULTS,$*)/5_4_eco.odb ]; then \
+		$(call ORFS,$*) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run && \
+		$(call ORFS,$*) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+		test $(call RESULTS,$*)/5_4_eco.odb -nt $(call RESULTS,$*)/5_3_fillcell.odb; fi
 
 final-%:
 	$(call ORFS,$*) finish

@@ -52,3 +52,9 @@ set_input_delay {*}$core -max 420 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 520 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Scan data is captured only in the shift mode: with scan_en low every scan flop takes D, and a
+# chain's output carries no functional value. Setup on the scan ports therefore belongs to the
+# shift mode. Hold stays checked here, so that the flow repairs the chains' hold. The bench
+# holds scan_en low in every functional run and fails if it is not (tb/dre_tb.sv).
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

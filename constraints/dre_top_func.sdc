@@ -63,6 +63,12 @@ set_input_delay {*}$register -max 5000 [get_ports {scan_in[11]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[11]}]
 set_output_delay {*}$register -max 5000 [get_ports {scan_out[11]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[11]}]
+# Scan data is captured only in the shift mode: with scan_en low every scan flop takes D, and a
+# chain's output carries no functional value. Setup on the scan ports therefore belongs to the
+# shift mode. Hold stays checked here, so that the flow repairs the chains' hold. The bench
+# holds scan_en low in every functional run and fails if it is not (tb/dre_tb.sv).
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # RESETS
 # Both resets are asynchronous at the pins and enter three-flop synchronizers, so they get a bound of one core_clk period and no hold check.

@@ -169,8 +169,10 @@ Record macros
   corridor line, with its pins facing west. A 4.32 um strip between it and the east edge holds
   the MAC output flops, which drive the MAC pins directly.
 * The four context quarters stand in one column near the west side, centred on the corridor line
-  where the drained rows enter, with their pins facing east. A 5.4 um strip between them and the
-  west edge holds the input flops of the drain and context ports.
+  where the drained rows enter, with their pins facing east. A 10.8 um strip between them and the
+  west edge holds the input flops of the drain and context ports and the wires that fan out from
+  the west pins (``RECORD_WEST_STRIP``). At 5.4 um, with every west pin within the corridor's
+  span, global routing overflowed 240 edges there (``runs/routing.rst``).
 * Each column shares its write and read buses among its macros, so those nets run the column's
   height along its pin edge, where the macros and their M5 straps leave no vertical track. A
   4.32 um strip along each pin edge is kept free of cells by a soft blockage
@@ -194,12 +196,12 @@ Pins
        middle 16 um
    * - ``dre_record``
      - west
-     - 1,121 on M4
-     - ``drain_*`` within 40 um of the corridor line, ``ctx_*`` from 40 to 100 um above it,
-       clock, control and scan just below
+     - 1,120 on M4 and M6
+     - ``drain_*``, ``ctx_*``, clock, control and scan, all within 40 um of the corridor line
+       (``RECORD_PIN_SPAN``), which is 7.6 um beyond the corridor at each end
    * - ``dre_record``
      - east
-     - 580 on M4
+     - 580 on M4 and M6
      - ``mac_*``
    * - ``dre_record``
      - south
@@ -211,8 +213,8 @@ Pins
      - ``dma_*`` over the corridor's height, ``core_clk`` and ``core_rst_n`` at its centre
    * - ``dre_top``
      - east
-     - 580 on M4
-     - ``mac_*``, each level with the record's pin of the same name
+     - 580 on M4 and M6
+     - ``mac_*``, each level with the record's pin of the same name and on its layer
    * - ``dre_top``
      - south
      - 64 + 81 + 25 on M5 and M7
@@ -225,9 +227,14 @@ the corridor depend on their order.
 
 Every top port has a buffer. The MAC ports' buffers stand in two rows' width of core that the
 top keeps east of the record strip, level with their pins, so that no MAC wire runs along the
-strip. The record's context pins, 40 to 100 um above the corridor line, face the 6.48 um channel
-beside lane 1 rather than the corridor, and that channel has too few vertical tracks for them
-(``runs/clock_trees.rst``). They belong within the corridor's span, on M4 and M6.
+strip. The record's west pins all stand within 40 um of the corridor line, on M4 and M6, which
+give 1,458 places at two tracks apart for the 1,120 pins. With its context pins 40 to 100 um above
+the corridor line, facing the 6.48 um channel beside lane 1, the top's global routing ended
+with about 2,800 edges of overflow in that channel (``runs/clock_trees.rst``). The record stands 6.48 um up
+the top, a whole number of M4's 0.048 um pitch but not of M6's 0.064 um, so the top lays its M6
+tracks from the record's origin (``flow/scripts/pins_dre_top.tcl``); on the platform's M6 tracks
+the record's M6 pins lay 0.016 um off track and detailed routing found no path into them
+(``runs/routing.rst``).
 
 Power grid
 ----------

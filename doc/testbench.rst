@@ -75,6 +75,13 @@ Every check fails the run with an ``ERROR`` line, and the last line is
   until ``reg_req`` falls, must rise once for each access, and ``reg_rdata``
   must not change while it is high. ``reg_ack`` must be low while the register
   reset acts, timed as for the core.
+- ``scan_en`` must be low at every ``core_clk`` edge. The functional
+  constraints leave setup on the scan ports to the shift mode
+  (``constraints/*_func.sdc``), and this check holds the bench to the mode
+  that those exceptions assume. With ``scan_en`` tied high in a copy of the
+  bench, the smoke run failed on it (``BENCH FAIL 100 errors in smoke, first:
+  scan_en is not low in a functional run``; ``signoff run`` with only the
+  bench, on 2026-12-25).
 - Every check that cannot run fails: a missing case file, a file with fewer
   lines than ``summary.hex`` states, files that disagree, or a run in which a
   required event (a compared beat, a held packet, a cut frame, a seen context

@@ -22,6 +22,13 @@ model = ["models/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# A drained row's length is a whole number of 8-byte words, since every block length is a multiple
+# of eight, so the record stores the word count and reads no byte bits below it.
+[[allow]]
+what = "unread_input"
+names = ["drain_bytes[0]", "drain_bytes[1]", "drain_bytes[2]"]
+reason = "a drained row holds whole 8-byte words, so the record counts words from drain_bytes[6:3] and never reads the three byte bits; the port keeps the lane's drain format"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -875,6 +875,12 @@ module dre_tb;
   endtask
 
   // CORE ENGINE
+  // The functional constraints leave setup on the scan ports to the shift mode, since scan_en is
+  // low in every functional run. This holds the bench to that.
+  always @(posedge core_clk)
+    if (scan_en !== 1'b0)
+      fail("scan_en is not low in a functional run");
+
   always @(posedge core_clk) begin
     cycle = cycle + 1;
     if (core_rst_n !== 1'b1 && !core_low) begin

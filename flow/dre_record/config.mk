@@ -12,9 +12,15 @@ export DIE_AREA = 0 0 73.872 304.56
 export CORE_AREA = 1.08 1.08 72.792 303.48
 # Centre line of the top's corridor above the partition's south edge.
 export CORRIDOR_CENTER_Y = 151.2
-export RECORD_WEST_STRIP = 5.4
+# The strip west of the context column takes the drained rows' and the context port's wires and
+# input flops; at 5.4 um it overflowed with all west pins within the corridor's span.
+export RECORD_WEST_STRIP = 10.8
 export RECORD_EAST_STRIP = 4.32
 export RECORD_PIN_CHANNEL = 4.32
+# The west pins stand on M4 and M6 within 40 um of the corridor's centre line, which is 7.6 um
+# beyond the top's 64.8 um corridor at each end. Within the corridor alone, global routing
+# overflowed 240 edges where the wires enter and cross the context column.
+export RECORD_PIN_SPAN = 80
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
 # PLACEMENT
@@ -23,9 +29,7 @@ export PLACE_DENSITY = 0.64
 # ROUTING
 export MAX_ROUTING_LAYER = M6
 # The release banks' rows cross the strip's height on M3 and M5, which overflowed about 8,800
-# gcells at the common 20% reduction.
-export ROUTING_LAYER_ADJUSTMENT = 0.10
-# Repair after global routing added cells where the strip was already full, and the incremental
-# route then stopped on congestion (GRT-0232). The tree stage's repair stands, with setup and
-# hold met there.
-export SKIP_INCREMENTAL_REPAIR = 1
+# gcells at the common 20% reduction, before the pin channels. With all west pins within 40 um
+# of the corridor line, 10% still left about 100 gcells of overflow at the west strip after
+# several rounds; without a reduction, global routing ends without overflow and its repair runs.
+export ROUTING_LAYER_ADJUSTMENT = 0.0

@@ -42,6 +42,6 @@ export PLACE_DENSITY = 0.50
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7
-# The record's context pins face the 6.48 um channel beside lane 1, above the corridor, and the
-# channel lacks the vertical tracks for them: global routing ends with about 2,800 edges of
-# overflow there and stops. The fix is to move those pins into the corridor's span.
+# The record's west pins stand within the corridor's span, so that the top's wires into the record
+# run straight along the corridor. With its context pins above the corridor, facing the 6.48 um
+# channel beside lane 1, global routing ended with about 2,800 edges of overflow there.

@@ -34,14 +34,31 @@ set_io_pin_constraint -region left:[span [expr {$corridor_middle - 3}] [expr {$c
 # MAC
 # Each MAC port stands level with the record's pin of the same name, so that its buffer sits in
 # the rows east of the strip and no wire has to run along the strip. The record's origin is the
-# one that flow/scripts/macros_dre_top.tcl gives it.
+# one that flow/scripts/macros_dre_top.tcl gives it, and each port takes its pin's layer.
 set record_master [[ord::get_db] findMaster dre_record]
 set record_bottom [expr {$bottom + $margin + 2.16}]
+# M6 TRACKS
+# The record's M6 pins stand on its own M6 tracks. Its origin, 6.48 um up, is no whole number of
+# the 0.064 um pitch, which put those tracks 0.016 um off the top's, and detailed routing found no
+# path into the pins. The top's M6 tracks move onto the record's.
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_grid [[ord::get_db_block] findTrackGrid $m6]
+lassign [$m6_grid getGridPatternX 0] m6_x_origin m6_x_count m6_x_step
+lassign [$m6_grid getGridPatternY 0] m6_y_origin m6_y_count m6_y_step
+set m6_y_origin [expr {([macro_util::dbu $record_bottom] + $m6_y_origin) % $m6_y_step}]
+odb::dbTrackGrid_destroy $m6_grid
+make_tracks M6 -x_offset [macro_util::microns $m6_x_origin] -x_pitch [macro_util::microns $m6_x_step] \
+  -y_offset [macro_util::microns $m6_y_origin] -y_pitch [macro_util::microns $m6_y_step]
+puts [format "pins: M6 tracks from %.3f um every %.3f um" [macro_util::microns $m6_y_origin] \
+  [macro_util::microns $m6_y_step]]
+
 foreach name [pin_util::ports {mac_tdata[*] mac_tkeep[*] mac_tlast mac_tuser mac_tvalid mac_tready}] {
-  set box [[lindex [[$record_master findMTerm $name] getMPins] 0] getBBox]
+  set box [lindex [[lindex [[$record_master findMTerm $name] getMPins] 0] getGeometry] 0]
+  set layer [[$box getTechLayer] getName]
   set y [expr {$record_bottom + ([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set height [expr {double([$box dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-  place_pin -pin_name $name -layer M4 -location [list $right $y] -pin_size [list 0.096 $height] -force_to_die_boundary
+  set height [expr {double([$box getDY]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  place_pin -pin_name $name -layer $layer -location [list $right $y] -pin_size [list 0.096 $height] \
+    -force_to_die_boundary
 }
 
 # REPLAY TIME

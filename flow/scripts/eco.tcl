@@ -1,0 +1,215 @@
+# POST-ROUTE ECO
+# Repairs what detailed routing changed, on the routed database with its fill cells: slew and
+# capacitance (repair_design), setup and hold (repair_timing), and output ports that meet logic
+# without a buffer. Timing is read from the layout's own extraction, one read per corner. Cells
+# that the repair leaves alone keep their places; the nets of new, removed, resized, moved or
+# re-pinned cells lose their wires and are routed again, globally and then in detail.
+#
+# Reads 5_3_fillcell.odb, so that a second run starts from the same routed layout, and writes
+# 5_4_eco.odb, and 5_route.odb and 5_route.sdc for the finishing stage, whose own extraction
+# and report give the timing after the round.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source $::env(FLOW_SCRIPTS)/clock_util.tcl
+set_thread_count $::env(NUM_CORES)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# LAYERS, as global routing had them
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_LAYER_ADJUSTMENT)
+
+# The parasitics come from flow/scripts/eco_extract.tcl, run in a session of its own: after an
+# extraction in this session, detailed routing ended its first pass with over a million
+# violations on the lane.
+proc eco_read_parasitics {} {
+  set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+  if {![file exists $spef]} {
+    error "ECO: no parasitics in $spef; run flow/scripts/eco_extract.tcl first"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report {when} {
+  puts "ECO $when:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  puts "ECO $when: [sta::max_slew_violation_count] slew misses,\
+    [sta::max_capacitance_violation_count] capacitance misses"
+}
+
+# A cell's footprint: its master without the threshold, since the twins of one cell share their
+# outline and pins, so that a swap between them needs no new wires.
+proc eco_footprint {inst} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {_ASAP7_75t}]
+}
+
+# Each cell's footprint, place, orientation and nets, so that every change that moves a pin or a
+# connection is found afterwards.
+proc eco_signature {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "-" : [$net getName]}]
+  }
+  return [list [eco_footprint $inst] {*}[$inst getLocation] [$inst getOrient] $nets]
+}
+
+eco_read_parasitics
+eco_report before
+
+# SNAPSHOT
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [eco_signature $inst]
+}
+global_route -start_incremental
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+clock_util::free_delay_cells
+
+# PORT BUFFERS
+# An output port driven by anything but a buffer that drives it alone gets a buffer of its own
+# beside its pin.
+set port_buffer [[ord::get_db] findMaster [lindex $::env(BUFFER_PORTS_ARGS) end]]
+lassign [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] \
+  [[$block getCoreArea] xMax] [[$block getCoreArea] yMax]] core_left core_bottom core_right core_top
+set buffered_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$net getITermCount] == 1 && [$net getBTermCount] == 1} {
+    set driver [lindex [$net getITerms] 0]
+    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer eco_port_buffer_$name]
+  set port_net [odb::dbNet_create $block eco_port_net_$name]
+  $bterm disconnect
+  $bterm connect $port_net
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $port_net
+    }
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, $core_left), $core_right - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, $core_bottom), $core_top - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered_ports
+  puts "ECO: buffer for port [$bterm getName]"
+}
+puts "ECO: $buffered_ports port buffers"
+
+# REPAIR
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# LEGALIZATION
+# Only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [lindex [dict get $before $name] 0] eq [eco_footprint $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+set dirty [dict create]
+set now [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set signature [eco_signature $inst]
+  dict set now $name 1
+  if {[dict exists $before $name] && [dict get $before $name] eq $signature} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+dict for {name signature} $before {
+  if {![dict exists $now $name]} {
+    foreach net_name [lindex $signature end] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set dirty $net_name $net
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [string match eco_port_net_* [$net getName]]} {
+    dict set dirty [$net getName] $net
+  }
+}
+set destroyed 0
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: [dict size $dirty] changed nets, $destroyed wires removed"
+
+# ROUTING
+# Only the changed nets keep guides, so that detailed routing routes them alone and takes every
+# other net's wires as they stand. With guides on every net it laid new wires for all of them
+# over the old ones.
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $dirty [$net getName]] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "ECO: guides cleared on $cleared routed nets"
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/5_route.sdc

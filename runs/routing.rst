@@ -1,0 +1,113 @@
+Routing the record and the top, and the ECO round
+=================================================
+
+This pass moved the record's west pins to face the corridor, routed the record
+and the top again, and added a post-route ECO round to the flow
+(``flow/scripts/eco.tcl``, ``make eco-LEVEL``). Figures are from the flow's
+logs at the slow corner unless a sign-off run is named. Figures that involve
+the banks rest on their typical-only view and are estimates.
+
+Record pins within the corridor
+-------------------------------
+
+With the record's context pins 40 to 100 um above the corridor line, the top's
+global routing kept about 2,800 edges of overflow in the 6.48 um channel beside
+lane 1 (:doc:`clock_trees`). All 1,120 west pins now stand on M4 and M6 around
+the corridor line (``flow/scripts/pins_dre_record.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - record floorplan
+     - record global route
+     - top global route
+   * - pins within the corridor's 64.8 um, west strip 5.4 um
+       (``build/flow/dre_record``, record run 6)
+     - 240 edges of overflow after 30 iterations, all in the west strip and
+       over the context column at the corridor (M3 63, M4 17, M5 69, M6 91)
+     - 0 overflow (top run 5, on the record's placed and clocked views);
+       setup -84.0 ps at a clock gate's enable and hold -30.6 ps at
+       ``u_record/mac_tready``, as the last line of the stage's repair gives
+       them
+   * - pins within 40 um of the corridor line, west strip 10.8 um
+       (record run 7)
+     - at a 10% layer reduction, about 100 to 120 gcells of overflow after 15
+       to 30 iterations, in rounds that dropped the clock nets' spacing rules,
+       at the west strip around the corridor line, on ``ctx_wdata``,
+       ``drain_data`` and ``ctx_rdata``; without a reduction, 0
+     - 0 overflow (top run 6); setup -62.8 ps at ``mac_tdata[9]`` and hold
+       -69.1 ps at ``u_record/mac_tready``, as the last line of the stage's
+       repair gives them
+
+The record's context column stands 8.36 um wide right behind the west strip,
+and its macros block M1 to M4, so every wire from the west pins either crosses
+the column on M6 or runs along the strip to one of its ends. At 5.4 um the
+strip had too few tracks for that; at 10.8 um, and with the pins 7.6 um beyond
+the corridor at each end, about half the overflow remained at a 10% layer
+reduction.
+
+Two ways on were tried side by side from the same clocked record. Letting
+global routing end with the overflow (``-allow_congestion``) needed the
+stage's incremental routes and its parasitics from the routes taken out,
+since both stop on a congested result (GRT-0116, EST-0005). Without any layer
+reduction, global routing ended with no overflow after 30 iterations (usage
+M2 to M6 33.9% in all), and the stage's repair then ran: setup +40.1 ps
+against the 40 ps margin and hold +9.2 ps after 4 hold buffers (record
+run 7). The record now routes without a reduction
+(``flow/dre_record/config.mk``), and the congested way was dropped.
+
+The top's partition pins on M6
+------------------------------
+
+The first detailed route of the top (top run 6) stopped after three minutes
+with DRT-0255: no path into the record's ``drain_data`` pins on M6. The record
+stands 6.48 um up the top, which is no whole number of M6's 0.064 um pitch, so
+the record's M6 pins lay 0.016 um off the top's M6 tracks, inside the record's
+obstruction. The top now lays its M6 tracks from the record's origin
+(``flow/scripts/pins_dre_top.tcl``). M4's 0.048 um pitch divides 6.48 um, so
+the M4 pins were on track already.
+
+The ECO round
+-------------
+
+Detailed routing adds wire that placement and global routing did not see. The
+routed lane missed setup by 91 ps on the bank read nets and had 192 slew misses
+(:doc:`signoff`), and nothing in the stock flow repairs after detailed routing.
+The ECO round reads the routed layout with its fill cells and the parasitics
+of its own extraction, buffers output ports that meet logic without a buffer,
+runs ``repair_design`` and ``repair_timing`` for setup and then hold, lets
+only new and resized cells move, removes the wires of every net whose pins or
+connections changed, and routes those nets again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane ECO try
+     - repair
+     - detailed routing's first pass
+   * - extraction in the ECO's own session
+     - 54 buffers and 3 resizes for slew, 364 resizes, 213 pin swaps and 4
+       clones for setup, 160 hold buffers, 2 port buffers; 3,832 nets changed
+     - 1,240,375 violations at 40%; stopped
+   * - the same, with guides only on the changed nets
+     - the same
+     - 1,244,095 violations at 30%; stopped
+   * - the unchanged layout, no ECO (a test of detailed routing alone)
+     - none
+     - 382 violations at 30%; stopped
+   * - extraction in a session of its own (``flow/scripts/eco_extract.tcl``)
+     - the same as the first try
+     - 11,886 violations at 30% and 33,715 at the end of the first pass after
+       45 minutes at 6 threads; stopped there to free memory for the record
+   * - threshold swaps only, no new wires
+     - 1,110 cells from RVT to LVT
+     - no routing; setup stayed at -91.1 ps (TNS -2,438 to -2,372 ps), slew
+       misses 192 to 187, so the try was dropped
+
+An extraction inside the ECO's session left the wires in a state that
+detailed routing read as over a million violations; with the extraction in a
+session of its own, the first pass came out as an ordinary one. The worst
+lane paths run from the banks' outputs through long wires into flops, with no
+RVT cell on them, so threshold swaps cannot reach them: they need the
+buffers of the full round. The ECO round is in the flow (``make eco-LEVEL``,
+run by ``make final-LEVEL``), but no level has finished it in this pass.
