@@ -67,6 +67,58 @@ obstruction. The top now lays its M6 tracks from the record's origin
 (``flow/scripts/pins_dre_top.tcl``). M4's 0.048 um pitch divides 6.48 um, so
 the M4 pins were on track already.
 
+The routed top
+--------------
+
+.. image:: top_routed.png
+
+The routed top (``build/flow/dre_top``, top run 7, on the record's clocked
+views of record run 7 and the routed lane's views): four lanes and the record
+strip (orange), the corridor's and the channels' cells (blue). Global routing
+ended without overflow (usage M2 to M7 18.9% in all), and detailed routing
+reached no violation after 39 minutes at 6 threads (15 GB at most). Its clock
+tree held the top's registers back to 582 to 694 ps with 5 pad buffers against
+the partitions' 704 ps read from their slow views.
+
+The flow's final report on it, with the partitions' views, read at the slow
+corner for setup and the fast corner for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst
+     - where
+   * - setup, ``core_clk``
+     - -75.2 ps (TNS -1,166 ps)
+     - ``mac_tdata[9]``, from the record's view to the port's 400 ps budget;
+       then the record-side drain registers ``record_data[*]`` at -56 to
+       -23 ps
+   * - hold, ``core_clk``
+     - -82.7 ps
+     - ``u_record/mac_tready`` from the port, then ``u_record/drain_data[*]``,
+       ``replay_time[*]`` and ``ctx_wdata[*]`` at -22 to -15 ps
+   * - setup and hold, ``reg_clk``
+     - +4,119 ps, +13.2 ps
+     -
+   * - scan ports in the functional mode
+     - no path
+     - none from ``scan_in``, to ``scan_out`` or through a partition's
+       ``scan_in`` (``report_checks`` on ``6_final.odb``)
+   * - static drop, the flow's own analysis
+     - VDD 0.72%, VSS 17.9% (113 mV)
+     - VSS only, in the corridor's first and last rows, where they meet the
+       lanes' halos, and in the rows east of the record strip
+
+The hold misses at the record's inputs are read against the record's clocked
+views, whose latencies are those of the record before routing; the top is to
+be judged again on the routed record's views. The
+port misses at the MAC need the MAC budget of the top and the record looked at
+together. The VSS drop lies in rows whose rails may meet no M5 strap of their own
+net where the corridor's straps end at the lanes' halos, which we suspect but
+have not checked; the flow's analysis feeds the mesh at every top strap, so
+sign-off with bump sources is the figure that counts, and it has not run.
+
 The ECO round
 -------------
 

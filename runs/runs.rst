@@ -5,7 +5,7 @@ One row per run that decided something. Times are in ps at the slow corner;
 overflow, hold and DRC are given once a run reaches the stage that measures
 them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
 :doc:`bench_throughput`, :doc:`top_placement`, :doc:`clock_trees`,
-:doc:`signoff`, :doc:`own_checks`.
+:doc:`signoff`, :doc:`own_checks`, :doc:`routing`.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +170,65 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - about 5,300 edges beside lane 1
      - not run
      - not recorded
+   * - record run 6, west pins within the corridor's 64.8 um
+     - 0bbebed
+     - record
+     - global route
+     - +25.8 at the tree (40 ps margin counted)
+     - not recorded
+     - +9.4 at the tree
+     - 240 edges at 10% after 30 iterations; stopped (GRT-0116)
+     - not run
+     - 12,012 um2 placed, 55%
+   * - record run 7, pins within 40 um of the corridor line, 10.8 um west strip
+     - 0bbebed
+     - record
+     - global route
+     - +40.1 after the stage's repair (margin counted)
+     - 0
+     - +9.2 after 4 hold buffers
+     - 0 at no layer reduction; about 100 gcells at 10%
+     - detailed routing running
+     - 12,009 um2 placed, 55%
+   * - top run 5, on the record run 6 views
+     - 0bbebed
+     - top
+     - global route
+     - -84.0 after the stage's repair
+     - not recorded
+     - -30.6 after 182 hold buffers
+     - 0 at 20%
+     - not run
+     - not recorded
+   * - top run 6, on the record run 7 views
+     - 0bbebed
+     - top
+     - detailed route
+     - -62.8 after the stage's repair
+     - not recorded
+     - -69.1 after 100 hold buffers
+     - 0 at 20%
+     - stopped at once: no path into the record's M6 pins (DRT-0255)
+     - not recorded
+   * - top run 7, M6 tracks on the record's
+     - 0bbebed
+     - top
+     - final report (no GDS: the record's is not yet written)
+     - -75.2 (``mac_tdata[9]``)
+     - -1,166
+     - -82.7 (``u_record/mac_tready``, fast)
+     - 0 at 20%
+     - 0 after 39 minutes
+     - 28,331 nets routed
+   * - lane ECO round (``build/flow/dre_lane``, not kept)
+     - 0bbebed
+     - lane
+     - ECO after detailed routing
+     - -91.1 before; not measured after
+     - -2,438 before
+     - -6.1 before
+     - not applicable
+     - over a million in the first pass with an extraction in the same
+       session; 33,715 after the first pass with it in a session of its own,
+       stopped there
+     - 3,832 nets changed
