@@ -20,10 +20,12 @@ are complete at full size, and the RTL and the outline are frozen at commit 0bbe
 (`doc/specification.rst`, "RTL freeze"). The lane has been routed to GDS and judged by a whole
 `signoff run`: 22 checks pass, structure and the run record are met (their stale pending
 rows, which made them fail, are removed), and electrical, slack, clock-pin slew and IR drop are
-open (`runs/signoff.rst`). The record partition is routed to GDS and judged too, but its final netlist differs from
-synthesis at one bank input (`runs/signoff.rst`). The top has its clock tree,
-but its global routing stops on overflow in the channel beside lane 1. Figures come from the
-RTL of commit 0bbebed unless a row names another run.
+open (`runs/signoff.rst`). The record partition was routed to GDS and judged once (record
+run 5), but its final netlist differed from synthesis at one bank input; it is being routed
+again (record run 7) with all its west pins facing the corridor, which let the top route. The
+top routes without overflow and reaches no detailed-routing violation (top run 7, flow of
+commit f2d90d6, on the record's clocked views), but it has no GDS and no signoff run yet
+(`runs/routing.rst`). Figures come from the RTL of commit 0bbebed unless a row names another run.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -34,8 +36,8 @@ RTL of commit 0bbebed unless a row names another run.
 | coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,712 of 1,712), branches 99.72% (718 of 720) (`build/verif/coverage`); each partition above 90% at its own level | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
 | lane, routed, signoff | SIGNOFF PASS | 22 checks pass, 2 more met; setup -91 ps, hold -6 ps, 192 slew misses, IR 1.0% against 0.5% (`build/signoff/dre_lane_2`) | open |
-| record, routed, signoff | SIGNOFF PASS | routed to GDS with no routing violation; 18 checks pass; its final netlist differs from synthesis at one bank input, and setup is -311 ps without repair after global routing (`build/signoff/dre_record`, `runs/signoff.rst`) | open |
-| top, routed | SIGNOFF PASS | tree built; scan ports miss up to -508 ps in the functional mode; global routing stops with about 2,800 edges of overflow beside lane 1, so no top GDS (`build/flow/dre_top`) | open |
+| record, routed, signoff | SIGNOFF PASS | record run 5: routed to GDS with no routing violation, 18 checks pass, final netlist differs from synthesis at one bank input, setup -311 ps (`runs/signoff.rst`); record run 7: global routing without overflow, setup +40.1 ps against the 40 ps margin and hold +9.2 ps after the stage's repair, detailed routing running (`runs/routing.rst`) | open |
+| top, routed | SIGNOFF PASS | top run 7: no overflow, no detailed-routing violation; flow's report on the record's clocked views: setup -75.2 ps at `mac_tdata[9]`, hold -82.7 ps at `u_record/mac_tready`, no scan path in the functional mode; no GDS, no signoff run (`runs/routing.rst`) | open |
 | 1.0 GHz (revision B) | signed off | not started | open |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
 | SRAM macros | 76 | 76 in the RTL, all placed (16 per lane, 12 in the record) | met |
@@ -43,7 +45,7 @@ RTL of commit 0bbebed unless a row names another run.
 | SLVT share | at most 32% | 0% in the partitions | met so far |
 | flops behind clock gates | at least 90% | 100% in the lane, every flop behind the root gate (`runs/own_checks.rst`) | met so far |
 | clock skew and insertion | 100 ps, 595 ps | about 780 ps insertion at the top's tree stage; the routed lane alone: 533 ps and 127 ps at SS (`runs/own_checks.rst`, `runs/clock_trees.rst`) | open |
-| static IR drop | 3% in all, 0.5% a partition | lane 1.0% (`build/signoff/dre_lane`) | open |
+| static IR drop | 3% in all, 0.5% a partition | lane 1.0% (`build/signoff/dre_lane`); the top's flow analysis of top run 7 read 17.9% on VSS in rows without vias beside the partitions, now changed in the grid and not yet measured (`runs/routing.rst`) | open |
 | idle power | at most 15% of load | whole design not run on routed netlists; 0.3% in each routed lane (`runs/own_checks.rst`) | open |
 | outline | near 1.6:1 | 509.328 x 315.36 um, 1.615:1 | met |
 
