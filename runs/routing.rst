@@ -114,10 +114,16 @@ The hold misses at the record's inputs are read against the record's clocked
 views, whose latencies are those of the record before routing; the top is to
 be judged again on the routed record's views. The
 port misses at the MAC need the MAC budget of the top and the record looked at
-together. The VSS drop lies in rows whose rails may meet no M5 strap of their own
-net where the corridor's straps end at the lanes' halos, which we suspect but
-have not checked; the flow's analysis feeds the mesh at every top strap, so
-sign-off with bump sources is the figure that counts, and it has not run.
+together. The VSS drop lies in the corridor's first and last rows. Their VSS rails, at
+126.36 and 189.0 um on the edges of the lanes' halos, have vias up to M5 only
+at the channels' ends (3 each, against 80 on every inner rail), because the
+corridor's VSS straps on M5 end at the next VSS rail inside (126.88 to
+188.48 um). A partition grid whose halo stopped 0.054 um short of the
+placement halo left those vias as they were (top run 8, stopped after the
+floorplan and taken out again). Keeping those two rows free of cells, or
+straps that reach the halos' edges, is left to the next pass. The flow's
+analysis feeds the mesh at every top strap, so sign-off with bump sources is
+the figure that counts, and it has not run.
 
 The ECO round
 -------------

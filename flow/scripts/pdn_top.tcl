@@ -25,12 +25,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 # Each partition brings its supply pins on its M6 straps, and the mesh lands on them by stacked
-# vias from M9. The grid's halo stops a fifth of a row short of the placement halo: at the full
-# halo, the rail on the halo's edge, which the first row beside a partition uses, counted as
-# inside it and got vias only at the channels' ends, and the flow's drop analysis read 113 mV on
-# VSS in those rows.
-set halo_x [expr {$::env(MACRO_ROWS_HALO_X) - 0.054}]
-set halo_y [expr {$::env(MACRO_ROWS_HALO_Y) - 0.054}]
+# vias from M9.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {dre_lane dre_record} \
-  -halo "$halo_x $halo_y $halo_x $halo_y"
+  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114

@@ -45,7 +45,7 @@ commit f2d90d6, on the record's clocked views), but it has no GDS and no signoff
 | SLVT share | at most 32% | 0% in the partitions | met so far |
 | flops behind clock gates | at least 90% | 100% in the lane, every flop behind the root gate (`runs/own_checks.rst`) | met so far |
 | clock skew and insertion | 100 ps, 595 ps | about 780 ps insertion at the top's tree stage; the routed lane alone: 533 ps and 127 ps at SS (`runs/own_checks.rst`, `runs/clock_trees.rst`) | open |
-| static IR drop | 3% in all, 0.5% a partition | lane 1.0% (`build/signoff/dre_lane`); the top's flow analysis of top run 7 read 17.9% on VSS in rows without vias beside the partitions, now changed in the grid and not yet measured (`runs/routing.rst`) | open |
+| static IR drop | 3% in all, 0.5% a partition | lane 1.0% (`build/signoff/dre_lane`); the top's flow analysis of top run 7 read 17.9% on VSS in the corridor's first and last rows, whose rails meet no M5 strap (`runs/routing.rst`) | open |
 | idle power | at most 15% of load | whole design not run on routed netlists; 0.3% in each routed lane (`runs/own_checks.rst`) | open |
 | outline | near 1.6:1 | 509.328 x 315.36 um, 1.615:1 | met |
 
