@@ -80,3 +80,5 @@ export MIN_CLK_ROUTING_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
 
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl

@@ -43,8 +43,6 @@ export PLACE_DENSITY = 0.50
 # ROUTING
 export MAX_ROUTING_LAYER = M7
 
-# FINISHING
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl
 # The record's west pins stand within the corridor's span, so that the top's wires into the record
 # run straight along the corridor. With its context pins above the corridor, facing the 6.48 um
 # channel beside lane 1, global routing ended with about 2,800 edges of overflow there.

@@ -99,6 +99,12 @@ foreach bterm [$block getBTerms] {
   set port_net [odb::dbNet_create $block eco_port_net_$name]
   $bterm disconnect
   $bterm connect $port_net
+  # The port's name moves with the port, so that the old net, which keeps its other loads, is
+  # not written out under it (flow/scripts/final_prepare.tcl).
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename eco_released_$name
+    $port_net rename [$bterm getName]
+  }
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect $net

@@ -178,6 +178,12 @@ namespace eval scan_util {
 
     if {$old ne "NULL"} {
       $bterm disconnect
+      # A net keeps the name of the port it carried. Left on the old chain end's functional
+      # loads, that name would merge them with the new chain end wherever the netlist is written
+      # out by names, as it did in record run 7.
+      if {[$old getName] eq $name && ([$old getITermCount] > 0 || [$old getBTermCount] > 0)} {
+        $old rename "scan_released_[regsub -all {[^A-Za-z0-9_]} $name _]"
+      }
       if {[$old getITermCount] == 1 && [$old getBTermCount] == 0} {
         foreach pin [$old getITerms] {
           set inst [$pin getInst]
