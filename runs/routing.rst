@@ -125,6 +125,27 @@ straps that reach the halos' edges, is left to the next pass. The flow's
 analysis feeds the mesh at every top strap, so sign-off with bump sources is
 the figure that counts, and it has not run.
 
+The record's netlist mismatch
+-----------------------------
+
+Record run 5's final netlist differed from synthesis at one bank input, and the
+flow change suspected then (d4fce23) did not cure it: record run 7's database
+failed ``equiv`` from the tree stage on (8 to 12 of 14,538 registers and one of
+1,736 bank inputs, ``signoff run --only equiv`` on copies of the record's
+``signoff/dre_record.toml`` naming each stage's database), while its placed
+database passed. The second chain stitch after the tree moves ``scan_out[1]``
+onto a new chain end and leaves the old chain end's net, which placement had
+buffered and which still drives logic, under the name ``scan_out[1]``. A
+netlist written out by names then has two nets of one name, and they become
+one: the old chain end's loads (through a buffer to bank 5's
+``wdata_in[45]``) were joined to the new chain end (``u_input.row_data[5][43]``,
+whose loads feed ``beat_data[43 + 64k]``). With that net renamed, the same
+clocked database passed ``equiv`` (6 of 6 items). The stitch now renames the
+released net (``flow/scripts/scan_util.tcl``), the ECO's port buffers do the
+same, and the finishing stage renames any net that carries a port's name
+without the port (``flow/scripts/final_prepare.tcl``); the routed top had one
+such net (``scan_out[10]``), the routed lane none.
+
 The ECO round
 -------------
 
