@@ -157,7 +157,9 @@ block-order, DMA and register rules, which the first fixes had changed.
      - The corridor is 64.8 um high. The die, first estimated at 425 um by
        265 um, is 509.328 um by 315.36 um in :doc:`floorplan`.
      - the top's global route, with its congestion map in ``runs/``
-     - not run
+     - run: top run 7 routes globally without overflow (M2 to M7 at 18.9%)
+       and in detail without violation, once the record's pins face the
+       corridor; map in ``runs/routing.rst``
    * - 14
      - The lane banks draw 1.6 W/mm2. At that density the drop from the bumps
        alone reads 1.3% to 2.7% at the top, against a planned top share of
@@ -221,10 +223,11 @@ Every bench run of ``design.json`` (the eleven named above and
 signoff/dre_top.toml --only bench,mutants`` (``build/verif/mutants``), and all
 twelve pass. The figure of cases 1 and 11 is recorded in :doc:`workload`.
 
-Three flow runs have not been run yet: the hold buffer count after a trial
-placement with hold repair (case 10), the top's global route with its
-congestion map (case 13) and the ``ir`` check of each level's routed layout
-(case 14). The one hold repair so far, after the lane's stock clock tree in
+Two flow runs have not been run yet: the hold buffer count after a trial
+placement with hold repair (case 10) and the ``ir`` check of each level's
+routed layout with bump sources at the top (case 14). The top's global route
+with its congestion map (case 13) has run (:doc:`../runs/routing`). The one
+hold repair so far, after the lane's stock clock tree in
 lane run 6 of :doc:`floorplan`, did not count its buffers. The scan shift
 simulation of case 8 has not been run, although the top's chains 10 and 11 are
 now stitched in its placement (``build/top_flow2``).

@@ -80,6 +80,13 @@ reached no violation after 39 minutes at 6 threads (15 GB at most). Its clock
 tree held the top's registers back to 582 to 694 ps with 5 pad buffers against
 the partitions' 704 ps read from their slow views.
 
+.. image:: top_congestion.png
+
+Routing congestion of top run 7, as the flow's final report draws it
+(``final_congestion``, scaled down with ImageMagick): the partitions are
+blocked (dark red), and the corridor's use runs highest in the middle of its
+northern half and at its east end, before the record's pins.
+
 The flow's final report on it, with the partitions' views, read at the slow
 corner for setup and the fast corner for hold:
 
