@@ -18,10 +18,11 @@ ci-place:
 
 ci-early: ci-place
 	signoff run signoff/dre_lane.toml --early build/flow/dre_lane/results/asap7/dre_lane/base/3_place.odb --out $(CI_OUT)/early_lane
-	$(MAKE) netlist-dre_record
-	signoff run signoff/dre_record.toml --early build/flow/dre_record/results/asap7/dre_record/base/1_2_yosys.v --out $(CI_OUT)/early_record
 	$(MAKE) views-dre_lane
 	$(MAKE) floorplan-dre_record views-dre_record VIEW_SOURCE=2_floorplan
+	# The record is judged on its floorplan, where its flops are scan flops: the functional
+	# mode's scan-port exceptions match no path in the synthesized netlist.
+	signoff run signoff/dre_record.toml --early build/flow/dre_record/results/asap7/dre_record/base/2_floorplan.odb --out $(CI_OUT)/early_record
 	$(MAKE) netlist-dre_top
 	signoff run signoff/dre_top.toml --early build/flow/dre_top/results/asap7/dre_top/base/1_2_yosys.v --out $(CI_OUT)/early_top
 
