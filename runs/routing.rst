@@ -136,8 +136,9 @@ The record's netlist mismatch
 -----------------------------
 
 Record run 5's final netlist differed from synthesis at one bank input, and the
-flow change suspected then (d4fce23) did not cure it: record run 7's database
-failed ``equiv`` from the tree stage on (8 to 12 of 14,538 registers and one of
+restitch's handling of a shared port buffer was suspected and changed
+(d4fce23). Record run 7, built with that change, still failed ``equiv``, at
+other points and for another cause, from its tree stage on (8 to 12 of 14,538 registers and one of
 1,736 bank inputs, ``signoff run --only equiv`` on copies of the record's
 ``signoff/dre_record.toml`` naming each stage's database), while its placed
 database passed. The second chain stitch after the tree moves ``scan_out[1]``
@@ -151,7 +152,9 @@ clocked database passed ``equiv`` (6 of 6 items). The stitch now renames the
 released net (``flow/scripts/scan_util.tcl``), the ECO's port buffers do the
 same, and the finishing stage renames any net that carries a port's name
 without the port (``flow/scripts/final_prepare.tcl``); the routed top had one
-such net (``scan_out[10]``), the routed lane none.
+such net (``scan_out[10]``), the routed lane none, and record run 5's filled
+database none, so its own mismatch is not of this kind and is not explained
+further.
 
 The ECO round
 -------------

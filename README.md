@@ -21,9 +21,9 @@ are complete at full size, and the RTL and the outline are frozen at commit 0bbe
 `signoff run`: 22 checks pass, structure and the run record are met (their stale pending
 rows, which made them fail, are removed), and electrical, slack, clock-pin slew and IR drop are
 open (`runs/signoff.rst`). The record partition was routed to GDS and judged once (record
-run 5), but its final netlist differed from synthesis at one bank input, because a net kept
-the name of a scan port after the chains were stitched again (cause and fix in
-`runs/routing.rst`); it is being routed again (record run 7) with all its west pins facing the corridor, which let the top route. The
+run 5), but its final netlist differed from synthesis at one bank input. Record run 7, with
+the fix suspected then, showed a second cause, a net that kept a scan port's name after the
+chains were stitched again, now fixed in the flow (`runs/routing.rst`); it is being routed again (record run 7) with all its west pins facing the corridor, which let the top route. The
 top routes without overflow and reaches no detailed-routing violation (top run 7, flow of
 commit f2d90d6, on the record's clocked views), but it has no GDS and no signoff run yet
 (`runs/routing.rst`). Figures come from the RTL of commit 0bbebed unless a row names another run.
