@@ -56,6 +56,48 @@ against the 40 ps margin and hold +9.2 ps after 4 hold buffers (record
 run 7). The record now routes without a reduction
 (``flow/dre_record/config.mk``), and the congested way was dropped.
 
+Record run 7's detailed routing
+-------------------------------
+
+Detailed routing of record run 7 (8 threads, about 24 GB) converges slowly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - record run 5 (pins spread, 10% reduction)
+     - record run 7 (pins at the corridor, no reduction)
+   * - 0
+     - 49,122
+     - 69,149
+   * - 1
+     - 13,314
+     - 31,661
+   * - 2
+     - 11,494
+     - 30,184
+   * - 3
+     - 1,378
+     - 16,392
+   * - 4
+     - 466
+     - 14,046
+   * - 5
+     - 262
+     - 13,134
+
+After pass 5, the violations lie where the west pins enter (x 0 to 10 um,
+y 120 to 180 um) and in the logic between the two macro columns near the
+corridor line (x 20 to 50 um, y 140 to 180 um). They are mostly end-of-line
+keep-outs and shorts on M3 (6,027 of 13,134 on M3, 2,161 on M4, 2,018 on M5),
+on the ``ctx_rdata``, ``ctx_wdata`` and ``drain_data`` nets
+(``5_route_drc.rpt-5.rpt``). Global routing without a layer reduction showed
+no overflow there because it counted every track; detailed routing cannot use
+them all where 1,120 pins enter over 77 um and each needs an M3 track to fan
+out in the 1.08 um between the die edge and the core. The next floorplan of
+the record needs more room at that edge (a wider west margin, or the pins
+three tracks apart over a longer span) rather than a lower layer reduction.
+
 The top's partition pins on M6
 ------------------------------
 
