@@ -59,7 +59,8 @@ run 7). The record now routes without a reduction
 Record run 7's detailed routing
 -------------------------------
 
-Detailed routing of record run 7 (8 threads, about 24 GB) converges slowly:
+Detailed routing of record run 7 (8 threads, about 24 GB) converged too slowly
+to finish, and was stopped in its eighth pass after 3 hours 10 minutes:
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +86,12 @@ Detailed routing of record run 7 (8 threads, about 24 GB) converges slowly:
    * - 5
      - 262
      - 13,134
+   * - 6
+     - 166
+     - 12,775
+   * - 7
+     - 104
+     - 12,558 at 90% of the pass; stopped
 
 After pass 5, the violations lie where the west pins enter (x 0 to 10 um,
 y 120 to 180 um) and in the logic between the two macro columns near the

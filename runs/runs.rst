@@ -188,7 +188,7 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - 0
      - +9.2 after 4 hold buffers
      - 0 at no layer reduction; about 100 gcells at 10%
-     - detailed routing running
+     - 12,775 after 7 passes of detailed routing; stopped, not converging
      - 12,009 um2 placed, 55%
    * - top run 5, on the record run 6 views
      - 0bbebed

@@ -23,10 +23,12 @@ rows, which made them fail, are removed), and electrical, slack, clock-pin slew 
 open (`runs/signoff.rst`). The record partition was routed to GDS and judged once (record
 run 5), but its final netlist differed from synthesis at one bank input. Record run 7, with
 the fix suspected then, showed a second cause, a net that kept a scan port's name after the
-chains were stitched again, now fixed in the flow (`runs/routing.rst`); it is being routed again (record run 7) with all its west pins facing the corridor, which let the top route. The
-top routes without overflow and reaches no detailed-routing violation (top run 7, flow of
-commit f2d90d6, on the record's clocked views), but it has no GDS and no signoff run yet
-(`runs/routing.rst`). Figures come from the RTL of commit 0bbebed unless a row names another run.
+chains were stitched again, now fixed in the flow (`runs/routing.rst`). Record run 7 put all
+its west pins facing the corridor, which let the top route, but its own detailed routing
+stopped at 12,775 violations after seven passes, crowded where those pins enter. The top
+routes without overflow and reaches no detailed-routing violation (top run 7, flow of commit
+f2d90d6, on record run 7's clocked views), but it has no GDS and no signoff run, since no
+routed record matches its floorplan (`runs/routing.rst`). Figures come from the RTL of commit 0bbebed unless a row names another run.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -37,7 +39,7 @@ commit f2d90d6, on the record's clocked views), but it has no GDS and no signoff
 | coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,712 of 1,712), branches 99.72% (718 of 720) (`build/verif/coverage`); each partition above 90% at its own level | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
 | lane, routed, signoff | SIGNOFF PASS | 22 checks pass, 2 more met; setup -91 ps, hold -6 ps, 192 slew misses, IR 1.0% against 0.5% (`build/signoff/dre_lane_2`) | open |
-| record, routed, signoff | SIGNOFF PASS | record run 5: routed to GDS with no routing violation, 18 checks pass, final netlist differs from synthesis at one bank input, setup -311 ps (`runs/signoff.rst`); record run 7: global routing without overflow, setup +40.1 ps against the 40 ps margin and hold +9.2 ps after the stage's repair, detailed routing running (`runs/routing.rst`) | open |
+| record, routed, signoff | SIGNOFF PASS | record run 5: routed to GDS with no routing violation, 18 checks pass, final netlist differs from synthesis at one bank input, setup -311 ps (`runs/signoff.rst`); record run 7: global routing without overflow, setup +40.1 ps against the 40 ps margin and hold +9.2 ps after the stage's repair; detailed routing stopped at 12,775 violations after seven passes, at the west pins (`runs/routing.rst`) | open |
 | top, routed | SIGNOFF PASS | top run 7: no overflow, no detailed-routing violation; flow's report on the record's clocked views: setup -75.2 ps at `mac_tdata[9]`, hold -82.7 ps at `u_record/mac_tready`, no scan path in the functional mode; no GDS, no signoff run (`runs/routing.rst`) | open |
 | 1.0 GHz (revision B) | signed off | not started | open |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
