@@ -166,6 +166,31 @@ corner for setup and the fast corner for hold:
      - VSS only, in the corridor's first and last rows, where they meet the
        lanes' halos, and in the rows east of the record strip
 
+A partial sign-off run on the routed top (``signoff run signoff/dre_top.toml
+--only parasitics,slack,clocks,electrical``, ``build/signoff/top_r7_timing``;
+the partitions timed by their Liberty views, not flat, with record run 7's
+clocked views) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - parasitics
+     - pass (3 of 3)
+   * - clocks
+     - pass (16 of 16): clock-pin slew, and port registers within their
+       bound of the mean arrival, at every corner
+   * - slack
+     - fail: setup -55.7 ps at SS from ``u_lane1/drain_valid`` to
+       ``record_data[435]`` (84 of 11,230 endpoints, -1.09 ns in all);
+       ``mac_tdata[9]`` -111.3 ps against its output budget; hold -100.2 ps
+       at TT and -98.5 ps at FF from ``mac_tready`` into the record (186
+       endpoints at FF, -2.2 ns in all)
+   * - electrical
+     - fail: 128 pins over the 320 ps slew limit at SS (worst 499 ps); no
+       port buffer on ``scan_in[10]`` and ``scan_out[11]``
+
 The hold misses at the record's inputs are read against the record's clocked
 views, whose latencies are those of the record before routing; the top is to
 be judged again on the routed record's views. The

@@ -40,7 +40,7 @@ routed record matches its floorplan (`runs/routing.rst`). Figures come from the 
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
 | lane, routed, signoff | SIGNOFF PASS | 22 checks pass, 2 more met; setup -91 ps, hold -6 ps, 192 slew misses, IR 1.0% against 0.5% (`build/signoff/dre_lane_2`) | open |
 | record, routed, signoff | SIGNOFF PASS | record run 5: routed to GDS with no routing violation, 18 checks pass, final netlist differs from synthesis at one bank input, setup -311 ps (`runs/signoff.rst`); record run 7: global routing without overflow, setup +40.1 ps against the 40 ps margin and hold +9.2 ps after the stage's repair; detailed routing stopped at 12,775 violations after seven passes, at the west pins (`runs/routing.rst`) | open |
-| top, routed | SIGNOFF PASS | top run 7: no overflow, no detailed-routing violation; flow's report on the record's clocked views: setup -75.2 ps at `mac_tdata[9]`, hold -82.7 ps at `u_record/mac_tready`, no scan path in the functional mode; no GDS, no signoff run (`runs/routing.rst`) | open |
+| top, routed | SIGNOFF PASS | top run 7: no overflow, no detailed-routing violation, no scan path in the functional mode; a partial signoff run on the partitions' views (record run 7 clocked): clocks and parasitics pass, setup -55.7 ps, `mac_tdata[9]` -111.3 ps, hold -100.2 ps at `mac_tready`, 128 slew misses, two scan ports without buffers (`build/signoff/top_r7_timing`); no GDS, no whole signoff run (`runs/routing.rst`) | open |
 | 1.0 GHz (revision B) | signed off | not started | open |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
 | SRAM macros | 76 | 76 in the RTL, all placed (16 per lane, 12 in the record) | met |
