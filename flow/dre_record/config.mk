@@ -12,9 +12,13 @@ export DIE_AREA = 0 0 73.872 304.56
 export CORE_AREA = 1.08 1.08 72.792 303.48
 # Centre line of the top's corridor above the partition's south edge.
 export CORRIDOR_CENTER_Y = 151.2
-# The strip west of the context column takes the drained rows' and the context port's wires and
-# input flops; at 5.4 um it overflowed with all west pins within the corridor's span.
-export RECORD_WEST_STRIP = 10.8
+# The strip west of the context column takes the wires that run along the column. At 5.4 um,
+# with the column whole in front of the west pins, it overflowed (runs/routing.rst).
+export RECORD_WEST_STRIP = 5.4
+# The context column opens around the corridor line, so that the drained rows and the context
+# port run straight in from the west pins on M2 to M6, past no macro. The gap spans the pins' 80 um
+# with a 2.16 um row step over at each end.
+export RECORD_CONTEXT_GAP = 86.4
 export RECORD_EAST_STRIP = 4.32
 export RECORD_PIN_CHANNEL = 4.32
 # The west pins stand on M4 and M6 within 40 um of the corridor's centre line, which is 7.6 um
@@ -32,4 +36,4 @@ export MAX_ROUTING_LAYER = M6
 # gcells at the common 20% reduction, before the pin channels. With all west pins within 40 um
 # of the corridor line, 10% still left about 100 gcells of overflow at the west strip after
 # several rounds; without a reduction, global routing ends without overflow and its repair runs.
-export ROUTING_LAYER_ADJUSTMENT = 0.0
+export ROUTING_LAYER_ADJUSTMENT = 0.05

@@ -21,19 +21,25 @@ foreach bank $banks {
 }
 
 # CONTEXTS
-# Four quarters in one column near the west side, centred on the corridor where the drained
-# rows enter, with their pins facing east. A strip between them and the west edge holds the
-# input flops of the drain and context ports.
+# Four quarters in one column near the west side, with their pins facing east: two below the
+# corridor line and two above it, RECORD_CONTEXT_GAP apart. The west pins enter through the gap,
+# where no macro blocks M1 to M4, and the input flops of the drain and context ports stand there.
+# A strip between the quarters and the west edge carries the wires that run along the column.
 set quarters [macro_util::find_macros fakeregfile_128x64]
 if {[llength $quarters] != 4} {
   error "dre_record: expected 4 context quarters, found [llength $quarters]"
 }
 set height [macro_util::stack_pitch [macro_util::master_height [lindex $quarters 0]]]
+set gap [macro_util::stack_pitch $::env(RECORD_CONTEXT_GAP)]
 set x [expr {$core_left + $::env(RECORD_WEST_STRIP)}]
-set bottom [expr {$corridor - 2 * $height}]
+set bottom [expr {$corridor - $gap / 2.0 - 2 * $height}]
+if {$bottom < $core_bottom || $bottom + 4 * $height + $gap > $core_top} {
+  error "dre_record: context column with a gap of $gap um does not fit the core"
+}
 foreach quarter $quarters {
   set position [macro_util::rank $quarter $quarters]
-  macro_util::place $quarter $x [expr {$bottom + $position * $height}] MY
+  set y [expr {$bottom + $position * $height + ($position >= 2 ? $gap : 0)}]
+  macro_util::place $quarter $x $y MY
 }
 
 # PIN CHANNELS
