@@ -168,11 +168,15 @@ Record macros
 * The release buffer (eight banks) stands in one column along the east side, centred on the
   corridor line, with its pins facing west. A 4.32 um strip between it and the east edge holds
   the MAC output flops, which drive the MAC pins directly.
-* The four context quarters stand in one column near the west side, centred on the corridor line
-  where the drained rows enter, with their pins facing east. A 10.8 um strip between them and the
-  west edge holds the input flops of the drain and context ports and the wires that fan out from
-  the west pins (``RECORD_WEST_STRIP``). At 5.4 um, with every west pin within the corridor's
-  span, global routing overflowed 240 edges there (``runs/routing.rst``).
+* The four context quarters stand in one column near the west side with their pins facing east,
+  two below the corridor line and two above it, with a gap between the pairs
+  (``RECORD_CONTEXT_GAP``) that spans the west pins and some rows more at each end. The drained
+  rows and the context port run straight in from the west pins through the gap, where no macro
+  blocks M1 to M4, and the ports' input flops stand there. A 5.4 um strip between the quarters
+  and the west edge carries the wires that run along the column (``RECORD_WEST_STRIP``). With
+  the column whole in front of the west pins, every wire from them had to cross it on M6 or run
+  along the strip to its ends, and detailed routing of record run 7 did not converge
+  (``runs/routing.rst``).
 * Each column shares its write and read buses among its macros, so those nets run the column's
   height along its pin edge, where the macros and their M5 straps leave no vertical track. A
   4.32 um strip along each pin edge is kept free of cells by a soft blockage
@@ -263,6 +267,12 @@ placed at the lanes' margin, had its VDD pins between them, and the top's placem
 it unconnected. The strip therefore stands 2.16 um higher than the lanes' margin, at 6.48 um,
 and is one step shorter, so that its pins lie under the straps of their own net. This ties the
 record's height and place to the mesh's pitch and offset, which must change together.
+
+The corridor's first and last rows take their VSS rail on the lanes' halo edges. The corridor's
+M5 straps end at the next VSS rail inside, so that rail meets a via only in the channels, about
+210 um apart, and the flow's drop analysis of top run 7 read 17.9% on VSS there
+(``runs/routing.rst``). Those two rows are kept free of cells along each lane by placement
+blockages (``flow/scripts/macros_dre_top.tcl``), so the rail carries no current there.
 
 Timing margins
 --------------

@@ -438,7 +438,9 @@ partition clock pins face each other across the corridor, and one at the record
 partition. It also feeds the corridor's own flops. The trunk is balanced end to
 end and not grown from the west, because the dispatcher's port registers at the
 west end and the record partition's ``mac_`` and ``replay_time`` registers at
-the east end must all lie close to the mean arrival.
+the east end must all lie close to the mean arrival. The flow balances it by
+buffers at the nearer partitions' clock pins, which hold their registers back
+to those of the record partition, and by a chain ahead of the top's own tree.
 
 - Each partition has one clock gate at its root for idle. Its enable
   (``cfg_clock_on``) comes from an ungated top flop that is forced open while the

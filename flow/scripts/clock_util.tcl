@@ -355,8 +355,9 @@ namespace eval clock_util {
   }
 
   # The partitions' clock pins hang on a trunk of their own from the clock port: one buffer at
-  # the port and one at each pin. The top's registers are then held back by a chain of buffers
-  # ahead of their tree, until they arrive with the partitions' registers.
+  # the port and one at each pin. Buffers at the nearer partitions' pins hold their registers
+  # back to those of the farthest partition. The top's registers are then held back by a chain
+  # of buffers ahead of their tree, until they arrive with the partitions' registers.
   proc feed_partitions {pins port_name trunk_cell leaf_cell pad_cell} {
     if {[llength $pins] == 0} {
       return
@@ -382,6 +383,33 @@ namespace eval clock_util {
     estimate_parasitics -placement
     repair_clock_nets -max_wire_length 60
 
+    # The partitions nearer the port are held back by buffers at their pins until their
+    # registers arrive with those of the farthest one, the record at the east end.
+    set step 23e-12
+    update_arrivals
+    set totals {}
+    foreach entry $pins latency $latencies {
+      lassign $entry inst_name pin_name
+      lappend totals [expr {[arrival [pin_of [iterm $inst_name $pin_name]]] + $latency}]
+    }
+    set latest [tcl::mathfunc::max {*}$totals]
+    foreach entry $pins total $totals {
+      lassign $entry inst_name pin_name
+      set pin_iterm [iterm $inst_name $pin_name]
+      set location [$pin_iterm getAvgXY]
+      set count [expr {int(round(($latest - $total) / $step))}]
+      set chain_net [$pin_iterm getNet]
+      for {set pad 0} {$pad < $count} {incr pad} {
+        set chain_net [new_buffer $pad_cell ${inst_name}_clock_pad_$pad [lindex $location 1] [lindex $location 2] $chain_net]
+      }
+      if {$count > 0} {
+        $pin_iterm disconnect
+        $pin_iterm connect $chain_net
+      }
+      puts [format "clock_util: %s registers at %.1f ps, %d pad buffers at its pin" $inst_name \
+        [expr {$total * 1e12}] $count]
+    }
+
     update_arrivals
     set total 0.0
     foreach entry $pins latency $latencies {
@@ -392,7 +420,6 @@ namespace eval clock_util {
     set top_mean [mean_arrival [top_registers $port_name]]
     set count 0
     set chain_net $port_net
-    set step 23e-12
     while {$top_mean + $count * $step < $target - $step / 2} {
       set chain_net [new_buffer $pad_cell partition_clock_pad_$count $port_x $port_y $chain_net]
       incr count

@@ -37,3 +37,36 @@ if {[llength $record] != 1} {
 # M8 strap of the other net.
 macro_util::place [lindex $record 0] [expr {$die_left + $margin + 2 * ($width + $channel)}] [expr {$die_bottom + $margin + 2.16}] R0
 
+
+# CORRIDOR EDGE ROWS
+# The corridor's first and last rows take their VSS rail on the lanes' halo edges. The corridor's
+# M5 straps end at the next VSS rail inside, so that rail meets a via only in the channels, about
+# 210 um apart, and top run 7 read 17.9% of drop on VSS in those rows. Those two rows are taken
+# out, so that no cell draws current from that rail. A placement blockage would not do: the
+# tap cells are placed into blocked rows, and detailed placement then fails its check.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set edges {}
+foreach lane $lanes {
+  set box [$lane getBBox]
+  if {[macro_util::rank $lane $lanes] < 2} {
+    lappend edges yMax [expr {[$box yMin] - [macro_util::dbu $halo_y]}]
+  } else {
+    lappend edges yMin [expr {[$box yMax] + [macro_util::dbu $halo_y]}]
+  }
+}
+set removed 0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  foreach {side y} $edges {
+    if {[$box $side] == $y} {
+      puts [format "corridor edge row %s removed at %.3f to %.3f" [$row getName] \
+        [macro_util::microns [$box yMin]] [macro_util::microns [$box yMax]]]
+      odb::dbRow_destroy $row
+      incr removed
+      break
+    }
+  }
+}
+if {$removed == 0} {
+  error "dre_top: no corridor edge row found on the lanes' halo edges"
+}

@@ -15,8 +15,8 @@ source $::env(FLOW_SCRIPTS)/clock_util.tcl
 clock_util::hang_banks $::bank_clock_pins $::env(BANK_CLOCK_LEAD) 150 2
 
 # PARTITION CLOCKS
-# BUFx24 at the port, BUFx12 at each partition's pin, and BUFx12 steps of about 23 ps ahead
-# of the top's own tree.
+# BUFx24 at the port, BUFx12 at each partition's pin, BUFx12 steps of about 23 ps at the nearer
+# partitions' pins, and BUFx12 steps ahead of the top's own tree.
 clock_util::feed_partitions $::partition_clock_pins core_clk BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L
 report_clock_skew -setup
 report_clock_latency -clock core_clk
