@@ -34,6 +34,8 @@ export PLACE_DENSITY = 0.64
 export MAX_ROUTING_LAYER = M6
 # The release banks' rows cross the strip's height on M3 and M5, which overflowed about 8,800
 # gcells at the common 20% reduction, before the pin channels. With all west pins within 40 um
-# of the corridor line, 10% still left about 100 gcells of overflow at the west strip after
-# several rounds; without a reduction, global routing ends without overflow and its repair runs.
+# of the corridor line and the context column whole, 10% left about 100 gcells of overflow at
+# the west strip, and detailed routing did not converge at no reduction (record run 7). With the
+# column opened at the corridor, 10% leaves 47 gcells at the lower corner of the upper quarters
+# and 5% none (record run 8).
 export ROUTING_LAYER_ADJUSTMENT = 0.05
