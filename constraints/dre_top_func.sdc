@@ -73,8 +73,12 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # RESETS
 # Both resets are asynchronous at the pins and enter three-flop synchronizers, so they get a bound of one core_clk period and no hold check.
 # Their input delays only give the timer a start, and the register port's budget covers reg_rst_n.
-set_input_delay {*}$core -max 0 [get_ports core_rst_n]
-set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+# core_rst_n's delay counts from the clock's edge at the port, not from the mean arrival at the
+# registers, so that its bound holds the wire from the pin to the synchronizer to one period:
+# with the mean's reference pin, the tree's insertion delay (about 930 ps in top run 9) counted
+# into that bound as well.
+set_input_delay -clock core_clk -max 0 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
 set_input_delay {*}$register -max 5000 [get_ports reg_rst_n]
 set_input_delay {*}$register -min 0 [get_ports reg_rst_n]
 set_max_delay 1039.5 -ignore_clock_latency -from [get_ports core_rst_n]

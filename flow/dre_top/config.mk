@@ -39,6 +39,14 @@ export SCAN_EXCLUDE = *sync.stage*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+# The reset synchronizer's region (flow/scripts/macros_dre_top.tcl) serves global placement only.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/region_release.tcl
+
+# CLOCK TREE
+# The tree builder put a dummy load (CKINVDCx20) into the 3.24 um of rows east of the record
+# strip, where legalization found no room for it (DPL-0036, top run 9). The top's tree is built
+# without dummy loads.
+export CTS_ARGS += -dont_use_dummy_load
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7

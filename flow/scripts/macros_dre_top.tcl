@@ -70,3 +70,54 @@ foreach row [[ord::get_db_block] getRows] {
 if {$removed == 0} {
   error "dre_top: no corridor edge row found on the lanes' halo edges"
 }
+
+# RESET SYNCHRONIZER
+# The core reset's synchronizer drives the core_rst pin of every partition. Left to the placer,
+# it stood at the west edge beside its port, at the end of a 124 um clock branch, and its path
+# to the record missed setup by 150 ps (top run 8). A region at the mean of the partitions'
+# core_rst pins, on the corridor line, keeps it near its loads and near the tree's root.
+set block [ord::get_db_block]
+set reset_net [$block findNet core_rst]
+if {$reset_net eq "NULL"} {
+  error "dre_top: no net core_rst"
+}
+set sync_insts {}
+set pin_xs {}
+foreach iterm [$reset_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal]} {
+    lappend sync_insts $inst
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend pin_xs [lindex [$iterm getAvgXY] 1]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset_sync.* [$inst getName]]} {
+    lappend sync_insts $inst
+  }
+}
+if {[llength $sync_insts] < 2 || [llength $pin_xs] != 5} {
+  error "dre_top: expected the reset synchronizer and 5 partition core_rst pins, found\
+    [llength $sync_insts] and [llength $pin_xs]"
+}
+set centre_x [expr {[tcl::mathop::+ {*}$pin_xs] / [llength $pin_xs]}]
+set centre_y [macro_util::dbu [expr {$die_bottom + $margin + $height + $corridor / 2.0}]]
+# The box lies on the site grid and the rows, or detailed placement finds cells off their sites
+# at its edges.
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+set row_y [lindex [$row getOrigin] 1]
+set half [macro_util::dbu 5.4]
+set x1 [expr {($centre_x - $half) / $site_width * $site_width}]
+set x2 [expr {$x1 + 2 * $half / $site_width * $site_width}]
+set y1 [expr {$row_y + ($centre_y - $half - $row_y) / $row_height * $row_height}]
+set y2 [expr {$y1 + 2 * $half / $row_height * $row_height}]
+set region [odb::dbRegion_create $block reset_synchronizer]
+odb::dbBox_create $region $x1 $y1 $x2 $y2
+set group [odb::dbGroup_create $region reset_synchronizer]
+foreach inst $sync_insts {
+  $group addInst $inst
+}
+puts [format "reset synchronizer: %d cells in a region from %.3f %.3f to %.3f %.3f" [llength $sync_insts] \
+  [macro_util::microns $x1] [macro_util::microns $y1] [macro_util::microns $x2] [macro_util::microns $y2]]
