@@ -272,5 +272,6 @@ detailed routing read as over a million violations; with the extraction in a
 session of its own, the first pass came out as an ordinary one. The worst
 lane paths run from the banks' outputs through long wires into flops, with no
 RVT cell on them, so threshold swaps cannot reach them: they need the
-buffers of the full round. The ECO round is in the flow (``make eco-LEVEL``,
-run by ``make final-LEVEL``), but no level has finished it in this pass.
+buffers of the full round. The ECO round is in the flow (``make eco-LEVEL``;
+``make final-LEVEL`` does not call it), but no level has finished it in this
+pass.

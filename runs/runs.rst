@@ -5,7 +5,7 @@ One row per run that decided something. Times are in ps at the slow corner;
 overflow, hold and DRC are given once a run reaches the stage that measures
 them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
 :doc:`bench_throughput`, :doc:`top_placement`, :doc:`clock_trees`,
-:doc:`signoff`, :doc:`own_checks`, :doc:`routing`.
+:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +232,58 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
        session; 33,715 after the first pass with it in a session of its own,
        stopped there
      - 3,832 nets changed
+   * - record run 8 try a: context column opened 86.4 um at the corridor,
+       10.8 um west strip (``build/flow/dre_record``, variant ``ctxa``)
+     - 0bbebed
+     - record
+     - global route
+     - -30.2 at the tree (40 ps margin counted)
+     - not recorded
+     - +0.7 at the tree after 3 hold buffers
+     - 69 gcells at 10% after 30 iterations, all at x 0 to 20 um, y 190 to
+       200 um; stopped (GRT-0116)
+     - not run
+     - 12,092 um2 placed, 56%
+   * - record run 8 try b: the same with a 5.4 um west strip (variant
+       ``ctxb``, then ``base``)
+     - 0bbebed
+     - record
+     - global route
+     - +35.6 at the tree (margin counted); +9.0 after the stage's repair at
+       5% (margin not counted)
+     - 0 at 5%
+     - +10.0 after 6 hold buffers at 5%
+     - 47 gcells at 10% (the same corner); 0 at 5%
+     - see the routed row below
+     - 12,074 um2 placed, 56%
+   * - record run 8 try c: gap 97.2 um, 5.4 um west strip (variant ``ctxc``)
+     - 0bbebed
+     - record
+     - global route
+     - +22.1 at the tree (margin counted); -7.9 after the stage's repair at
+       10% (margin not counted)
+     - not recorded
+     - +6.8 at the tree; 4 hold buffers at global route
+     - 0 at 10%
+     - not run; try b was already in detailed routing
+     - 12,073 um2 placed, 56%
+   * - top run 8, partitions held back to the record, corridor edge rows out
+     - 0bbebed
+     - top
+     - global route
+     - -150.8 (``u_record/core_rst``) after the stage's repair
+     - -11,889
+     - -6.8 (``u_record/mac_tready``) after 2,442 and 123 hold buffers
+     - 0 at 20%
+     - detailed routing stopped for top run 9
+     - not recorded
+   * - top run 9, reset synchronizer at its loads, no dummy loads
+     - 0bbebed
+     - top
+     - global route
+     - -153.7 (``u_drain_control.update_target[22]``) after the stage's repair
+     - -11,293
+     - +7.4 after 1,876 and 359 hold buffers
+     - 0 at 20%
+     - see :doc:`balance`
+     - not recorded
