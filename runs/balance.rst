@@ -197,3 +197,62 @@ had counted from the reference pin of the mean arrival, so it took in the
 tree's 930 ps of insertion and read -110 ps at global route. The input delay of
 ``core_rst_n`` now counts from the clock's edge at the port
 (``constraints/dre_top_func.sdc``).
+
+Top run 9 routed
+----------------
+
+.. image:: top_run9_routed.png
+
+Top run 9 after detailed routing (``build/flow/dre_top``, on record run 8's
+clocked views and the routed lane's views): detailed routing reached no
+violation after seven passes in 44 minutes at 5 threads (15.4 GB at most;
+9,724, 1,395, 804, 15, 1, 1, 0). The flow's final report gives setup
+-121.6 ps (TNS -1,265 ps) at ``u_drain_control.update_target[22]``. It has no
+GDS yet, since the record's is not written.
+
+A partial sign-off run on it (``signoff run signoff/dre_top.toml --only
+parasitics,slack,clocks,electrical,sdc``, ``build/signoff/top_r9_timing``; the
+partitions timed by their Liberty views, not flat, with record run 8's
+clocked views), against top run 7's (``build/signoff/top_r7_timing``,
+:doc:`routing`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top run 7
+     - top run 9
+   * - parasitics, sdc
+     - parasitics pass (sdc not run)
+     - pass (3 of 3, 21 of 21)
+   * - slack, setup at SS
+     - -111.3 ps (``mac_tdata[9]``), then -55.7 ps into the record-side drain
+       registers; 84 endpoints
+     - -121.6 ps, from ``expected[3]`` to
+       ``u_drain_control.update_target[22]``; 65 endpoints, -1.24 ns in all
+   * - slack, hold at FF
+     - -100.2 ps at ``mac_tready``; 186 endpoints, -2.2 ns in all
+     - -11.2 ps, from ``record_data[439]`` to ``u_record/drain_data[439]``;
+       30 endpoints, -0.12 ns in all
+   * - clocks
+     - pass (16 of 16)
+     - fail (12 of 16): at SS 8 of 585 port registers beyond 52 ps of the
+       mean (``u_dispatcher.port_dest[0]``, 98 ps), at TT 2; clock-pin slew
+       over 60 ps on 18 of 4,117 pins at TT (worst 65.6 ps)
+   * - electrical
+     - fail: 128 pins over the slew limit at SS
+     - fail: 261 pins over at SS (worst 515 ps), 24 at TT, 44 at FF
+
+The MAC port and the record's inputs, which held back top run 7, now pass
+setup, and hold at the record's inputs fell from -100.2 to -11.2 ps. The worst
+paths are the top's own: their registers' clocks spread by about 200 ps
+within the top, as the path above shows. The port-register skew of
+``u_dispatcher.port_dest`` is the same spread at the DMA port.
+
+The flow's drop analysis of top run 9 still reads VDD 0.5% and VSS 21% (133
+mV): the corridor's edge rows are gone, and the worst VSS drop now lies
+wholly in the rows east of the record strip (x 506 to 508.2 um, every 20 um
+of its height), where the MAC port buffers stand. That strip lies between the
+record's halo and the core's edge, with no M5 strap of either net, so its
+rails are fed only at their ends. The fix is a strap pair inside the strip, or
+the port buffers in rows that have straps.

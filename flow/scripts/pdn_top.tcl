@@ -12,6 +12,24 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The rows east of the record strip, which hold the MAC port buffers, lie between the strip's
+# halo and the core's edge, where the 5.4 um pitch leaves no strap: their rails were fed only at
+# their ends, and the flow's analysis of top run 9 read 21% of drop on VSS there. One more pair
+# of straps stands in the middle of those rows.
+set record [lindex [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[[$inst getMaster] getName] eq "dre_record" ? $inst : [continue]}
+}] 0]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set core [[ord::get_db_block] getCoreArea]
+set strip_left [expr {[[$record getBBox] xMax] / double($units) + $::env(MACRO_ROWS_HALO_X)}]
+set strip_right [expr {[$core xMax] / double($units)}]
+set pair [expr {2 * 0.12 + 0.072}]
+set offset [expr {($strip_left + $strip_right - $pair) / 2.0 - [$core xMin] / double($units)}]
+if {$strip_right - $strip_left < $pair + 0.2} {
+  error "pdn_top: the rows east of the record strip are too narrow for a strap pair"
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {2 * $strip_right}] \
+  -offset [format %.3f $offset]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
