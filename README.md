@@ -18,17 +18,18 @@ and used four times at the top.
 **Status: not signed off.** The RTL, the testbench, the reference model and the constraints
 are complete at full size, and the RTL and the outline are frozen at commit 0bbebed
 (`doc/specification.rst`, "RTL freeze"). The lane has been routed to GDS and judged by a whole
-`signoff run`: 22 checks pass, structure and the run record are met (their stale pending
-rows, which made them fail, are removed), and electrical, slack, clock-pin slew and IR drop are
-open (`runs/signoff.rst`). The record partition was routed to GDS and judged once (record
-run 5), but its final netlist differed from synthesis at one bank input. Record run 7, with
-the fix suspected then, showed a second cause, a net that kept a scan port's name after the
-chains were stitched again, now fixed in the flow (`runs/routing.rst`). Record run 7 put all
-its west pins facing the corridor, which let the top route, but its own detailed routing
-stopped at 12,775 violations after seven passes, crowded where those pins enter. The top
-routes without overflow and reaches no detailed-routing violation (top run 7, flow of commit
-f2d90d6, on record run 7's clocked views), but it has no GDS and no signoff run, since no
-routed record matches its floorplan (`runs/routing.rst`). Figures come from the RTL of commit 0bbebed unless a row names another run.
+`signoff run`: 22 checks pass, structure and the run record are met, and electrical, slack,
+clock-pin slew and IR drop are open (`runs/signoff.rst`). The record partition was routed to
+GDS and judged once (record run 5), but its final netlist differed from synthesis at one bank
+input. Its pins now all face the corridor; record run 8 (flow of commit 624360e) opens its
+context column where those pins enter, and its detailed routing had come down from 49,482 to
+under 100 violations after 13 passes but was not finished (`runs/balance.rst`). The top (top
+run 9, flow of commit 4869026, on record run 8's clocked views) routes with no overflow and no
+detailed-routing violation; with the partitions' clocks now balanced and the reset synchronizer
+at its loads, the MAC port passes and the partial signoff run leaves setup -121.6 ps inside the
+top and hold -11.2 ps (`runs/balance.rst`). The top has no GDS and no whole signoff run, since
+the record's GDS is not written. Figures come from the RTL of commit 0bbebed unless a row names
+another run.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -39,22 +40,23 @@ routed record matches its floorplan (`runs/routing.rst`). Figures come from the 
 | coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,712 of 1,712), branches 99.72% (718 of 720) (`build/verif/coverage`); each partition above 90% at its own level | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
 | lane, routed, signoff | SIGNOFF PASS | 22 checks pass, 2 more met; setup -91 ps, hold -6 ps, 192 slew misses, IR 1.0% against 0.5% (`build/signoff/dre_lane_2`) | open |
-| record, routed, signoff | SIGNOFF PASS | record run 5: routed to GDS with no routing violation, 18 checks pass, final netlist differs from synthesis at one bank input, setup -311 ps (`runs/signoff.rst`); record run 7: global routing without overflow, setup +40.1 ps against the 40 ps margin and hold +9.2 ps after the stage's repair; detailed routing stopped at 12,775 violations after seven passes, at the west pins (`runs/routing.rst`) | open |
-| top, routed | SIGNOFF PASS | top run 7: no overflow, no detailed-routing violation, no scan path in the functional mode; a partial signoff run on the partitions' views (record run 7 clocked): clocks and parasitics pass, setup -55.7 ps, `mac_tdata[9]` -111.3 ps, hold -100.2 ps at `mac_tready`, 128 slew misses, two scan ports without buffers (`build/signoff/top_r7_timing`); no GDS, no whole signoff run (`runs/routing.rst`) | open |
+| record, routed, signoff | SIGNOFF PASS | record run 5: routed to GDS with no routing violation, 18 checks pass, final netlist differs from synthesis at one bank input, setup -311 ps (`runs/signoff.rst`); record run 8: global routing without overflow at a 5% layer reduction, setup +9.0 ps and hold +10.0 ps after the stage's repair; detailed routing at 98 violations after 13 passes, not finished (`runs/balance.rst`) | open |
+| top, routed | SIGNOFF PASS | top run 9: no overflow, no detailed-routing violation; a partial signoff run on the partitions' views (record run 8 clocked): parasitics and sdc pass, setup -121.6 ps inside the top, hold -11.2 ps into the record, 8 port registers and 18 clock pins over their limits, 261 slew misses (`build/signoff/top_r9_timing`); no GDS, no whole signoff run (`runs/balance.rst`) | open |
 | 1.0 GHz (revision B) | signed off | not started | open |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
 | SRAM macros | 76 | 76 in the RTL, all placed (16 per lane, 12 in the record) | met |
 | utilization | 50% lanes, 54% record | 49.9% lane, 55.6% record at placement (`runs/own_checks.rst`) | met |
 | SLVT share | at most 32% | 0% in the partitions | met so far |
 | flops behind clock gates | at least 90% | 100% in the lane, every flop behind the root gate (`runs/own_checks.rst`) | met so far |
-| clock skew and insertion | 100 ps, 595 ps | about 780 ps insertion at the top's tree stage; the routed lane alone: 533 ps and 127 ps at SS (`runs/own_checks.rst`, `runs/clock_trees.rst`) | open |
-| static IR drop | 3% in all, 0.5% a partition | lane 1.0% (`build/signoff/dre_lane`); the top's flow analysis of top run 7 read 17.9% on VSS in the corridor's first and last rows, whose rails meet no M5 strap (`runs/routing.rst`) | open |
+| clock skew and insertion | 100 ps, 595 ps | partitions balanced to one another at the top at about 930 ps of insertion; the top's own registers spread by about 200 ps (top run 8, `runs/balance.rst`); the routed lane alone: 533 ps and 127 ps at SS (`runs/own_checks.rst`) | open |
+| static IR drop | 3% in all, 0.5% a partition | lane 1.0% (`build/signoff/dre_lane`); the top's flow analysis of top run 9 read VSS 21% in the rows east of the record strip, which had no M5 strap; top run 10 adds one (`runs/balance.rst`) | open |
 | idle power | at most 15% of load | whole design not run on routed netlists; 0.3% in each routed lane (`runs/own_checks.rst`) | open |
 | outline | near 1.6:1 | 509.328 x 315.36 um, 1.615:1 | met |
 
 What is open, and why, stands in `signoff/pending` and in the run records
 under `runs/` (table in `runs/runs.rst`). Sign-off has run whole on the lane, and in parts on
-the top (`lock`, `design`, `bench`, `coverage`, `mutants` and `--early`).
+the top (`lock`, `design`, `bench`, `coverage`, `mutants` and `--early`; `parasitics`, `sdc`,
+`slack`, `clocks` and `electrical` on the routed top run 9).
 
 ## Use
 
