@@ -159,7 +159,8 @@ block-order, DMA and register rules, which the first fixes had changed.
      - the top's global route, with its congestion map in ``runs/``
      - run: top run 7 routes globally without overflow (M2 to M7 at 18.9%)
        and in detail without violation, once the record's pins face the
-       corridor; map in ``runs/routing.rst``
+       corridor; map in ``runs/routing.rst``; top run 9, with the partitions'
+       clocks balanced, likewise (``runs/balance.rst``)
    * - 14
      - The lane banks draw 1.6 W/mm2. At that density the drop from the bumps
        alone reads 1.3% to 2.7% at the top, against a planned top share of
