@@ -51,7 +51,7 @@ wire length grew from 431 to 484 mm of half-perimeter at global placement
 (try b against run 7), since the outer quarters now stand up to 40 um further
 from the corridor line.
 
-Detailed routing of try b (8 threads, about 25 GB):
+Detailed routing of try b (8 threads, 21 GB, 26 GB at most):
 
 .. list-table::
    :header-rows: 1
@@ -79,25 +79,34 @@ Detailed routing of try b (8 threads, about 25 GB):
    * - 4
      - 466
      - 14,046
-     - 1,484
+     - 2,116
    * - 5
      - 262
      - 13,134
-     - 1,280
+     - 1,765
    * - 6
      - 166
      - 12,775
-     - 1,081
+     - 1,484
    * - 7
      - 104
      - stopped
-     - 948
+     - 1,280
 
-After pass 5 the violations crowd at x 20 to 50 um, y 180 to 220 um, east of
-the upper quarters' lower corner, where the context pipeline's logic meets the
-quarters' pins (1,765 in the pass-5 report: M3 800, M4 306, M2 279; end-of-line
+Record run 5 ended with none after eleven passes. Record run 8 went on: 1,081,
+948, 390, 185, 148, 117, 104, 98, 86, 86, 66, 61, 59, 54, 52 and 51 after
+pass 23, three hours and 45 minutes in, with the later passes taking 5 to 11
+minutes each on few threads.
+
+The violations crowd at x 20 to 50 um, y 180 to 220 um, east of the upper
+quarters' lower corner, where the context pipeline's logic meets the quarters'
+pins (1,765 in the pass-5 report: M3 800, M4 306, M2 279; end-of-line
 keep-outs 628, shorts 550). That is the corner where global routing at 10%
-showed its overflow in tries a and b.
+showed its overflow in tries a and b. In the pass-15 report the 98 left lie at
+x 20 to 40 um, y 190 to 205 um, 71 of them on M3 and 61 of them against the
+supply nets' shapes (metal spacing 59, shorts 21). Try c, whose gap reaches
+5.4 um further on each side and which routed globally without overflow at 10%,
+is the next floorplan to route.
 
 Top run 8: the partitions held back to the record
 -------------------------------------------------

@@ -254,7 +254,8 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - 0 at 5%
      - +10.0 after 6 hold buffers at 5%
      - 47 gcells at 10% (the same corner); 0 at 5%
-     - see the routed row below
+     - 51 after 23 passes of detailed routing (3 h 45 min), not converging;
+       :doc:`balance`
      - 12,074 um2 placed, 56%
    * - record run 8 try c: gap 97.2 um, 5.4 um west strip (variant ``ctxc``)
      - 0bbebed
