@@ -254,8 +254,9 @@ clocked views), against top run 7's (``build/signoff/top_r7_timing``,
 
 The MAC port and the record's inputs, which held back top run 7, now pass
 setup, and hold at the record's inputs fell from -100.2 to -11.2 ps. The worst
-paths are the top's own: their registers' clocks spread by about 200 ps
-within the top, as the path above shows. The port-register skew of
+paths are the top's own: in the sign-off run the clock reaches ``expected[3]``
+at 942 ps and ``u_drain_control.update_target[22]`` at 773 ps at SS, 169 ps
+apart. The port-register skew of
 ``u_dispatcher.port_dest`` is the same spread at the DMA port.
 
 The flow's drop analysis of top run 9 still reads VDD 0.5% and VSS 21% (133
