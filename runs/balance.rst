@@ -266,3 +266,19 @@ of its height), where the MAC port buffers stand. That strip lies between the
 record's halo and the core's edge, with no M5 strap of either net, so its
 rails are fed only at their ends. The fix is a strap pair inside the strip, or
 the port buffers in rows that have straps.
+
+Top run 10: a strap pair east of the record strip
+-------------------------------------------------
+
+Top run 10 (``build/flow/dre_top``, variant ``r10``) is top run 9 with one more
+pair of M5 straps in the middle of the rows east of the record strip
+(``flow/scripts/pdn_top.tcl``; VSS at x 506.952 um, VDD at 507.144 um, over the
+full height). Its tree and global route match top run 9's (setup -153.7 ps
+after the stage's repair, hold +7.5 ps, no overflow), and detailed routing
+reached no violation after five passes in 44 minutes (9,770, 1,465, 790, 24,
+0). The flow's final report gives setup -122.6 ps (TNS -1,310 ps) and reads
+VDD 0.5% and VSS 11.8% (74.3 mV, average 1.5 mV), against 21% (133 mV, average
+3.4 mV) in top run 9. The worst VSS drop still lies in the rows east of the
+record strip, now at their north end (x 506 um, y 310 um). Whether the new
+straps reach the M8 mesh there has not been checked. Top run 10 has no
+sign-off run.

@@ -288,3 +288,13 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - 0 at 20%
      - see :doc:`balance`
      - not recorded
+   * - top run 10, a strap pair east of the record strip (variant ``r10``)
+     - 0bbebed
+     - top
+     - final report (no GDS: the record's is not yet written)
+     - -122.6 (``u_drain_control.update_target[22]``)
+     - -1,310
+     - +7.5 at global route after 359 hold buffers
+     - 0 at 20%
+     - 0 after 5 passes, 44 minutes
+     - not recorded

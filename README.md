@@ -49,7 +49,7 @@ another run.
 | SLVT share | at most 32% | 0% in the partitions | met so far |
 | flops behind clock gates | at least 90% | 100% in the lane, every flop behind the root gate (`runs/own_checks.rst`) | met so far |
 | clock skew and insertion | 100 ps, 595 ps | partitions balanced to one another at the top at about 930 ps of insertion; the top's own registers spread by about 200 ps (top run 8, `runs/balance.rst`); the routed lane alone: 533 ps and 127 ps at SS (`runs/own_checks.rst`) | open |
-| static IR drop | 3% in all, 0.5% a partition | lane 1.0% (`build/signoff/dre_lane`); the top's flow analysis of top run 9 read VSS 21% in the rows east of the record strip, which had no M5 strap; top run 10 adds one (`runs/balance.rst`) | open |
+| static IR drop | 3% in all, 0.5% a partition | lane 1.0% (`build/signoff/dre_lane`); the top's flow analysis of top run 9 read VSS 21% in the rows east of the record strip, which had no M5 strap; with a strap pair there, top run 10 reads 11.8%, still in those rows (`runs/balance.rst`) | open |
 | idle power | at most 15% of load | whole design not run on routed netlists; 0.3% in each routed lane (`runs/own_checks.rst`) | open |
 | outline | near 1.6:1 | 509.328 x 315.36 um, 1.615:1 | met |
 
