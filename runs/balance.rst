@@ -93,10 +93,11 @@ Detailed routing of try b (8 threads, 21 GB, 26 GB at most):
      - stopped
      - 1,280
 
-Record run 5 ended with none after eleven passes. Record run 8 went on: 1,081,
-948, 390, 185, 148, 117, 104, 98, 86, 86, 66, 61, 59, 54, 52 and 51 after
-pass 23, three hours and 45 minutes in, with the later passes taking 5 to 11
-minutes each on few threads.
+Record run 8 went on: 1,081, 948, 390, 185, 148, 117, 104, 98, 86, 86, 66, 61,
+59, 54, 52, four passes at 51, 22, 21, 21, 20, 20, and 8 after passes 32 to 34,
+four hours and 35 minutes in, with the later passes taking 5 to 11 minutes each
+on few threads. It was stopped there, at the session's end, without a routed
+database.
 
 The violations crowd at x 20 to 50 um, y 180 to 220 um, east of the upper
 quarters' lower corner, where the context pipeline's logic meets the quarters'

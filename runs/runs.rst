@@ -254,7 +254,7 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - 0 at 5%
      - +10.0 after 6 hold buffers at 5%
      - 47 gcells at 10% (the same corner); 0 at 5%
-     - 51 after 23 passes of detailed routing (3 h 45 min), not converging;
+     - 8 after pass 34 of detailed routing (4 h 35 min), stopped unfinished;
        :doc:`balance`
      - 12,074 um2 placed, 56%
    * - record run 8 try c: gap 97.2 um, 5.4 um west strip (variant ``ctxc``)

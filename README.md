@@ -22,8 +22,8 @@ are complete at full size, and the RTL and the outline are frozen at commit 0bbe
 clock-pin slew and IR drop are open (`runs/signoff.rst`). The record partition was routed to
 GDS and judged once (record run 5), but its final netlist differed from synthesis at one bank
 input. Its pins now all face the corridor; record run 8 (flow of commit 624360e) opens its
-context column where those pins enter, and its detailed routing came down from 49,482 to 51
-violations in 23 passes but did not converge (`runs/balance.rst`). The top (top
+context column where those pins enter, and its detailed routing came down from 49,482 to 8
+violations by pass 34 but was stopped unfinished (`runs/balance.rst`). The top (top
 run 9, flow of commit 4869026, on record run 8's clocked views) routes with no overflow and no
 detailed-routing violation; with the partitions' clocks now balanced and the reset synchronizer
 at its loads, the MAC port passes and the partial signoff run leaves setup -121.6 ps inside the
@@ -40,7 +40,7 @@ another run.
 | coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,712 of 1,712), branches 99.72% (718 of 720) (`build/verif/coverage`); each partition above 90% at its own level | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
 | lane, routed, signoff | SIGNOFF PASS | 22 checks pass, 2 more met; setup -91 ps, hold -6 ps, 192 slew misses, IR 1.0% against 0.5% (`build/signoff/dre_lane_2`) | open |
-| record, routed, signoff | SIGNOFF PASS | record run 5: routed to GDS with no routing violation, 18 checks pass, final netlist differs from synthesis at one bank input, setup -311 ps (`runs/signoff.rst`); record run 8: global routing without overflow at a 5% layer reduction, setup +9.0 ps and hold +10.0 ps after the stage's repair; detailed routing at 51 violations after 23 passes, not converging (`runs/balance.rst`) | open |
+| record, routed, signoff | SIGNOFF PASS | record run 5: routed to GDS with no routing violation, 18 checks pass, final netlist differs from synthesis at one bank input, setup -311 ps (`runs/signoff.rst`); record run 8: global routing without overflow at a 5% layer reduction, setup +9.0 ps and hold +10.0 ps after the stage's repair; detailed routing at 8 violations after pass 34, stopped unfinished (`runs/balance.rst`) | open |
 | top, routed | SIGNOFF PASS | top run 9: no overflow, no detailed-routing violation; a partial signoff run on the partitions' views (record run 8 clocked): parasitics and sdc pass, setup -121.6 ps inside the top, hold -11.2 ps into the record, 8 port registers and 18 clock pins over their limits, 261 slew misses (`build/signoff/top_r9_timing`); no GDS, no whole signoff run (`runs/balance.rst`) | open |
 | 1.0 GHz (revision B) | signed off | not started | open |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
