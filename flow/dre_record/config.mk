@@ -17,8 +17,9 @@ export CORRIDOR_CENTER_Y = 151.2
 export RECORD_WEST_STRIP = 5.4
 # The context column opens around the corridor line, so that the drained rows and the context
 # port run straight in from the west pins on M2 to M6, past no macro. The gap spans the pins' 80 um
-# with a 2.16 um row step over at each end.
-export RECORD_CONTEXT_GAP = 86.4
+# with a 2.16 um row step over at each end; at 86.4 um (record run 8) the lower corner of the
+# upper quarters stayed congested at a 10% layer reduction, so the gap is 97.2 um (record run 9).
+export RECORD_CONTEXT_GAP = 97.2
 export RECORD_EAST_STRIP = 4.32
 export RECORD_PIN_CHANNEL = 4.32
 # The west pins stand on M4 and M6 within 40 um of the corridor's centre line, which is 7.6 um
@@ -37,5 +38,9 @@ export MAX_ROUTING_LAYER = M6
 # of the corridor line and the context column whole, 10% left about 100 gcells of overflow at
 # the west strip, and detailed routing did not converge at no reduction (record run 7). With the
 # column opened at the corridor, 10% leaves 47 gcells at the lower corner of the upper quarters
-# and 5% none (record run 8).
-export ROUTING_LAYER_ADJUSTMENT = 0.05
+# and 5% none (record run 8), whose detailed routing still had 8 violations in that corner after
+# 34 passes. With the 97.2 um gap, 10% leaves none (record run 9).
+export ROUTING_LAYER_ADJUSTMENT = 0.10
+# A bound on detailed routing's passes, so that a run always writes its database; violations left
+# after the last pass are read from 5_route_drc.rpt and fail the DRC check.
+export DETAILED_ROUTE_END_ITERATION = 40

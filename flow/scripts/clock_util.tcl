@@ -354,6 +354,29 @@ namespace eval clock_util {
     return $net
   }
 
+  # Repeaters from (x0, y0) to (x1, y1), first along x and then along y, one every step_um, fed
+  # from a net. Returns the net that the last one drives, or the net itself on a short path.
+  proc repeat_path {net x0 y0 x1 y1 cell step_um name} {
+    set step [expr {int(round($step_um * [[block] getDbUnitsPerMicron]))}]
+    set dx [expr {abs($x1 - $x0)}]
+    set length [expr {$dx + abs($y1 - $y0)}]
+    set sx [expr {$x1 >= $x0 ? 1 : -1}]
+    set sy [expr {$y1 >= $y0 ? 1 : -1}]
+    set count 0
+    for {set at $step} {$at < $length} {incr at $step} {
+      if {$at <= $dx} {
+        set x [expr {$x0 + $sx * $at}]
+        set y $y0
+      } else {
+        set x $x1
+        set y [expr {$y0 + $sy * ($at - $dx)}]
+      }
+      set net [new_buffer $cell ${name}_$count $x $y $net]
+      incr count
+    }
+    return $net
+  }
+
   # The partitions' clock pins hang on a trunk of their own from the clock port: one buffer at
   # the port and one at each pin. Buffers at the nearer partitions' pins hold their registers
   # back to those of the farthest partition. The top's registers are then held back by a chain
@@ -367,21 +390,23 @@ namespace eval clock_util {
     lassign [[[block] findBTerm $port_name] getFirstPinLocation] found port_x port_y
     set trunk_net [new_buffer $trunk_cell partition_clock_trunk $port_x $port_y $port_net]
 
+    # Each partition's branch spans the die. Repeaters every 60 um keep its delay in the cells,
+    # so that it scales with the corner as the pad chain does. They are placed here along the
+    # branch: repair_clock_nets would also cut the long nets of the top's own tree, after the
+    # tree builder has balanced it (top run 10: 50 buffers in 21 nets, up to 390 ps late).
     set index 0
     set latencies {}
     foreach entry $pins {
       lassign $entry inst_name pin_name net_name
       set pin_iterm [iterm $inst_name $pin_name]
       set location [$pin_iterm getAvgXY]
-      set leaf_net [new_buffer $leaf_cell partition_clock_$index [lindex $location 1] [lindex $location 2] $trunk_net]
+      set branch_net [repeat_path $trunk_net $port_x $port_y [lindex $location 1] [lindex $location 2] \
+        $leaf_cell 60 partition_clock_${index}_repeater]
+      set leaf_net [new_buffer $leaf_cell partition_clock_$index [lindex $location 1] [lindex $location 2] $branch_net]
       $pin_iterm connect $leaf_net
       lappend latencies [partition_latency [[[[block] findInst $inst_name] getMaster] getName] $pin_name]
       incr index
     }
-    # The trunk spans the die. Repeaters every 60 um keep its delay in the cells, so that it
-    # scales with the corner as the pad chain does.
-    estimate_parasitics -placement
-    repair_clock_nets -max_wire_length 60
 
     # The partitions nearer the port are held back by buffers at their pins until their
     # registers arrive with those of the farthest one, the record at the east end.

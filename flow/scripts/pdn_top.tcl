@@ -15,7 +15,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # The rows east of the record strip, which hold the MAC port buffers, lie between the strip's
 # halo and the core's edge, where the 5.4 um pitch leaves no strap: their rails were fed only at
 # their ends, and the flow's analysis of top run 9 read 21% of drop on VSS there. One more pair
-# of straps stands in the middle of those rows.
+# of straps stands in those rows. The mesh's M8 straps stop about 1 um short of the record's
+# halo, and pdngen drops a stub that meets no strap below it: in the middle of the rows (top run
+# 10) the VSS strap stood west of the stubs and met the mesh by 3 vias, against 28 for VDD. The
+# pair now stands at the rows' east end, 0.2 um inside the core.
 set record [lindex [lmap inst [[ord::get_db_block] getInsts] {
   expr {[[$inst getMaster] getName] eq "dre_record" ? $inst : [continue]}
 }] 0]
@@ -24,7 +27,7 @@ set core [[ord::get_db_block] getCoreArea]
 set strip_left [expr {[[$record getBBox] xMax] / double($units) + $::env(MACRO_ROWS_HALO_X)}]
 set strip_right [expr {[$core xMax] / double($units)}]
 set pair [expr {2 * 0.12 + 0.072}]
-set offset [expr {($strip_left + $strip_right - $pair) / 2.0 - [$core xMin] / double($units)}]
+set offset [expr {$strip_right - 0.2 - $pair - [$core xMin] / double($units)}]
 if {$strip_right - $strip_left < $pair + 0.2} {
   error "pdn_top: the rows east of the record strip are too narrow for a strap pair"
 }
