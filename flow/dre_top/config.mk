@@ -39,6 +39,14 @@ export SCAN_EXCLUDE = *sync.stage*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+# The top's routing demand is led by the wires into the record's west pins, which inflating the
+# cells around them cannot relieve. Routability-driven placement reverted to an earlier iteration
+# in top run 10, converged with 25% more wire in top run 12 (831 against 662 mm of half-perimeter)
+# and diverged in top run 13 (GPL-0305). Placement is timing-driven only; global routing judges
+# the congestion.
+export GPL_ROUTABILITY_DRIVEN = 0
+# After global placement, the MAC port buffers go back beside their ports (the script's header).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_top_ports.tcl
 # The reset synchronizer's region (flow/scripts/macros_dre_top.tcl) serves global placement only.
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/region_release.tcl
 

@@ -71,6 +71,67 @@ if {$removed == 0} {
   error "dre_top: no corridor edge row found on the lanes' halo edges"
 }
 
+# RECORD PIN FRONT
+# The record's 1,120 west pins enter within 80 um of the corridor line on M4 and M6, and their
+# wires take most of those layers' tracks in front of the pins. Logic placed there has little
+# room left for its own horizontal wires: in top run 12 the cells within 50 um of the pins stood
+# at about twice the density of top run 10, and global routing sent a two-pin net between cells
+# 18 um apart over 38 fF of detour, 439 ps of setup miss into ctx_wdata. The rows end 10.8 um
+# short of the record's halo over the pins' span and 2.16 um beyond it, so that no cell stands
+# there. Rows are cut rather than blocked, since tap cells are placed into blocked rows.
+set block [ord::get_db_block]
+set record_box [[lindex $record 0] getBBox]
+set pin_ys {}
+foreach iterm [[lindex $record 0] getITerms] {
+  if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$iterm getBBox]
+  if {[$box xMin] == [$record_box xMin]} {
+    lappend pin_ys [$box yMin] [$box yMax]
+  }
+}
+if {[llength $pin_ys] == 0} {
+  error "dre_top: no pin on the record's west edge"
+}
+set front_x2 [expr {[$record_box xMin] - [macro_util::dbu $halo_x]}]
+set front_x1 [expr {$front_x2 - [macro_util::dbu 10.8]}]
+set front_y1 [expr {[tcl::mathfunc::min {*}$pin_ys] - [macro_util::dbu 2.16]}]
+set front_y2 [expr {[tcl::mathfunc::max {*}$pin_ys] + [macro_util::dbu 2.16]}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $front_y1 || [$box yMin] >= $front_y2 || [$box xMax] <= $front_x1 \
+      || [$box xMin] >= $front_x2} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] origin_x origin_y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
+  set row_end [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($front_x1 - $origin_x) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient $direction $west_sites $spacing
+  }
+  set east_x [expr {$origin_x + (($front_x2 - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+  set east_sites [expr {($row_end - $east_x) / $site_width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient $direction $east_sites $spacing
+  }
+  incr cut
+}
+if {$cut == 0} {
+  error "dre_top: no row in front of the record's west pins"
+}
+puts [format "record pin front: %d rows cut from %.3f to %.3f, %.3f to %.3f" $cut \
+  [macro_util::microns $front_x1] [macro_util::microns $front_x2] [macro_util::microns $front_y1] \
+  [macro_util::microns $front_y2]]
+
 # RESET SYNCHRONIZER
 # The core reset's synchronizer drives the core_rst pin of every partition. Left to the placer,
 # it stood at the west edge beside its port, at the end of a 124 um clock branch, and its path
