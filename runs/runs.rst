@@ -5,7 +5,7 @@ One row per run that decided something. Times are in ps at the slow corner;
 overflow, hold and DRC are given once a run reaches the stage that measures
 them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
 :doc:`bench_throughput`, :doc:`top_placement`, :doc:`clock_trees`,
-:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`.
+:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +298,45 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - 0 at 20%
      - 0 after 5 passes, 44 minutes
      - not recorded
+   * - record run 9: try c routed, 40-pass bound, 12 threads (``base``)
+     - 0bbebed
+     - record
+     - signoff run (``build/signoff/dre_record_r9``)
+     - -74.9 at SS (``u_walker.entry_delta[1][25]``)
+     - -6,292 (294 endpoints)
+     - -32.2 at FF (10 endpoints)
+     - 0 at 10%
+     - 0 after 17 passes, 1 h 34 min; drc passes
+     - 12,635 um2, 58% (flow's final report)
+   * - top run 11: partition branches repeated by hand (variant ``r11``)
+     - 0bbebed
+     - top
+     - clock tree
+     - -94.9 after the stage's repair
+     - not recorded
+     - +3.5 after 1,738 hold buffers
+     - not run
+     - not run
+     - not recorded
+   * - top run 12: east straps under the mesh's stubs, placed again (variant
+       ``r12``)
+     - 0bbebed
+     - top
+     - global route
+     - -439.3 (``ctx_wdata[193]``, in a report on the saved database)
+     - -8,722
+     - -11.4 (``u_record/mac_tready``)
+     - 7,095 edges at 20%; 0 with the MAC port buffers beside their ports
+     - detailed routing stopped
+     - 831 mm of half-perimeter wire at global placement
+   * - top run 13: the record's pin front cut, placement timing-driven only
+       (variant ``r13``)
+     - 0bbebed
+     - top
+     - global route
+     - +19.2 after the stage's repair
+     - 0
+     - -5.0 (``u_record/mac_tready``)
+     - 0 at 20%
+     - detailed routing stopped in its first pass
+     - 755 mm of half-perimeter wire after legalization

@@ -42,7 +42,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, their chains and the test enables of the inferred clock gates are added on the database after synthesis"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes byte addresses that are multiples of 4 (doc/interface.rst, reg_addr), so it decodes reg_addr[11:2] and never reads the two low bits"
+
 # CROSSINGS
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in", "u_record.scan_in"]
+modes = ["func"]
+reason = "the scan inputs feed only the scan chains; in the functional mode scan_en is held at 0, so no register captures them, and the functional SDC gives their setup a false path for that reason (constraints/dre_top_func.sdc); the partitions' timing views show their scan_in pins as core_clk endpoints, which is where the search meets them"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]

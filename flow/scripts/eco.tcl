@@ -177,6 +177,43 @@ foreach bterm [$block getBTerms] {
     dict set dirty [$net getName] $net
   }
 }
+# NEIGHBOURS
+# A new or moved cell changes the pin access of the cells beside it in its row. With only the
+# changed nets open, detailed routing on record run 9 stopped 13 minutes in with DRT-1231 (a pin
+# without access point) on flops beside new hold buffers, whose own nets were untouched. The
+# nets of every cell within 1.08 um of a changed cell in its row are opened too.
+set reach [expr {int(round(1.08 * [$block getDbUnitsPerMicron]))}]
+set by_row [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [eco_signature $inst]} {
+    lappend changed $inst
+  }
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach entry [dict get $by_row [$box yMin]] {
+    lassign $entry x1 x2 other
+    if {$other eq $inst || $x2 < [$box xMin] - $reach || $x1 > [$box xMax] + $reach} {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set dirty [$net getName] $net
+      }
+    }
+  }
+}
+puts "ECO: [llength $changed] changed cells, $neighbours cells beside them"
+
 set destroyed 0
 dict for {name net} $dirty {
   set wire [$net getWire]
