@@ -1,5 +1,8 @@
 source $::env(FLOW_SCRIPTS)/macro_util.tcl
 
+# The partitions' masters in the database must be their current abstracts (check_abstracts.tcl).
+source $::env(FLOW_SCRIPTS)/check_abstracts.tcl
+
 # Lanes 0 and 1 stand north of the corridor as drawn, lanes 2 and 3 south of it mirrored about
 # the x axis, so that every lane's pins face the corridor. The record strip takes the east side
 # over the full height of the lanes and the corridor.
