@@ -160,7 +160,10 @@ block-order, DMA and register rules, which the first fixes had changed.
      - run: top run 7 routes globally without overflow (M2 to M7 at 18.9%)
        and in detail without violation, once the record's pins face the
        corridor; map in ``runs/routing.rst``; top run 9, with the partitions'
-       clocks balanced, likewise (``runs/balance.rst``)
+       clocks balanced, likewise (``runs/balance.rst``); top run 15, with the
+       rows in front of the record's west pins cut after top run 12's logic
+       crowded them, routes without overflow and without violation, and its
+       GDS passes the ``routing`` and ``lvs`` checks (``runs/closure.rst``)
    * - 14
      - The lane banks draw 1.6 W/mm2. At that density the drop from the bumps
        alone reads 1.3% to 2.7% at the top, against a planned top share of

@@ -96,7 +96,13 @@ build/signoff/dre_record_r9``), 21 minutes:
        (x 64 um); estimate
    * - record
      - no row
-     - no row in ``runs/signoff.csv`` yet
+     - no row in this run; written by the second run below
+
+A second whole run with ``--record`` (``build/signoff/dre_record_r9b``) gave
+the same figures: 23 checks pass, the open ones stay open, and 24 figures were
+written to ``runs/signoff.csv``. Its only failure was the ``record`` check's
+own pending row, which is now removed, so the record's remaining failures all
+stand on the pending list.
 
 The record's netlist now matches synthesis and the RTL, and the workload runs
 on its final netlist. What is left is repair after detailed routing (slack and
@@ -184,3 +190,128 @@ the partitions' registers arrive at 840 ps (lanes 0 and 2 held back by 11
 buffers, lanes 1 and 3 by 5), the top's registers move from 517 to 822 ps by
 14 buffers ahead of the tree, and the stage's repair ends at setup +25.7 ps
 and hold +2.5 ps.
+
+Detailed routing reached no violation after 9 passes in 45 minutes at 8
+threads (20 GB at most; 12,065, 2,582, 2,046, 77, 23, 17, 16, 16, 0). The
+flow's final report gives setup -65.0 ps (TNS -1.67 ns, 80 endpoints), 3 hold
+misses, 542 slew misses and no capacitance miss, and a supply drop of 3.7 mV
+on VSS, against 74.3 mV in top run 10: the east straps now reach the mesh.
+
+A sign-off run on top run 14 (``build/signoff/dre_top_r14``) was stopped in
+its drc check, since its layout had been made with record run 9's clocked
+abstract: the ``macros`` check found the record's obstructions 0.18 um shorter
+than in the final abstract (303.503 against 303.683 um). The checks that had
+run:
+
+- pass: lock, size, placement, design, equiv, rtl, parasitics, corners,
+  bench, grid, coverage, gatesim, power, exceptions, constrained, routing,
+  sdc, mutants, lvs;
+- clocks: the port registers now pass; clock-pin slew over 60 ps at TT on 88
+  of 4,117 pins (worst 328 ps at ``request_word[9]``), on leaf nets of the
+  small gated groups that span over 100 um (``clknet_2_3_0__12959_`` drives 10
+  pins from y 24 to 146 um), which ``repair_clock_nets`` had cut before;
+- slack: setup -65.0 ps (``u_lane1/drain_valid`` to ``record_data[420]``, 80
+  endpoints), hold -32.2 ps at FF (``reg_addr[10]`` to ``request_word[8]``,
+  2 endpoints);
+- electrical: 542 slew misses at SS (worst 757 ps, the scan enables of the
+  register port's flops);
+- ir, with the bumps as sources: VSS 3.19% (22.3 mV, in lane 2) against 2.5%;
+  VDD passes;
+- structure: ``reg_addr[1:0]`` unread (the port takes word-aligned byte
+  addresses); crossings: the scan inputs reach the partitions' ``scan_in``
+  pins under a false path in the functional mode. Both are now listed in
+  ``signoff/dre_top.toml`` with their reasons.
+
+Top run 15: the final abstract
+------------------------------
+
+Top run 15 (variant ``r15``, then ``base``) is the whole top flow again from
+the floorplan on record run 9's final abstract and views.
+Its placement came out close to top run 13's (752 mm of half-perimeter wire
+after legalization). At the tree stage the partitions' registers arrive at
+849 ps and the top's registers move from 527 to 825 ps by 14 buffers; at
+global route there is no overflow, and the stage's repair ends at setup
++31.9 ps and hold +10.0 ps. Detailed routing reached no violation after six
+passes in 46 minutes at 10 threads (15.5 GB at most; 11,062, 2,568, 1,960,
+112, 15, 0), with sign-off runs and CI sharing the cores. The flow's final
+report gives setup -68.4 ps (TNS -0.97 ns, 46 endpoints), 3 hold misses, 341
+slew misses, no capacitance miss, and a supply drop of 4.6 mV at most.
+
+.. image:: top_run15_routed.png
+
+Top run 15 routed (``build/flow/dre_top``, ``base``): the four lanes and the
+record strip (orange), the corridor's cells (blue), and the rows cut in front
+of the record's west pins (the white notch at the corridor's east end).
+
+.. image:: record_run9_routed.png
+
+Record run 9 routed (``build/flow/dre_record``, ``base``): the twelve banks
+and the context quarters, two below and two above the 97.2 um gap at the
+corridor line.
+
+Whole sign-off run on top run 15 (``signoff run signoff/dre_top.toml --record
+--out build/signoff/dre_top_r15``, the partitions timed by their final
+Liberty views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top run 15
+   * - lock, size, placement, structure, design, crossings, rtl, equiv,
+       bench, parasitics, corners, grid, coverage, gatesim, power,
+       exceptions, constrained, sdc, routing
+     - pass (structure and crossings with the two entries above)
+   * - macros
+     - fail: the top was placed and routed from its synthesis database of an
+       earlier pass, which carries the record's abstract of that time
+       (obstructions to 303.503 um against 303.683 um in the final one). The
+       variants of this pass started from the floorplan and reused that
+       database; ``make`` builds the top's synthesis after the partitions'
+       abstracts, which these runs skipped
+   * - slack
+     - setup -68.4 ps at SS (``u_lane2/drain_valid`` to
+       ``u_drain_chain.west_data[43]``, 46 endpoints, -0.97 ns in all); hold
+       -9.2 ps at FF (``reg_wdata[9]`` to ``request_data[9]``, 3 endpoints)
+   * - electrical
+     - 341 slew misses at SS (worst 743 ps), 66 at TT, 65 at FF;
+       ``scan_out[10]`` has no port buffer
+   * - clocks
+     - port registers pass; clock-pin slew over 60 ps at TT on 100 of 4,117
+       pins (worst 228 ps at ``clock_on[2]``)
+   * - ir
+     - VDD passes; VSS 3.19% (22.3 mV, inside lane 2) against 2.5%
+   * - mutants, lvs
+     - pass (lvs traced the GDS's metal and vias to the cells' and the
+       partitions' pins)
+   * - drc
+     - fail, on the 327 of 1,632 windows that the tool drew: M6.W.2 (566
+       markers, M6 shapes over 640 nm tall) and M7.W.2 (563, M7 shapes over
+       640 nm wide), repeating every 5.4 um at the supply straps in the
+       corridor (x 343.74 and 349.14 um) and over the record (x 502.74 um);
+       that points to the M6 and M7 pads of the grid's via stacks to the
+       1.6 um M8 and M9 straps, not yet traced in the layout
+   * - levels
+     - fail: the lane's and the record's own runs do not pass
+   * - record
+     - 25 figures written to ``runs/signoff.csv``
+
+Verdict: SIGNOFF FAIL, 22 checks passed; macros, ir, drc, slack, clocks,
+electrical and levels failed. Rows for all of them now stand in
+``signoff/pending``.
+
+Against top run 9's partial run (:doc:`balance`), setup moved from -121.6 to
+-68.4 ps and its worst path from the top's own registers to a lane's output,
+the port registers now pass, and the flow's drop in the rows east of the
+record fell from 133 mV to under 5 mV. The clock-pin slew and the slew
+misses grew, since the top's small gated groups keep their long leaf nets.
+
+The stale abstract is now caught at the top's floorplan: the macro placement
+hook sources ``flow/scripts/check_abstracts.tcl``, which compares each
+hardened master in the database with its LEF in ``MACRO_LEFS`` in size,
+obstructions and pin shapes and stops the stage on a difference. Run on top
+run 15's synthesis database it failed (``dre_record``: 10 shapes differ); run
+on a synthesis database rebuilt from the same netlist on the current abstracts
+(variant ``abs``, ``do-1_synth``) it passed for both partitions. Top run 15
+itself was not built again: a whole top flow takes about 80 minutes and its
+sign-off run about 40, which this pass had no time left for.

@@ -340,3 +340,25 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - 0 at 20%
      - detailed routing stopped in its first pass
      - 755 mm of half-perimeter wire after legalization
+   * - top run 14: top run 13's placement on record run 9's final views
+       (variant ``r14``)
+     - 0bbebed
+     - top
+     - signoff run, stopped in drc (``build/signoff/dre_top_r14``)
+     - -65.0 (``record_data[420]``)
+     - -1,666 (80 endpoints)
+     - -32.2 at FF (``request_word[8]``)
+     - 0 at 20%
+     - 0 after 9 passes, 45 minutes; layout made on an older record abstract
+     - not recorded
+   * - top run 15: the whole top flow from the floorplan (variant ``r15``,
+       then ``base``)
+     - 0bbebed
+     - top
+     - signoff run (``build/signoff/dre_top_r15``)
+     - -68.4 (``u_drain_chain.west_data[43]``)
+     - -972 (46 endpoints)
+     - -9.2 at FF (``request_data[9]``, 3 endpoints)
+     - 0 at 20%
+     - 0 after 6 passes, 46 minutes; lvs passes, drc fails on M6.W.2 and M7.W.2 at the grid's via stacks
+     - 752 mm of half-perimeter wire after legalization

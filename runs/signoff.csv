@@ -23,3 +23,52 @@ dre_lane,setup_slack_ns,-0.09106
 dre_lane,synth_cells,61917
 dre_lane,timed_endpoints,41134
 dre_lane,wire_length_um,798305
+dre_record,bench_cycles,18462
+dre_record,bench_decoded_bytes_per_kcycle,58189
+dre_record,bench_idle_end_ns,19148.5
+dre_record,bench_idle_start_ns,14988.5
+dre_record,bench_inorder_decoded_bytes_per_kcycle,21046
+dre_record,bench_lane0_decoded_bytes_per_kcycle,14697
+dre_record,bench_lane1_decoded_bytes_per_kcycle,14551
+dre_record,bench_lane2_decoded_bytes_per_kcycle,14579
+dre_record,bench_lane3_decoded_bytes_per_kcycle,14360
+dre_record,bench_load_cycles,13163
+dre_record,bench_load_end_ns,13918.8
+dre_record,bench_load_start_ns,229.32
+dre_record,cell_area_um2,9468.65
+dre_record,core_area_um2,21685.7
+dre_record,die_area_um2,22498.5
+dre_record,excepted_endpoints,4
+dre_record,exceptions,4
+dre_record,hold_slack_ns,-0.032203
+dre_record,period_ns,1.0395
+dre_record,power_mw,82.1233
+dre_record,setup_slack_ns,-0.074924
+dre_record,synth_cells,46611
+dre_record,timed_endpoints,61944
+dre_record,wire_length_um,760304
+dre_top,bench_cycles,18462
+dre_top,bench_decoded_bytes_per_kcycle,58189
+dre_top,bench_idle_end_ns,19148.5
+dre_top,bench_idle_start_ns,14988.5
+dre_top,bench_inorder_decoded_bytes_per_kcycle,21046
+dre_top,bench_lane0_decoded_bytes_per_kcycle,14697
+dre_top,bench_lane1_decoded_bytes_per_kcycle,14551
+dre_top,bench_lane2_decoded_bytes_per_kcycle,14579
+dre_top,bench_lane3_decoded_bytes_per_kcycle,14360
+dre_top,bench_load_cycles,13163
+dre_top,bench_load_end_ns,13918.8
+dre_top,bench_load_start_ns,229.32
+dre_top,cell_area_um2,3160.22
+dre_top,core_area_um2,155987
+dre_top,die_area_um2,160622
+dre_top,excepted_endpoints,348
+dre_top,exceptions,17
+dre_top,hold_slack_ns,-0.009195
+dre_top,max_delays_ns,17.079
+dre_top,period_ns,1.0395
+dre_top,power_mw,490.58
+dre_top,setup_slack_ns,-0.068422
+dre_top,synth_cells,15926
+dre_top,timed_endpoints,23710
+dre_top,wire_length_um,781096
