@@ -315,3 +315,12 @@ on a synthesis database rebuilt from the same netlist on the current abstracts
 (variant ``abs``, ``do-1_synth``) it passed for both partitions. Top run 15
 itself was not built again: a whole top flow takes about 80 minutes and its
 sign-off run about 40, which this pass had no time left for.
+
+The grid's via stacks are now bounded (``flow/scripts/pdn_top.tcl``): the
+arrays from M5 to M8 in the core grid and from the partitions' M6 pins to M9
+hold at most four rows and four columns of cuts. In top run 15's floorplan
+3,045 M6 pads stood over 640 nm tall (up to 1,536 nm) and 8,144 M7 pads over
+640 nm wide (up to 1,542 nm); in a floorplan with the bound (variant ``pdn``)
+there are none (396 nm and 630 nm at most). This is checked only at the
+floorplan: no top with the bound has been placed, routed or judged by drc, and
+the fewer cuts per stack will raise the drop somewhat.

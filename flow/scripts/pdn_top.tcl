@@ -41,7 +41,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 # pitch keeps the stacked via arrays within the deck's V6 and V8 spacing.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.44
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.7
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# The stacks' M6 and M7 pads take the size of their cut arrays, and an array as wide as a
+# 1.6 um strap broke the deck's 640 nm maximum widths (M6.W.2 and M7.W.2, top run 15): the
+# arrays through M6 and M7 are held to four rows and four columns.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 4 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
@@ -49,4 +52,4 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # vias from M9.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {dre_lane dre_record} \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114 -max_rows 4 -max_columns 4
