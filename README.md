@@ -31,8 +31,9 @@ are complete at full size, and the RTL and the outline are frozen at commit 0bbe
   the port-register skew. Open are setup -68.4 ps and hold -9.2 ps, 341 slew misses, clock-pin
   slew, IR drop on VSS (3.19%), two width rules at the grid's via stacks (drc), and the
   partitions' own runs (levels). The `macros` check fails because the top was built from a
-  synthesis database holding an older record abstract; a floorplan check now stops on that, but
-  the top has not been built again.
+  synthesis database holding an older record abstract; a floorplan check now stops on that, and
+  the grid's via stacks are now bounded against the two width rules (checked at the floorplan
+  only), but the top has not been built again.
 
 No repair round after detailed routing has finished at any level: the round on record run 9
 was stopped by memory in its first routing pass. Figures come from the RTL of commit 0bbebed
