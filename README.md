@@ -27,10 +27,10 @@ are complete at full size, and the RTL and the outline are frozen at commit 0bbe
   workload runs on it. Slack (setup -74.9 ps, hold -32.2 ps), electrical (163 slew misses),
   clocks (port skew 103 ps, clock-pin slew 212 ps) and IR drop (0.84%) are open.
 - The top, top run 15 (flow of commit 851f6ea, `runs/closure.rst`): routed with no violation
-  after 6 passes and written to GDS; 22 checks pass, among them equiv, rtl, gatesim, lvs and
-  the port-register skew. Open are setup -68.4 ps and hold -9.2 ps, 341 slew misses, clock-pin
+  after 6 passes and written to GDS; 22 checks pass, among them equiv, rtl, gatesim and lvs,
+  and the port registers now meet their skew. Open are setup -68.4 ps and hold -9.2 ps, 341 slew misses, clock-pin
   slew, IR drop on VSS (3.19%), two width rules at the grid's via stacks (drc), and the
-  partitions' own runs (levels). The `macros` check fails because the top was built from a
+  partitions' own runs (levels). The `macros` check fails (a pending row now) because the top was built from a
   synthesis database holding an older record abstract; a floorplan check now stops on that, and
   the grid's via stacks are now bounded against the two width rules (checked at the floorplan
   only), but the top has not been built again.
