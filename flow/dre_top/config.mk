@@ -56,6 +56,12 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/region_release.tcl
 # without dummy loads.
 export CTS_ARGS += -dont_use_dummy_load
 
+# Leaf buffers with a register over 70 um away are moved to their registers, and groups over
+# 70 um apart get a copy of the buffer each (clock_util::split_leaves): in top run 15 such leaves
+# gave 100 register clock pins over the 60 ps slew limit at TT.
+export CLOCK_LEAF_REACH = 70
+export CLOCK_LEAF_DIAMETER = 70
+
 # ROUTING
 export MAX_ROUTING_LAYER = M7
 

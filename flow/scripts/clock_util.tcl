@@ -458,6 +458,119 @@ namespace eval clock_util {
       [expr {$target * 1e12}] [expr {$top_mean * 1e12}] [expr {[mean_arrival [top_registers $port_name]] * 1e12}] $count]
   }
 
+  # Leaf nets whose registers lie far from their buffer. The tree builder's clusters are not
+  # always as tight as asked: in top run 15 one leaf buffer drove 28 registers in two groups
+  # 235 um apart, and the buffers of the small gated groups stood up to 100 um from their
+  # registers, which gave their clock pins up to 228 ps of slew at TT against 60. Each leaf
+  # buffer with a register beyond reach_um is moved to the middle of its registers; registers
+  # that do not fit within diameter_um of the first group get a copy of the buffer of their
+  # own, fed from the same net, so that every register keeps the same number of stages.
+  proc split_leaves {reach_um diameter_um} {
+    set dbu [[block] getDbUnitsPerMicron]
+    set reach [expr {$reach_um * $dbu}]
+    set diameter [expr {$diameter_um * $dbu}]
+    set moved 0
+    set copies 0
+    foreach net [[block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {$driver eq "" || [llength $loads] == 0 || ![is_buffer [$driver getInst]]} {
+        continue
+      }
+      set leaf 1
+      foreach load $loads {
+        set inst [$load getInst]
+        if {[is_buffer $inst] || [[$inst getMaster] isBlock]} {
+          set leaf 0
+          break
+        }
+      }
+      if {!$leaf} {
+        continue
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set far 0
+      set points {}
+      foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        lappend points [list $x $y $load]
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+          set far 1
+        }
+      }
+      if {!$far} {
+        continue
+      }
+      # Groups: the register farthest from the buffer and all within the diameter of it, until
+      # none is left.
+      set groups {}
+      while {[llength $points] > 0} {
+        set seed ""
+        set seed_distance -1
+        foreach point $points {
+          lassign $point x y
+          set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+          if {$distance > $seed_distance} {
+            set seed $point
+            set seed_distance $distance
+          }
+        }
+        lassign $seed seed_x seed_y
+        set group {}
+        set rest {}
+        foreach point $points {
+          lassign $point x y
+          if {abs($x - $seed_x) + abs($y - $seed_y) <= $diameter} {
+            lappend group $point
+          } else {
+            lappend rest $point
+          }
+        }
+        lappend groups $group
+        set points $rest
+      }
+      set buffer [$driver getInst]
+      set input_net [[input_iterm $buffer] getNet]
+      set index 0
+      foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach point $group {
+          lassign $point x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        if {$index == 0} {
+          $buffer setLocation $x $y
+          incr moved
+        } else {
+          set name "[$buffer getName]_split_$index"
+          set group_net [new_buffer [[$buffer getMaster] getName] $name $x $y $input_net]
+          foreach point $group {
+            set load [lindex $point 2]
+            $load disconnect
+            $load connect $group_net
+          }
+          incr copies
+        }
+        incr index
+      }
+    }
+    puts "clock_util: $moved leaf buffers moved to their registers, $copies copies for distant groups"
+  }
+
   # Clock pins of the top's own registers on the clock of a port.
   proc top_registers {port_name} {
     set blocks {}
