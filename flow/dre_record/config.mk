@@ -31,15 +31,6 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.64
 
-# CLOCK TREE
-# Leaf buffers with a register over 70 um away are moved to their registers, and groups over
-# 70 um apart get a copy of the buffer each (clock_util::split_leaves). In record run 9, leaf nets
-# of 30 registers spanned up to 228 um of the strip's height; their clock pins reached 212 ps of
-# slew at TT against 60, and one leaf buffer's 161 ps clocked u_input's rows late enough to miss
-# hold by 32 ps at FF.
-export CLOCK_LEAF_REACH = 70
-export CLOCK_LEAF_DIAMETER = 70
-
 # ROUTING
 export MAX_ROUTING_LAYER = M6
 # The release banks' rows cross the strip's height on M3 and M5, which overflowed about 8,800
