@@ -5,7 +5,7 @@ One row per run that decided something. Times are in ps at the slow corner;
 overflow, hold and DRC are given once a run reaches the stage that measures
 them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
 :doc:`bench_throughput`, :doc:`top_placement`, :doc:`clock_trees`,
-:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`.
+:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`.
 
 .. list-table::
    :header-rows: 1
@@ -362,3 +362,45 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - 0 at 20%
      - 0 after 6 passes, 46 minutes; lvs passes, drc fails on M6.W.2 and M7.W.2 at the grid's via stacks
      - 752 mm of half-perimeter wire after legalization
+   * - record run 9's repair round after routing (variant ``eco``)
+     - 0bbebed
+     - record
+     - repair round, stopped
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 64,528, then 9,089; stopped in the third pass by DRT-1231
+     - 49 slew and 215 hold buffers, 487 resized cells
+   * - top run 16: from synthesis on the final abstracts, bounded via stacks,
+       leaves split (``base``, also variant ``r16``)
+     - 0bbebed
+     - top
+     - signoff run (``build/signoff/dre_top_r16``)
+     - -59.7 (``u_drain_chain.west_data[507]``)
+     - -413 (33 endpoints)
+     - -6.5 at FF (``core_rst``, 1 endpoint)
+     - 0 at 20%
+     - 0 after 7 passes, 43 minutes; lvs and drc pass
+     - 733.6 mm of half-perimeter wire after legalization
+   * - top run 16's repair round after routing (``base``)
+     - 0bbebed
+     - top
+     - repair round, stopped
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 18,060, 1,255, 765, 293, 220, 207, 206, 206, then 188 for eight passes; stopped
+     - 136 slew and 36 hold buffers, 133 resized cells
+   * - record run 10: record run 9's placement, leaves split (variant ``r10``),
+       not adopted
+     - 0bbebed
+     - record
+     - signoff run (``build/signoff/dre_record_r10``)
+     - -209.4 (``u_input.row_data[1][53]``)
+     - -13,140 (359 endpoints)
+     - -14.1 at FF (20 endpoints)
+     - 0 at 10%
+     - 0 after 17 passes, 1 h 59 min
+     - not recorded
