@@ -106,12 +106,11 @@ route each time it ran:
   point at ``u_input.row_data[5][180]/D``) after 58 minutes at 24.6 GB.
 - Top run 16 (``base``, 7 threads): 136 slew buffers, 133 resized cells (106
   threshold swaps) and 36 hold buffers; 477 changed cells and 754 beside them
-  opened 2,010 nets. The passes gave 18,060, 1,255, 765, 293, 220, 207, 206,
-  206, 188 and then 188 for seven passes more; the run was stopped in its
-  16th pass, since it no longer converged and the record's routing needed
+  opened 2,010 nets. The passes gave 18,060, 1,255, 765, 293, 220, 207, 206
+  four times and 188 six times; the run was stopped in its 17th pass, since it no longer converged and the record's routing needed
   the memory. Top run 16's own routed database stands.
 - A round by threshold swaps alone, which would need no new wires, was tried
-  on the lane (a hook written for it and then dropped): in 58 iterations it
+  on the lane (by a script that is not kept in the repository): in 58 iterations it
   found no swap on the lane's failing paths (-91.1 ps before, the same as
   sign-off's), and the resizer then crashed (SIGSEGV in the global router's
   callback on the first swap). The lane's paths are LVT already.
@@ -124,8 +123,8 @@ Top run 16, sign-off
 
 Whole sign-off run (``signoff run signoff/dre_top.toml -j 3 --out
 build/signoff/dre_top_r16``, about 85 minutes with record run 10's routing on
-the same machine; a first attempt at full width was stopped by the memory
-guard of this pass when the two together came within 2.5 GB of the machine's
+the same machine; a first attempt at full width was stopped by a memory
+guard script when the two together came within 2.5 GB of the machine's
 memory). It reads the lane's and record run 9's views, as the top was built
 on them.
 

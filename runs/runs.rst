@@ -391,7 +391,7 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - not measured
      - not measured
      - not run
-     - 18,060, 1,255, 765, 293, 220, 207, 206, 206, then 188 for eight passes; stopped
+     - 18,060, 1,255, 765, 293, 220, 207, 206 four times, 188 six times; stopped
      - 136 slew and 36 hold buffers, 133 resized cells
    * - record run 10: record run 9's placement, leaves split (variant ``r10``),
        not adopted
