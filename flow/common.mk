@@ -51,7 +51,10 @@ export MACRO_ROWS_HALO_Y = 1.08
 export SETUP_MARGIN = 40
 export SETUP_SLACK_MARGIN = $(SETUP_MARGIN)
 export HOLD_SLACK_MARGIN = 10
-export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+# Routed slews came out up to 32% over global routing's estimate on the lane's long nets.
+export SLEW_MARGIN = 25
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
+export BUFFER_PORTS_ARGS = -buffer_cell $(PORT_BUFFER_CELL)
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/keep_pins.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -49,6 +49,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_top_ports.tcl
 # The reset synchronizer's region (flow/scripts/macros_dre_top.tcl) serves global placement only.
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/region_release.tcl
+# Routed, the reset synchronizer's last stage met core_rst's register 6.5 ps short of hold at FF
+# (top run 16), past the 10 ps margin of the repair at global routing.
+export HOLD_SLACK_MARGIN = 20
 
 # CLOCK TREE
 # The tree builder put a dummy load (CKINVDCx20) into the 3.24 um of rows east of the record

@@ -203,13 +203,61 @@ namespace eval clock_util {
     error "clock_util: [$inst getName] has no input"
   }
 
+  # Earliest clock arrival among the registers that capture a bank's read data.
+  proc capture_arrival {inst_name} {
+    set outputs {}
+    foreach pin [get_pins "$inst_name/*"] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs $pin
+      }
+    }
+    set clocks {}
+    foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+      foreach pin [get_pins -of_objects [get_cells -of_objects $end]] {
+        if {![catch {sta::is_clock $pin} clocked] && $clocked} {
+          dict set clocks [get_full_name $pin] $pin
+        }
+      }
+    }
+    set earliest ""
+    foreach pin [dict values $clocks] {
+      set time [arrival $pin]
+      if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
+        set earliest $time
+      }
+    }
+    return $earliest
+  }
+
+  # A feed buffer for one bank, to be placed at the driver of the tree net that it hangs on, so
+  # that the long wire to the bank hangs on the feed and not on the tree net.
+  proc bank_feed {buffer index} {
+    set master [[ord::get_db] findMaster $::env(BANK_CLOCK_FEED)]
+    set feed [odb::dbInst_create [block] $master "bank_clock_feed_$index"]
+    set net [odb::dbNet_create [block] "bank_clock_feed_$index"]
+    $net setSigType CLOCK
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    [input_iterm $buffer] connect $net
+    return $feed
+  }
+
   # Hangs each bank, through its own buffer, on the net of its old clock's tree whose arrival is
   # nearest to the lead before the registers that drive the bank. The first pass guesses the
   # buffer's delay, the second uses the delay that the first one gives.
+  #
+  # With BANK_CLOCK_FEED set, the lead counts from the earlier of the mean arrival at the
+  # registers that drive the bank and the earliest at those that capture its read data. Each bank
+  # buffer is then fed by a buffer of that type at the driver of its tree net, the delay counts
+  # from that driver, wire included, and a third pass corrects for the nets that the second picks.
   proc hang_banks {pins lead_ps reach per_net} {
     if {[llength $pins] == 0} {
       return
     }
+    set feeds [env_var_exists_and_non_empty BANK_CLOCK_FEED]
     update_arrivals
     set banks {}
     foreach entry $pins {
@@ -230,37 +278,74 @@ namespace eval clock_util {
       if {$launch eq ""} {
         error "clock_util: no launching register found for $inst_name"
       }
+      set reference $launch
       set buffer [bank_buffer $inst_name $bank_pins $index]
-      lappend buffers [list $inst_name [lindex $bank_pins 0] $buffer $launch [dict get $roots $inst_name] 30e-12]
+      set head $buffer
+      if {$feeds} {
+        set capture [capture_arrival $inst_name]
+        if {$capture eq ""} {
+          error "clock_util: no capturing register found for $inst_name"
+        }
+        set reference [expr {min($launch, $capture)}]
+        puts [format "clock_util: %s launched at %.1f ps, captured at %.1f ps" \
+          $inst_name [expr {$launch * 1e12}] [expr {$capture * 1e12}]]
+        set head [bank_feed $buffer $index]
+      }
+      lappend buffers [list $inst_name [lindex $bank_pins 0] $head $reference [dict get $roots $inst_name] 30e-12]
       incr index
     }
 
-    foreach pass {1 2} {
+    set passes [expr {$feeds ? {1 2 3} : {1 2}}]
+    foreach pass $passes {
       set taken {}
       set hung {}
       foreach entry $buffers {
-        lassign $entry inst_name pin_name buffer launch root delay
-        set input [input_iterm $buffer]
-        set target [expr {$launch - $lead_ps * 1e-12 - $delay}]
+        lassign $entry inst_name pin_name head reference root delay
+        set input [input_iterm $head]
+        set target [expr {$reference - $lead_ps * 1e-12 - $delay}]
         set name [nearest_net [dict get $candidates $root] $target [iterm $inst_name $pin_name] $reach $taken $per_net]
         dict incr taken $name
         $input disconnect
         $input connect [[block] findNet $name]
-        lappend hung [list $inst_name $pin_name $buffer $launch $root $name]
+        if {$feeds} {
+          foreach candidate [dict get $candidates $root] {
+            lassign $candidate candidate_name driver_pin driver_x driver_y
+            if {$candidate_name eq $name} {
+              set dbu [[block] getDbUnitsPerMicron]
+              $head setLocation [expr {int($driver_x * $dbu)}] [expr {int($driver_y * $dbu)}]
+              $head setPlacementStatus PLACED
+            }
+          }
+        }
+        lappend hung [list $inst_name $pin_name $head $reference $root $name]
       }
       update_arrivals
       set buffers {}
       foreach entry $hung {
-        lassign $entry inst_name pin_name buffer launch root name
+        lassign $entry inst_name pin_name head reference root name
         set bank_arrival [arrival [pin_of [iterm $inst_name $pin_name]]]
-        set delay [expr {$bank_arrival - [arrival [pin_of [input_iterm $buffer]]]}]
-        lappend buffers [list $inst_name $pin_name $buffer $launch $root $delay]
-        if {$pass == 2} {
-          puts [format "clock_util: %s on %s, %.1f ps ahead of its launching registers" \
-            $inst_name $name [expr {($launch - $bank_arrival) * 1e12}]]
+        if {$feeds} {
+          set start [arrival [pin_of [net_driver [[block] findNet $name]]]]
+        } else {
+          set start [arrival [pin_of [input_iterm $head]]]
+        }
+        set delay [expr {$bank_arrival - $start}]
+        lappend buffers [list $inst_name $pin_name $head $reference $root $delay]
+        if {$pass == [lindex $passes end]} {
+          puts [format "clock_util: %s on %s, %.1f ps ahead of its reference registers" \
+            $inst_name $name [expr {($reference - $bank_arrival) * 1e12}]]
         }
       }
     }
+  }
+
+  proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    error "clock_util: [$net getName] has no driver"
   }
 
   # Buffers that placement's repair put on a clock net before the tree exists. The tree builder

@@ -78,49 +78,9 @@ clock_util::free_delay_cells
 
 # PORT BUFFERS
 # An output port driven by anything but a buffer that drives it alone gets a buffer of its own
-# beside its pin.
-set port_buffer [[ord::get_db] findMaster [lindex $::env(BUFFER_PORTS_ARGS) end]]
-lassign [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] \
-  [[$block getCoreArea] xMax] [[$block getCoreArea] yMax]] core_left core_bottom core_right core_top
-set buffered_ports 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  if {[$net getITermCount] == 1 && [$net getBTermCount] == 1} {
-    set driver [lindex [$net getITerms] 0]
-    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-  }
-  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-  set buffer [odb::dbInst_create $block $port_buffer eco_port_buffer_$name]
-  set port_net [odb::dbNet_create $block eco_port_net_$name]
-  $bterm disconnect
-  $bterm connect $port_net
-  # The port's name moves with the port, so that the old net, which keeps its other loads, is
-  # not written out under it (flow/scripts/final_prepare.tcl).
-  if {[$net getName] eq [$bterm getName]} {
-    $net rename eco_released_$name
-    $port_net rename [$bterm getName]
-  }
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $net
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $port_net
-    }
-  }
-  set box [$bterm getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, $core_left), $core_right - [$port_buffer getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, $core_bottom), $core_top - [$port_buffer getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr buffered_ports
-  puts "ECO: buffer for port [$bterm getName]"
-}
-puts "ECO: $buffered_ports port buffers"
+# beside its pin (flow/scripts/pin_util.tcl).
+source $::env(FLOW_SCRIPTS)/pin_util.tcl
+pin_util::buffer_output_ports eco
 
 # REPAIR
 repair_design_helper

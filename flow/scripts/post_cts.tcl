@@ -10,6 +10,11 @@ scan_util::free_scan_enable
 # SCAN CHAINS BY CLOCK LEAF
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# PORT BUFFERS
+# The chains end on output ports after the flow's port buffering: each such port gets a buffer.
+source $::env(FLOW_SCRIPTS)/pin_util.tcl
+pin_util::buffer_output_ports cts
+
 # BANK CLOCKS
 source $::env(FLOW_SCRIPTS)/clock_util.tcl
 clock_util::hang_banks $::bank_clock_pins $::env(BANK_CLOCK_LEAD) 150 2
