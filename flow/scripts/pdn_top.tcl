@@ -40,7 +40,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 # M8 and M9 carry only supply, fed at the bumps on M9, and M7 stays free for signals. The cut
 # pitch keeps the stacked via arrays within the deck's V6 and V8 spacing.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.44
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.7
+# The drop analysis draws each partition's current from the middle of its M6 pins, and in top
+# run 16 most of the drop lay along those 0.288 um pins between that point and the next stack.
+# Straps of 0.544 um at 3.6 um keep the metal share of 1.6 um at 10.8 um, and put a stack of each
+# net within 1.8 um of any point on a partition's M6 pin. At offsets of 0.3 and 1.5 um the M5
+# pairs in the channel beside the record strip and in the rows east of it lost their feed
+# (PDN-0179, PSM-0038); 0.7 to 1.1 um keep it.
+add_pdn_stripe -grid core -layer M9 -width 0.544 -spacing 0.8 -pitch 3.6 -offset 0.9
 # The stacks' M6 and M7 pads take the size of their cut arrays, and an array as wide as a
 # 1.6 um strap broke the deck's 640 nm maximum widths (M6.W.2 and M7.W.2, top run 15): the
 # arrays through M6 and M7 are held to four rows and four columns.
