@@ -234,7 +234,7 @@ namespace eval clock_util {
   proc bank_feed {buffer index} {
     set master [[ord::get_db] findMaster $::env(BANK_CLOCK_FEED)]
     set feed [odb::dbInst_create [block] $master "bank_clock_feed_$index"]
-    set net [odb::dbNet_create [block] "bank_clock_feed_$index"]
+    set net [odb::dbNet_create [block] "bank_clock_feed_${index}_net"]
     $net setSigType CLOCK
     foreach iterm [$feed getITerms] {
       if {[$iterm isOutputSignal]} {

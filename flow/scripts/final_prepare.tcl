@@ -16,6 +16,20 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "final: $renamed nets renamed"
 
+# INSTANCE NAMES
+# A Verilog module can't hold a net and an instance of one name, and lane run 2's bank clock feeds
+# had both. Such a net takes the suffix _net.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    set name "[$net getName]_net"
+    puts "final: net [$net getName] shares its name with an instance and is now $name"
+    $net rename $name
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed after instances"
+
 # SUPPLY LAYERS
 # The platform gives M8 and M9 no resistance, and the final report's drop analysis then stops
 # (PSM-0021). The top's mesh runs on them, so they take the values of the platform's extraction
