@@ -449,10 +449,11 @@ to those of the record partition, and by a chain ahead of the top's own tree.
   early clock at the root.
 - Synthesis infers enable gates on register banks. Every clock gate's test
   enable is ``scan_en``, so shift reaches every flop.
-- The banks are clocked about 40 ps ahead of the flops that drive them. Their
-  typical-only view asks 50 ps of hold at every corner, and the early clock
-  takes most of it off the hold buffers. The HB delay cells are freed for hold
-  repair.
+- The banks are clocked about 40 ps ahead of the flops that drive them, or of
+  the earliest flop that captures their read data where that one comes first.
+  Their typical-only view asks 50 ps of hold at every corner, and the early
+  clock takes most of it off the hold buffers and gives the read paths the same
+  time. The HB delay cells are freed for hold repair.
 - The target is at most 595 ps of insertion delay and at most 100 ps of skew
   across the hierarchy, measured flat. We count the banks' 40 ps inside the
   100 ps, so the flops of all levels are planned within 60 ps of one another.
