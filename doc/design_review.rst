@@ -164,7 +164,8 @@ block-order, DMA and register rules, which the first fixes had changed.
        rows in front of the record's west pins cut after top run 12's logic
        crowded them, routes without overflow and without violation, and its
        GDS passes the ``routing`` and ``lvs`` checks (``runs/closure.rst``);
-       top run 16, rebuilt from synthesis, likewise (``runs/leaves.rst``)
+       top run 16, rebuilt from synthesis, likewise (``runs/leaves.rst``);
+       top run 17, with the denser M9 mesh, likewise (``runs/top_run17.rst``)
    * - 14
      - The lane banks draw 1.6 W/mm2. At that density the drop from the bumps
        alone reads 1.3% to 2.7% at the top, against a planned top share of
@@ -173,10 +174,11 @@ block-order, DMA and register rules, which the first fixes had changed.
      - The drop is divided as 0.5% in each partition and 2.5% at the top.
        Bumps are modelled as pad footprints on the M9 straps.
      - the ``ir`` check at every level
-     - run, failed at every level: the lane 1.0% and the record 0.84%
-       against their 0.5% share (``runs/signoff.rst``, ``runs/closure.rst``);
-       the top with the bumps as sources VSS 3.85% and VDD 3.00% against
-       2.5% (top run 16, ``build/signoff/dre_top_r16``, ``runs/leaves.rst``);
+     - run: the top passes with its M9 straps as sources, VSS 1.43% and VDD
+       1.65% against 2.5% (top run 17, ``build/signoff/dre_top_r17``,
+       ``runs/top_run17.rst``), after 3.85% in top run 16; failed in the
+       partitions, the lane 1.00% (lane run 2) and the record 0.84% against
+       their 0.5% share (``runs/lane_run2.rst``, ``runs/closure.rst``);
        estimates, since the banks have a typical view only
    * - 15
      - Block E is lost and block E + 4 reaches its lane. The top waits for E

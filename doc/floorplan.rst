@@ -254,9 +254,12 @@ carries the current of 1.46 um2 of cells, about 3.7 uA, and drops I R L / 8 = 0.
 a small part of its 0.5% (3.2 mV) share. This is an estimate, and the ``ir`` check has not been
 run.
 
-The top has the same rails and M5 straps in the corridor, and a mesh of M8 (horizontal) and M9
-(vertical) straps at a 10.8 um pitch for each pair of nets, 1.6 um wide. M7 stays free for
-signals. The mesh lands on the corridor's M5 straps by stacked vias from M8, and on the
+The top has the same rails and M5 straps in the corridor, and a mesh of M8 (horizontal) straps
+1.6 um wide at a 10.8 um pitch and M9 (vertical) straps 0.544 um wide at a 3.6 um pitch for each
+pair of nets. The drop analysis draws each partition's current from the middle of its M6 pins,
+and with M9 at 10.8 um most of the top's drop lay along those pins before the next stack (top
+run 16, 3.85%); at 3.6 um a stack of each net is within 1.8 um of any point on them (top run 17,
+1.65%). M7 stays free for signals. The mesh lands on the corridor's M5 straps by stacked vias from M8, and on the
 partitions' M6 pins by stacked vias from M9. pdngen builds no stack through a layer that the same
 grid uses for straps, so the corridor has no M6 straps, and the partitions' stacks are built in a
 grid of their own. The cut pitch of every stacked connection is 0.114 um.
@@ -281,7 +284,10 @@ Timing margins
   to a margin of 40 ps, the difference of the two periods. The setup uncertainty changes by only
   1.2 ps between them. This leaves revision B's ECO rounds a layout already placed for 1.0 GHz.
 * Hold is repaired to a margin of 10 ps, because the partitions are timed flat in the top, where a
-  path inside a partition reads a few ps worse than in the partition alone.
+  path inside a partition reads a few ps worse than in the partition alone. The top repairs to
+  20 ps, since its routed clock paths moved by more than 10 ps (top run 16).
+* Slew is repaired to 75% of the limit, since routed slews on long nets came out up to a third
+  over global routing's estimate.
 * LVT is the first threshold, so flops and clock buffers are LVT, and RVT is the second. SLVT is
   left out of revision A and kept for revision B's swaps.
 * The HB delay cells are barred from placement's buffering and freed only for hold repair after

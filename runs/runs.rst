@@ -5,7 +5,7 @@ One row per run that decided something. Times are in ps at the slow corner;
 overflow, hold and DRC are given once a run reaches the stage that measures
 them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
 :doc:`bench_throughput`, :doc:`top_placement`, :doc:`clock_trees`,
-:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`.
+:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +404,88 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - 0 at 10%
      - 0 after 17 passes, 1 h 59 min
      - not recorded
+   * - lane run 2: lane run 1's placement, bank clocks fed, leaves split at
+       50 um (``build/flow/dre_lane``)
+     - 0bbebed
+     - lane
+     - tree
+     - +40.5 against the 40 ps margin
+     - not recorded
+     - +9.8 after 829 hold buffers
+     - not run
+     - not run
+     - not recorded
+   * - lane run 2
+     - 0bbebed
+     - lane
+     - global route, after repair
+     - -17.6 (``u_copy.recent[68]``)
+     - -24.9
+     - +10.1 after 194 hold buffers
+     - 0
+     - not run
+     - 612 slew buffers on 353 nets
+   * - lane run 2
+     - 0bbebed
+     - lane
+     - signoff run (``build/signoff/dre_lane_r2``)
+     - -57.0 (``u_copy.recent[77]``)
+     - -875 (59 endpoints)
+     - -6.0 at FF (3 endpoints)
+     - 0
+     - 0 after 6 passes, 1 h 23 min; lvs and drc pass
+     - 8,708.9 cell area
+   * - top trial ``t17``: top run 16's placement, slew margin 25% and hold
+       margin 20 ps
+     - 0bbebed
+     - top
+     - global route, after repair
+     - +11.8
+     - not recorded
+     - +20.0 after 330 hold buffers
+     - 0
+     - not run
+     - 927 slew buffers on 692 nets
+   * - top trial ``t17b``: as ``t17`` with M9 straps of 0.544 um at 3.6 um, from
+       the floorplan on lane run 1's views
+     - 0bbebed
+     - top
+     - detailed route
+     - +11.4 at global route
+     - not recorded
+     - +20.0 at global route
+     - 0
+     - 0 after 6 passes (11,445, 2,649, 1,913, 120, 15, 0), 66 min at 4 threads
+     - not recorded
+   * - top run 17: from synthesis on lane run 2's views, M9 at 3.6 um, slew
+       margin 25%, hold margin 20 ps (``build/flow/dre_top``)
+     - 0bbebed
+     - top
+     - global route, after repair
+     - +40.8 against the 40 ps margin
+     - not recorded
+     - +18.5 after 217 hold buffers
+     - 0
+     - not run
+     - 511 slew buffers on 446 nets
+   * - top run 17
+     - 0bbebed
+     - top
+     - signoff run (``build/signoff/dre_top_r17``)
+     - -33.0 (``u_drain_chain.west_data[327]``)
+     - -76 (9 endpoints)
+     - met at FF
+     - 0
+     - 0 after 8 passes, 45 minutes; lvs and drc pass
+     - 811.0 mm of global-route wire
+   * - top trial ``t18``: top run 17's placement, leaves split at 50 um
+     - 0bbebed
+     - top
+     - tree
+     - +31.7 against the 40 ps margin
+     - not recorded
+     - +5.7 after 2,038 hold buffers
+     - not run
+     - not run
+     - 8 leaf buffers moved, 9 copies
+

@@ -9,30 +9,34 @@ ASAP7 as a hierarchy: one lane partition placed four times, a record partition
 and a top, with 76 SRAM macros, for 962 MHz (revision A) and then 1.0 GHz by
 timing ECOs (revision B).
 
-![routed lane](runs/lane_routed.png)
+![routed lane](runs/lane_run2_routed.png)
 
-The routed lane (`dre_lane`, run `build/flow/dre_lane`, flow of commit 471b000): sixteen
-banks (orange) in two groups at the north corners and the lane's cells (blue), placed once
-and used four times at the top.
+The routed lane (`dre_lane`, lane run 2 in `build/flow/dre_lane`, flow of commit 77ddc8b):
+sixteen banks (orange) in two groups at the north corners and the lane's cells (blue), placed
+once and used four times at the top.
 
 **Status: not signed off.** The RTL, the testbench, the reference model and the constraints
 are complete at full size, and the RTL and the outline are frozen at commit 0bbebed
 (`doc/specification.rst`, "RTL freeze"). Every level is routed to GDS and judged by a whole
 `signoff run`, and none passes:
 
-- The lane (`runs/signoff.rst`): 22 checks pass, structure and the run record are met, and
-  electrical, slack, clock-pin slew and IR drop are open.
+- The lane, lane run 2 (flow of commit 77ddc8b, `runs/lane_run2.rst`): its banks are now
+  clocked from feeds at the tree's drivers and ahead of their earliest read capture, and its
+  leaves are split. Its whole signoff run passes 23 checks; open are setup -57.0 ps (59
+  endpoints) and hold -6.0 ps (3 endpoints), 1 slew miss (333 ps against 320), clock-pin slew
+  on 54 pins (worst 75.5 ps against 60) and IR drop (1.00% against 0.5%).
 - The record partition, record run 9 (flow of commit 725b26b, `runs/closure.rst`): routed with
   no violation; its final netlist matches synthesis and the RTL. Slack (setup -74.9 ps, hold
   -32.2 ps), electrical (163 slew misses), clocks (port skew 103 ps, clock-pin slew 212 ps) and
   IR drop (0.84%) are open. Record run 10 split its long clock leaves and routed clean, but its
   hold repair then cost setup (-209.4 ps at sign-off), so the record stays at run 9 (`runs/leaves.rst`).
-- The top, top run 16 (flow of commit 06a6acf, `runs/leaves.rst`): built again from synthesis
-  on the final abstracts, with the grid's via stacks bounded and the long clock leaves split;
-  routed with no violation after 7 passes. In its whole signoff run `macros` and `clocks` now
-  pass with drc (no marker left at the grid's via stacks), lvs, equiv, rtl and gatesim. Open
-  are setup -59.7 ps and hold -6.5 ps, 336 slew misses, IR drop (VSS 3.85%, VDD 3.00%
-  against 2.5%) and the partitions' own runs (levels).
+- The top, top run 17 (flow of commit 77ddc8b, `runs/top_run17.rst`): built again from
+  synthesis on lane run 2's abstracts, with M9 straps of 0.544 um at 3.6 um, a slew margin of
+  25% and a hold margin of 20 ps; routed with no violation after 8 passes. In its whole signoff
+  run `ir` now passes (VSS 1.43%, VDD 1.65% against 2.5%) and hold is met. Open are setup
+  -33.0 ps (9 endpoints), 47 slew misses on long nets over the lanes, clocks (clock-pin slew
+  on 65 pins and port skew at 6 registers, which passed in top run 16) and the partitions' own
+  runs (levels); lvs and drc pass on its GDS (327 windows).
 
 No repair round after detailed routing has finished at any level: on the record and on the top
 the round's detailed routing behaved as a whole new route, and it stopped with DRT-1231 on the
@@ -47,24 +51,26 @@ of commit 0bbebed unless a row names another run.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (`build/verif/mutants`); two survivors listed in `doc/testbench.rst` | met |
 | coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,712 of 1,712), branches 99.72% (718 of 720) (`build/verif/coverage`); each partition above 90% at its own level | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
-| lane, routed, signoff | SIGNOFF PASS | 22 checks pass, 2 more met; setup -91 ps, hold -6 ps, 192 slew misses, IR 1.0% against 0.5% (`build/signoff/dre_lane_2`) | open |
+| lane, routed, signoff | SIGNOFF PASS | lane run 2: 23 checks pass; setup -57.0 ps, hold -6.0 ps, 1 slew miss, clock-pin slew 75.5 ps on 54 pins, IR 1.00% against 0.5% (`build/signoff/dre_lane_r2`, `runs/lane_run2.rst`) | open |
 | record, routed, signoff | SIGNOFF PASS | record run 9: routed to GDS with no routing violation; whole signoff run with `--record`: 23 checks pass (equiv, rtl, gatesim and power among them), open are setup -74.9 ps and hold -32.2 ps, 163 slew misses, port skew 103 ps and clock-pin slew 212 ps, IR 0.84% against 0.5% (`build/signoff/dre_record_r9b`, `runs/closure.rst`) | open |
-| top, routed | SIGNOFF PASS | top run 16: no overflow, no detailed-routing violation, GDS written; whole signoff run: macros, clocks, drc, lvs, equiv, rtl and gatesim among the checks that pass; open are setup -59.7 ps and hold -6.5 ps, 336 slew misses, IR VSS 3.85% and VDD 3.00% against 2.5% and the partitions' runs (`build/signoff/dre_top_r16`, `runs/leaves.rst`) | open |
+| top, routed | SIGNOFF PASS | top run 17: no overflow, no detailed-routing violation, GDS written; whole signoff run: ir, hold, macros, lvs, equiv, rtl and gatesim among the checks that pass; open are setup -33.0 ps, 47 slew misses, clocks (clock-pin slew 124.7 ps on 65 pins, port skew 82.8 ps) and the partitions' runs (`build/signoff/dre_top_r17`, `runs/top_run17.rst`) | open |
 | 1.0 GHz (revision B) | signed off | not started | open |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
 | SRAM macros | 76 | 76 in the RTL, all placed (16 per lane, 12 in the record) | met |
 | utilization | 50% lanes, 54% record | 49.9% lane, 55.6% record at placement (`runs/own_checks.rst`) | met |
 | SLVT share | at most 32% | 0% in the partitions | met so far |
 | flops behind clock gates | at least 90% | 100% in the lane, every flop behind the root gate (`runs/own_checks.rst`) | met so far |
-| clock skew and insertion | 100 ps, 595 ps | the partitions balanced to one another at the top at about 849 ps of insertion; the top's clocks check passes, port skew and clock-pin slew (top run 16, `build/signoff/dre_top_r16`); the routed lane alone: 533 ps and 127 ps at SS (`runs/own_checks.rst`) | open |
-| static IR drop | 3% in all, 0.5% a partition | lane 1.0% (`build/signoff/dre_lane`); record 0.84% (`build/signoff/dre_record_r9b`); the top with bump sources: VSS 3.85% and VDD 3.00% against 2.5% (`build/signoff/dre_top_r16`), up from 3.19% once the via stacks were bounded for the width rules (`runs/leaves.rst`); estimates, since the banks have a typical view only | open |
+| clock skew and insertion | 100 ps, 595 ps | flat over every level (`make check-clock-tree` on lane run 2, record run 9 and top run 17): insertion 923.5 ps and skew 166.2 ps at SS, 621.0 and 159.5 ps at FF; the partitions balanced to one another at the top at about 853 ps | open |
+| static IR drop | 3% in all, 0.5% a partition | lane 1.00% (`build/signoff/dre_lane_r2`); record 0.84% (`build/signoff/dre_record_r9b`); the top with its M9 straps as sources: VSS 1.43% and VDD 1.65% against 2.5% (`build/signoff/dre_top_r17`, `runs/top_run17.rst`); estimates, since the banks have a typical view only | open, the partitions' share |
 | idle power | at most 15% of load | whole design not run on routed netlists; 0.3% in each routed lane (`runs/own_checks.rst`) | open |
 | outline | near 1.6:1 | 509.328 x 315.36 um, 1.615:1 | met |
 
 What is open, and why, stands in `signoff/pending` and in the run records
-under `runs/` (table in `runs/runs.rst`). Sign-off has run whole on each level: the lane (`build/signoff/dre_lane_2`), the record
-(`build/signoff/dre_record_r9b`) and the top (`build/signoff/dre_top_r16`). The top's figures in
-`runs/signoff.csv` are still top run 15's, whose run was the last with `--record`.
+under `runs/` (table in `runs/runs.rst`). Sign-off has run whole on each level, with `--record`
+into `runs/signoff.csv`: the lane (`build/signoff/dre_lane_r2`), the record
+(`build/signoff/dre_record_r9b`) and the top (`build/signoff/dre_top_r17`). The project's own
+checks (`make check-scripts`) ran on lane run 1's routed database and on the placed levels
+(`runs/own_checks.rst`); on the current levels only `check-clock-tree` was run.
 
 ## Use
 
