@@ -31,9 +31,9 @@ The bank's clock reached it at 467.6 ps and the capturing register's at
 registers that write them, which came out between 13 ps behind and 41 ps
 ahead at the tree stage. The registers that capture the read data are
 clocked earlier than those that write, so the read paths lost the
-difference. Each bank buffer also hung on a tree net whose driver stood up
-to about 140 um away, and the routed wire gave the buffers 94 to 228 ps of
-input slew and the banks arrivals of 411 to 516 ps.
+difference. Each bank buffer also hung straight on a tree net, and the
+routed wire from that net's driver gave the buffers 18 to 228 ps of input
+slew (13 of 16 above 100 ps) and the banks arrivals of 415 to 521 ps.
 
 Fix
 ---
@@ -98,7 +98,7 @@ Results
      - 192 slew misses, 42 hold misses
      - 1 slew miss, 10 hold misses
    * - routed banks' clock arrival
-     - 411 to 516 ps
+     - 415 to 521 ps
      - 347 to 456 ps
 
 Whole sign-off run with ``--record`` (``build/signoff/dre_lane_r2``) against
