@@ -61,9 +61,14 @@ export CTS_ARGS += -dont_use_dummy_load
 
 # Leaf buffers with a register over 70 um away are moved to their registers, and groups over
 # 70 um apart get a copy of the buffer each (clock_util::split_leaves): in top run 15 such leaves
-# gave 100 register clock pins over the 60 ps slew limit at TT.
-export CLOCK_LEAF_REACH = 70
-export CLOCK_LEAF_DIAMETER = 70
+# gave 100 register clock pins over the 60 ps slew limit at TT. At 70 um, top run 17 still had a
+# dispatcher leaf of 30 registers over 112 um (clock-pin slew 124.7 ps at TT), and its copies hung
+# on their input net's far end: one 120 um away saw 200 ps of input slew and clocked dma_tready's
+# register 83 ps after the mean of the port registers. Leaves split at 50 um, by distance from the
+# buffer or by their span, and buffers far from their input net's driver get repeaters each 50 um.
+export CLOCK_LEAF_REACH = 50
+export CLOCK_LEAF_DIAMETER = 50
+export CLOCK_LEAF_FEED_STEP = 50
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7

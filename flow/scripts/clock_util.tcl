@@ -81,12 +81,14 @@ namespace eval clock_util {
           set driver $iterm
         }
       }
-      if {$driver eq ""} {
+      # A net driven from a port is not listed, but the nets below it are.
+      if {$driver ne ""} {
+        set location [$driver getAvgXY]
+        set driver_pin [pin_of $driver]
+        lappend found [list $name $driver_pin [microns [lindex $location 1]] [microns [lindex $location 2]]]
+      } elseif {[llength [$net getBTerms]] == 0} {
         continue
       }
-      set location [$driver getAvgXY]
-      set driver_pin [pin_of $driver]
-      lappend found [list $name $driver_pin [microns [lindex $location 1]] [microns [lindex $location 2]]]
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           continue
@@ -148,7 +150,9 @@ namespace eval clock_util {
 
   # The tree net nearest in arrival to the target, among those whose driver lies within reach
   # of the pin when there are any.
-  proc nearest_net {candidates target iterm reach {taken {}} {per_net 1000000}} {
+  # With step_um set, a candidate's arrival counts step_s for each repeater that a feed from its
+  # driver to the pin would take (clock_util::feed_repeaters).
+  proc nearest_net {candidates target iterm reach {taken {}} {per_net 1000000} {step_um 0} {step_s 0}} {
     set location [$iterm getAvgXY]
     set x [microns [lindex $location 1]]
     set y [microns [lindex $location 2]]
@@ -161,6 +165,7 @@ namespace eval clock_util {
         continue
       }
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      set time [expr {$time + [repeaters $distance $step_um] * $step_s}]
       set cost [expr {abs($time - $target) + ($distance > $reach ? 1.0e-9 : 0.0)}]
       if {[dict exists $taken $name] && [dict get $taken $name] >= $per_net} {
         set cost [expr {$cost + 1.0e-8}]
@@ -171,6 +176,14 @@ namespace eval clock_util {
       }
     }
     return $best
+  }
+
+  # Repeaters that repeat_path puts on a path of distance_um at one each step_um.
+  proc repeaters {distance_um step_um} {
+    if {$step_um <= 0 || $distance_um <= $step_um} {
+      return 0
+    }
+    return [expr {int(ceil(double($distance_um) / $step_um)) - 1}]
   }
 
   # A clock buffer of its own for one bank, placed at the bank's clock pins. A bank's two clock
@@ -245,6 +258,38 @@ namespace eval clock_util {
     return $feed
   }
 
+  # Repeaters on a bank's feed wire, one each BANK_CLOCK_FEED_STEP um along the path from the
+  # feed to the bank buffer, of the feed's own type. Routed, lane run 2's unrepeated feeds of 100
+  # to 146 um gave their bank buffers up to 86 ps of delay and clocked the banks about 40 ps later
+  # than the tree stage had planned. Repeaters of an earlier pass are removed first.
+  proc feed_repeaters {feed buffer index} {
+    set old {}
+    set old_nets {}
+    foreach inst [[block] getInsts] {
+      if {[string match "bank_clock_repeat_${index}_*" [$inst getName]]} {
+        lappend old $inst
+        set out [[$inst getFirstOutput] getNet]
+        if {$out ne "NULL"} {
+          lappend old_nets $out
+        }
+      }
+    }
+    set input [input_iterm $buffer]
+    $input disconnect
+    foreach inst $old {
+      odb::dbInst_destroy $inst
+    }
+    foreach net $old_nets {
+      odb::dbNet_destroy $net
+    }
+    set feed_net [[$feed getFirstOutput] getNet]
+    lassign [$feed getLocation] x0 y0
+    lassign [$buffer getLocation] x1 y1
+    set net [repeat_path $feed_net $x0 $y0 $x1 $y1 $::env(BANK_CLOCK_FEED) \
+      $::env(BANK_CLOCK_FEED_STEP) "bank_clock_repeat_$index"]
+    $input connect $net
+  }
+
   # Hangs each bank, through its own buffer, on the net of its old clock's tree whose arrival is
   # nearest to the lead before the registers that drive the bank. The first pass guesses the
   # buffer's delay, the second uses the delay that the first one gives.
@@ -295,7 +340,18 @@ namespace eval clock_util {
       incr index
     }
 
-    set passes [expr {$feeds ? {1 2 3} : {1 2}}]
+    # With repeaters on the feeds, the delay that a pass measures is split into a fixed part and
+    # one step for each repeater, so that a net at another distance is judged by its own count.
+    # The step is guessed at 30 ps and then measured as the mean over the repeaters.
+    set step_um [expr {$feeds && [env_var_exists_and_non_empty BANK_CLOCK_FEED_STEP] ?
+                       $::env(BANK_CLOCK_FEED_STEP) : 0}]
+    set step_s 30e-12
+    # With repeaters, a bank's pick can move between nets at different distances from pass to
+    # pass, and the fixed part measured on one net misjudges another by up to a step: at the tree
+    # stage of lane run 3, after three passes, one bank stood 6 ps ahead against 60. Five passes
+    # are run, and a last one hangs each bank on the net that came nearest to its lead in any.
+    set passes [expr {$feeds ? ($step_um > 0 ? {1 2 3 4 5 best} : {1 2 3}) : {1 2}}]
+    set seen [dict create]
     foreach pass $passes {
       set taken {}
       set hung {}
@@ -303,7 +359,12 @@ namespace eval clock_util {
         lassign $entry inst_name pin_name head reference root delay
         set input [input_iterm $head]
         set target [expr {$reference - $lead_ps * 1e-12 - $delay}]
-        set name [nearest_net [dict get $candidates $root] $target [iterm $inst_name $pin_name] $reach $taken $per_net]
+        if {$pass eq "best"} {
+          set name [lindex [lsort -real -index 0 [dict get $seen $inst_name]] 0 1]
+        } else {
+          set name [nearest_net [dict get $candidates $root] $target [iterm $inst_name $pin_name] $reach $taken \
+            $per_net $step_um $step_s]
+        }
         dict incr taken $name
         $input disconnect
         $input connect [[block] findNet $name]
@@ -316,10 +377,32 @@ namespace eval clock_util {
               $head setPlacementStatus PLACED
             }
           }
+          if {[env_var_exists_and_non_empty BANK_CLOCK_FEED_STEP]} {
+            feed_repeaters $head [[block] findInst "bank_clock_buffer_[string range [$head getName] 16 end]"] \
+              [string range [$head getName] 16 end]
+          }
         }
         lappend hung [list $inst_name $pin_name $head $reference $root $name]
       }
       update_arrivals
+      if {$step_um > 0} {
+        set total 0.0
+        set count 0
+        foreach inst [[block] getInsts] {
+          if {[string match "bank_clock_repeat_*" [$inst getName]]} {
+            set out [arrival [pin_of [$inst getFirstOutput]]]
+            set in [arrival [pin_of [net_driver [[input_iterm $inst] getNet]]]]
+            if {$out ne "" && $in ne ""} {
+              set total [expr {$total + $out - $in}]
+              incr count
+            }
+          }
+        }
+        if {$count > 0} {
+          set step_s [expr {$total / $count}]
+        }
+        puts [format "clock_util: pass %s, %d feed repeaters, %.1f ps a step" $pass $count [expr {$step_s * 1e12}]]
+      }
       set buffers {}
       foreach entry $hung {
         lassign $entry inst_name pin_name head reference root name
@@ -330,8 +413,18 @@ namespace eval clock_util {
           set start [arrival [pin_of [input_iterm $head]]]
         }
         set delay [expr {$bank_arrival - $start}]
+        if {$step_um > 0} {
+          set count 0
+          foreach inst [[block] getInsts] {
+            if {[string match "bank_clock_repeat_[string range [$head getName] 16 end]_*" [$inst getName]]} {
+              incr count
+            }
+          }
+          set delay [expr {$delay - $count * $step_s}]
+        }
         lappend buffers [list $inst_name $pin_name $head $reference $root $delay]
-        if {$pass == [lindex $passes end]} {
+        dict lappend seen $inst_name [list [expr {abs($reference - $bank_arrival - $lead_ps * 1e-12)}] $name]
+        if {$pass eq [lindex $passes end]} {
           puts [format "clock_util: %s on %s, %.1f ps ahead of its reference registers" \
             $inst_name $name [expr {($reference - $bank_arrival) * 1e12}]]
         }
@@ -556,6 +649,48 @@ namespace eval clock_util {
     set diameter [expr {$diameter_um * $dbu}]
     set moved 0
     set copies 0
+    set repeated 0
+    set rehung 0
+    # Each clock net's tree (the nets below one driver that is no buffer) and its driver's arrival,
+    # taken before any split, for hanging far groups on a nearby net of the same tree.
+    set trees [dict create]
+    set tree_of [dict create]
+    set times [dict create]
+    if {[env_var_exists_and_non_empty CLOCK_LEAF_FEED_STEP]} {
+      update_arrivals
+      foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+          continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        if {$driver ne "" && [is_buffer [$driver getInst]]} {
+          continue
+        }
+        set members [tree_nets [$net getName]]
+        dict set trees [$net getName] $members
+        foreach member $members {
+          lassign $member name driver_pin
+          dict set tree_of $name [$net getName]
+          # Only nets that drive buffers alone take a hung buffer; a leaf net's registers would
+          # see its load.
+          set inner 1
+          foreach iterm [[[block] findNet $name] getITerms] {
+            if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
+              set inner 0
+            }
+          }
+          set time [arrival $driver_pin]
+          if {$time ne "" && $inner} {
+            dict set times $name $time
+          }
+        }
+      }
+    }
     foreach net [[block] getNets] {
       if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -593,6 +728,20 @@ namespace eval clock_util {
           set far 1
         }
       }
+      # A leaf whose registers all lie within reach of its buffer can still span a box whose
+      # half-perimeter exceeds the diameter: lane run 2's slowest clock pins (75.5 ps at TT) were on
+      # leaves of 31 registers over 54 x 43 um, none of them 50 um from the buffer.
+      set xs {}
+      set ys {}
+      foreach point $points {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+      }
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$span > $diameter} {
+        set far 1
+      }
       if {!$far} {
         continue
       }
@@ -626,6 +775,12 @@ namespace eval clock_util {
       }
       set buffer [$driver getInst]
       set input_net [[input_iterm $buffer] getNet]
+      set source ""
+      foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source [$iterm getAvgXY]
+        }
+      }
       set index 0
       foreach group $groups {
         set sum_x 0
@@ -637,12 +792,61 @@ namespace eval clock_util {
         }
         set x [expr {$sum_x / [llength $group]}]
         set y [expr {$sum_y / [llength $group]}]
+        # A buffer that lands far from the driver of its input net hangs instead on the net of
+        # the same tree whose arrival, with 40 ps for each repeater that the distance from its
+        # driver takes, comes nearest to that driver's arrival, and gets those repeaters: on top
+        # run 17 a copy 120 um from its input's driver saw 200 ps of input slew and clocked its
+        # registers 85 ps after the mean, and a chain of three repeaters from there still left it
+        # 130 ps late.
+        set feed_net $input_net
+        if {$source ne "" && [env_var_exists_and_non_empty CLOCK_LEAF_FEED_STEP]} {
+          lassign $source found source_x source_y
+          set step [expr {$::env(CLOCK_LEAF_FEED_STEP) * $dbu}]
+          set input_name [$input_net getName]
+          if {abs($source_x - $x) + abs($source_y - $y) > $step && [dict exists $tree_of $input_name] &&
+              [dict exists $times $input_name]} {
+            set time [dict get $times $input_name]
+            set best ""
+            set best_cost 0
+            foreach member [dict get $trees [dict get $tree_of $input_name]] {
+              lassign $member name driver_pin member_x member_y
+              if {![dict exists $times $name]} {
+                continue
+              }
+              set distance [expr {abs($member_x * $dbu - $x) + abs($member_y * $dbu - $y)}]
+              set cost [expr {abs([dict get $times $name] + 40e-12 *
+                [repeaters [expr {$distance / $dbu}] $::env(CLOCK_LEAF_FEED_STEP)] - $time) + $distance * 1e-18}]
+              if {$best eq "" || $cost < $best_cost} {
+                set best $name
+                set best_cost $cost
+                set best_x [expr {int($member_x * $dbu)}]
+                set best_y [expr {int($member_y * $dbu)}]
+              }
+            }
+            if {$best ne "" && $best ne $input_name} {
+              set feed_net [[block] findNet $best]
+              set source_x $best_x
+              set source_y $best_y
+              incr rehung
+            }
+          }
+          set start_net $feed_net
+          set feed_net [repeat_path $feed_net $source_x $source_y $x $y [[$buffer getMaster] getName] \
+            $::env(CLOCK_LEAF_FEED_STEP) "[$buffer getName]_feed_$index"]
+          if {$feed_net ne $start_net} {
+            incr repeated
+          }
+        }
         if {$index == 0} {
           $buffer setLocation $x $y
+          if {$feed_net ne $input_net} {
+            [input_iterm $buffer] disconnect
+            [input_iterm $buffer] connect $feed_net
+          }
           incr moved
         } else {
           set name "[$buffer getName]_split_$index"
-          set group_net [new_buffer [[$buffer getMaster] getName] $name $x $y $input_net]
+          set group_net [new_buffer [[$buffer getMaster] getName] $name $x $y $feed_net]
           foreach point $group {
             set load [lindex $point 2]
             $load disconnect
@@ -653,7 +857,8 @@ namespace eval clock_util {
         incr index
       }
     }
-    puts "clock_util: $moved leaf buffers moved to their registers, $copies copies for distant groups"
+    puts "clock_util: $moved leaf buffers moved to their registers, $copies copies for distant groups,\
+      $rehung of them hung on a nearer net of their tree, $repeated fed through repeaters"
   }
 
   # Clock pins of the top's own registers on the clock of a port.

@@ -15,16 +15,17 @@ source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 source $::env(FLOW_SCRIPTS)/pin_util.tcl
 pin_util::buffer_output_ports cts
 
-# BANK CLOCKS
-source $::env(FLOW_SCRIPTS)/clock_util.tcl
-clock_util::hang_banks $::bank_clock_pins $::env(BANK_CLOCK_LEAD) 150 2
-
 # LEAF NETS
 # Leaf buffers far from their registers are moved to them, or copied for a distant group
-# (clock_util::split_leaves), before the partitions' feeds are balanced against the tree.
+# (clock_util::split_leaves), before the banks are hung and the partitions' feeds are balanced
+# against the tree, so that both measure the arrivals that the split leaves give.
+source $::env(FLOW_SCRIPTS)/clock_util.tcl
 if {[env_var_exists_and_non_empty CLOCK_LEAF_REACH]} {
   clock_util::split_leaves $::env(CLOCK_LEAF_REACH) $::env(CLOCK_LEAF_DIAMETER)
 }
+
+# BANK CLOCKS
+clock_util::hang_banks $::bank_clock_pins $::env(BANK_CLOCK_LEAD) 150 2
 
 # PARTITION CLOCKS
 # BUFx24 at the port, BUFx12 at each partition's pin, BUFx12 steps of about 23 ps at the nearer
