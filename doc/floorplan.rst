@@ -16,9 +16,9 @@ database to them.
         |  pins on its south edge  |  pins on its south edge  |              |
   DMA ->+== corridor: dispatcher, drain chain, register block =| u_record (R0)|-> MAC
   clock |  u_lane2 (MX)            |  u_lane3 (MX)            |              |
-        |  pins on its north edge  |  pins on its north edge  |              |
+  scan  |  pins on its north edge  |  pins on its north edge  |              |
         +--------------------------------------------------------------------+
-          scan            register port                        replay time
+                                                  register port  replay time
 
 Outline
 -------
@@ -136,11 +136,17 @@ Channels and margins
 --------------------
 
 * The channels between the lane columns, and between the east lanes and the record strip, are
-  6.48 um wide (three 2.16 um steps), under the 12 um limit. They carry the register port's wires from
-  the south edge up to the corridor and hold the top's repeaters.
+  6.48 um wide (three 2.16 um steps), under the 12 um limit. The one beside the record carries the
+  register port's wires from the south edge up to the register file; both hold the top's
+  repeaters.
 * The margins between the die edge and the partitions are 4.32 um. The top's core ends 1.08 um
   outside the partitions, at their halos, so the margins hold only pins and wires. A narrower core
   edge strip gets no M5 strap of one net, which pdngen reports as a channel it can't repair.
+* No cell stands in the margins, so a wire along one can't be buffered. Global routing gets no
+  horizontal track in the margins under and over the lanes, save within 10 um of a pin
+  (``TOP_MARGIN_ADJUSTMENT`` in ``flow/dre_top/config.mk``, ``flow/scripts/grt_prepare.tcl``): in
+  top run 17 the register port's inputs ran 213 um along the south margin under lane 3 on M2 and
+  reached 766 ps of slew.
 
 Lane macros
 -----------
@@ -213,17 +219,20 @@ Pins
      - ``replay_time``
    * - ``dre_top``
      - west
-     - 587 on M4 and M6
-     - ``dma_*`` over the corridor's height, ``core_clk`` and ``core_rst_n`` at its centre
+     - 587 + 25 on M4 and M6
+     - ``dma_*`` over the corridor's height, ``core_clk`` and ``core_rst_n`` at its centre; scan
+       in the 22 um just south of the corridor (since top run 18; before, on the south edge at the
+       west end)
    * - ``dre_top``
      - east
      - 580 on M4 and M6
      - ``mac_*``, each level with the record's pin of the same name and on its layer
    * - ``dre_top``
      - south
-     - 64 + 81 + 25 on M5 and M7
-     - ``replay_time`` under the record strip, the register port around the channel between
-       lanes 2 and 3, scan at the west end
+     - 64 + 81 on M5 and M7
+     - ``replay_time`` under the record strip, the register port west of it, ending at the
+       channel between lane 3 and the record (since top run 18; before, around the channel
+       between lanes 2 and 3)
 
 Pins are at least two tracks apart. A lane's south edge has 4.1 slots per pin on M3 and M5 at
 that spacing. Pins are placed in the floorplan and fixed there, because the mirrored lanes and

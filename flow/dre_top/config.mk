@@ -72,6 +72,12 @@ export CLOCK_LEAF_FEED_STEP = 50
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7
+# No horizontal wire along the margins under and over the partitions, where no buffer can stand,
+# save at the pins (flow/scripts/grt_prepare.tcl).
+# The record's south margin stays open: it carries the replay time's pins, and with it closed
+# global routing overflowed into the record's area.
+export TOP_MARGIN_ADJUSTMENT = 1.0
+export TOP_MARGIN_MASTERS = dre_lane
 
 # The record's west pins stand within the corridor's span, so that the top's wires into the record
 # run straight along the corridor. With its context pins above the corridor, facing the 6.48 um

@@ -4,7 +4,8 @@ source $::env(FLOW_SCRIPTS)/pin_util.tcl
 # Data flows west to east along the corridor: the DMA enters on the west edge level with the
 # corridor, with the clock and reset at its centre, and the MAC leaves on the east edge along the
 # record strip. The replay time enters on the south edge under the record strip, the register
-# port under the channel between lanes 2 and 3, and scan at the south-west corner.
+# port west of it at the channel between lane 3 and the record, and scan on the west edge just
+# south of the corridor.
 lassign [macro_util::die_box] left bottom right top
 set margin $::env(TOP_MARGIN)
 set channel $::env(TOP_CHANNEL)
@@ -15,7 +16,6 @@ set record_width [macro_util::microns [[[ord::get_db] findMaster dre_record] get
 set corridor_bottom [expr {$bottom + $margin + $lane_height}]
 set corridor_top [expr {$corridor_bottom + $::env(CORRIDOR_HEIGHT)}]
 set corridor_middle [expr {($corridor_bottom + $corridor_top) / 2}]
-set lane_channel [expr {$left + $margin + $lane_width + $channel / 2}]
 set record_left [expr {$right - $margin - $record_width}]
 proc span {from to} {
   return "[format %.3f $from]-[format %.3f $to]"
@@ -66,11 +66,19 @@ set_io_pin_constraint -region bottom:[span [expr {$record_left + 2}] [expr {$rig
   -pin_names [pin_util::ports {replay_time[*]}]
 
 # REGISTER PORT
-set_io_pin_constraint -region bottom:[span [expr {$lane_channel - 40}] [expr {$lane_channel + 40}]] \
+# The register file stands at the east end of the corridor, beside the record, and its port
+# registers beside it. With the port under the channel between lanes 2 and 3 (top run 17), its
+# inputs ran 213 um along the south margin under lane 3 on M2, the only way east below the lanes,
+# and reached 766 ps of slew at the slow corner. The port now ends at the channel between lane 3
+# and the record, whose wires lead north to the register file.
+set_io_pin_constraint -region bottom:[span [expr {$record_left - 40}] [expr {$record_left - 1}]] \
   -pin_names [pin_util::ports {reg_clk reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}]
 
 # SCAN
-set_io_pin_constraint -region bottom:[span [expr {$left + 2}] [expr {$left + 40}]] \
+# The chains start and end in the corridor. From the south edge under lane 2 (top run 17), each
+# scan wire crossed the lane on M7 and then ran along the corridor, 250 um and more without a
+# place for a buffer on the first 125 um; a trial left 8 of them over the slew limit.
+set_io_pin_constraint -region left:[span [expr {$corridor_bottom - 24}] [expr {$corridor_bottom - 2}]] \
   -pin_names [pin_util::ports {scan_en scan_in[*] scan_out[*]}]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,108 @@
+Lane run 3: the lane's grid, repeated bank feeds and leaves split by span
+==========================================================================
+
+Lane run 3 rebuilt the lane from lane run 2's synthesis (``1_synth.odb``,
+flow of commit 53aa289) through floorplan, placement, tree, routing and the
+final stage, with a new grid, repeaters on the banks' clock feeds, a lead of
+60 ps and leaves split by their span. Figures are at the slow corner unless
+named otherwise. Figures that involve the banks rest on their typical-only
+view and are estimates.
+
+IR drop
+-------
+
+Lane run 2's sign-off run read 1.00% on VSS and 0.99% on VDD against 0.5%.
+Its voltage file puts the worst nodes at the banks, which draw about 5.3 mW
+each (85 mW of the lane's 99.5 mW) through the one or two M5 straps that
+cross a bank of 8.36 um at a 5.4 um pitch, each meeting the bank's eighteen
+M4 stripes with a single V4 cut. We replaced the grid on a copy of lane run
+2's routed database (``6_final.odb``, wires kept) and ran sign-off's own
+drop script (``build/signoff/dre_lane_r2/ir/VDD.tcl`` and ``VSS.tcl``, with
+their powers and sources) on each copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid (``flow/scripts/pdn_partition.tcl``)
+     - VDD
+     - VSS
+     - worst node
+   * - lane run 2: M5 straps at 5.4 um, banks under the core straps
+     - 0.99%
+     - 1.00%
+     - bank ``g_buffer[1].g_bank[0]``
+   * - banks with M5 straps of their own at 2.16 um
+     - 0.53%
+     - 0.51%
+     - bank clock buffers in the rows between two banks
+   * - the same at 1.08 um
+     - 0.53%
+     - 0.51%
+     - the same rows
+   * - core M5 straps at 2.7 um, banks' own at 2.16 um
+     - 0.48%
+     - 0.44%
+     - banks
+   * - core M5 straps at 2.7 um, banks' own at 1.08 um (lane run 3)
+     - 0.41%
+     - 0.39%
+     - bank clock buffers between two banks
+
+The rows between two banks form channels of 3.9 um, whose rails reach a
+strap only at their ends when no core strap falls inside; at a 2.7 um pitch
+each channel holds a pair. The same two settings on a copy of record run 9
+read 0.31% (VDD) and 0.34% (VSS) against its 0.84%; the record does not set
+them yet, since its routing rests on M5 (``flow/dre_record/config.mk``).
+The lane's global routing used 27.2% of M5 with the new grid, against 25.4%.
+
+Bank clocks and leaves
+----------------------
+
+In lane run 2 the bank buffers took up to 86 ps on their feeds' unrepeated
+wires of 100 to 146 um, so the routed banks came about 40 ps later than the
+tree stage had planned, and the worst read path missed by 57.0 ps
+(``runs/lane_run2.rst``). ``flow/scripts/clock_util.tcl`` now:
+
+- puts a repeater of the feed's type (BUFx24) every 50 um of a feed's path
+  (``BANK_CLOCK_FEED_STEP``), and counts a measured step (36.8 ps) for each
+  repeater that a candidate net's distance takes, when it picks the tree net
+  to hang a bank on;
+- runs five passes and then hangs each bank on the net that came nearest to
+  its lead in any pass, since the pick moved between nets at different
+  distances from pass to pass (a trial on lane run 2's placement left one
+  bank 6 ps ahead after three passes);
+- hangs the banks 60 ps ahead of their earliest reading register
+  (``BANK_CLOCK_LEAD``; 40 before), since write setup had 150 ps or more to
+  spare;
+- splits a leaf also when its registers span more than the diameter, not only
+  when one lies beyond the reach from its buffer: lane run 2's slowest clock
+  pins (75.5 ps at TT) sat on three leaves of 31 registers over 54 x 43 um,
+  none 50 um from its buffer;
+- hangs a moved or copied leaf buffer more than 50 um from its input's driver
+  on the tree net whose arrival, with 40 ps for each repeater its distance
+  takes, best matches that driver's, and repeats the rest of the way
+  (``CLOCK_LEAF_FEED_STEP``);
+- splits the leaves before it hangs the banks, so that the hang measures the
+  split tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage (``4_1_cts.log``)
+     - lane run 2
+     - lane run 3
+   * - leaves split
+     - 13 moved, 14 copies
+     - 58 moved, 52 copies (6 hung on a nearer net, 25 through repeaters)
+   * - banks ahead of their earliest reading register
+     - 12.5 to 90.9 ps (lead 40)
+     - 29.7 to 73.1 ps (lead 60)
+   * - setup after repair (40 ps margin)
+     - +40.5 ps
+     - +38.3 ps
+   * - hold after repair, hold buffers
+     - 829 buffers
+     - +6.7 ps, 183 buffers
+   * - global route: overflow, setup, hold, slew misses
+     - none, -17.6 ps, not recorded, repaired (612 buffers)
+     - none, +16.4 ps, +9.1 ps, none
