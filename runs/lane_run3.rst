@@ -106,3 +106,81 @@ tree stage had planned, and the worst read path missed by 57.0 ps
    * - global route: overflow, setup, hold, slew misses
      - none, -17.6 ps, not recorded, repaired (612 buffers)
      - none, +16.4 ps, +9.1 ps, none
+
+Routing
+-------
+
+Detailed routing (8 threads) ended with no violation after 6 passes in 1 h
+51 min at a peak of 27.4 GB: 42,712, 10,464, 8,654, 403, 5, 0 (lane run 2:
+34,393, 7,056, 5,433, 143, 6, 0 in 1 h 23 min). The flow's final report
+(``6_report.json``) read setup -33.8 ps, hold -9.6 ps and 2 slew misses.
+
+The flow's ``do-finish`` target writes no GDS. The first sign-off run of
+lane run 3 read lane run 2's ``6_final.gds`` and failed ``lvs`` (every cell
+out of place); it was stopped, ``do-gds`` wrote the GDS, and the run below
+started again. The ``make`` targets (``final-dre_lane``) run the whole
+finishing stage, GDS included.
+
+Sign-off
+--------
+
+Whole sign-off run with ``--record`` (``build/signoff/dre_lane_r3``) against
+lane run 2's (``build/signoff/dre_lane_r2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - lane run 2
+     - lane run 3
+   * - slack, setup at SS
+     - -57.0 ps, 59 endpoints, -0.87 ns
+     - -33.8 ps, 37 endpoints, -0.47 ns
+   * - slack, hold at FF
+     - -6.0 ps, 3 endpoints
+     - -9.3 ps, 12 endpoints
+   * - electrical, slew at SS
+     - 1 pin, 333 ps
+     - 2 pins, worst 334.8 ps (``_103338_/B``)
+   * - clocks, clock-pin slew at TT
+     - 54 of 8,774 pins, worst 75.5 ps
+     - 23 of 8,774 pins, worst 200.8 ps
+   * - clocks, port skew at SS
+     - 28.0 ps
+     - 52.9 ps against 52.0 (``drain_valid``)
+   * - ir
+     - VSS 1.00%, VDD 0.99%
+     - VSS 0.42%, VDD 0.41%, within 0.5%
+
+The verdict was SIGNOFF FAIL with 23 checks passed: ``ir`` failed only on
+its pending row (nothing failed under it), which is removed, and slack,
+clocks and electrical are open; lvs, drc, equiv, rtl, gatesim, crossings and
+power pass. The drop came out as the copy of lane run 2 with the new grid
+had predicted. The run wrote its figures to ``runs/signoff.csv``.
+
+What is left
+------------
+
+- Setup: every failing path is a bank read into ``u_copy.recent``. The
+  banks now stand where the hang put them: routed, with sign-off's SS
+  extraction, 15.3 to 80.5 ps ahead of their earliest reading register
+  (tree stage: 29.7 to 73.1 ps). The worst path's bank is 56.2 ps ahead; its
+  read pin drives 48.8 fF of wire that takes 210 ps to the first gate, with
+  no buffer on it. A bound on wire length in the placement's repair, or a
+  buffer at each bank read pin, is the next step.
+- Hold: registers one inverter apart (``u_copy.c0_literal`` to
+  ``c1_literal``), met at global routing (+9.1 ps) and 9.3 ps short after
+  detailed routing; a repair round after routing would mend them.
+- Clock-pin slew: the worst leaf, ``clknet_leaf_3__057944_``, drives 23
+  registers that placement put in the rows between the west banks, where
+  its wires run around the banks (123.7 um of M3 in its guides), and gives
+  them up to 200.8 ps at TT. Lane run 2's picture shows cells in those
+  channels as well; they now also hold the grid's M5 pairs. Whether the
+  new pairs lengthened that leaf's wires was not measured.
+- Port skew: one port register, ``drain_valid``, 0.9 ps over the bound.
+
+.. figure:: lane_run3_routed.png
+
+   Lane run 3, routed (``build/flow/dre_lane``, flow of commit 53aa289): the
+   sixteen banks (orange) and the lane's cells (blue), with registers in the
+   channels between the banks.

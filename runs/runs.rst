@@ -5,7 +5,7 @@ One row per run that decided something. Times are in ps at the slow corner;
 overflow, hold and DRC are given once a run reaches the stage that measures
 them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
 :doc:`bench_throughput`, :doc:`top_placement`, :doc:`clock_trees`,
-:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`.
+:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`.
 
 .. list-table::
    :header-rows: 1
@@ -489,3 +489,25 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - not run
      - 8 leaf buffers moved, 9 copies
 
+   * - lane run 3: lane run 2's synthesis, M5 at 2.7 um and over the banks,
+       repeated bank feeds, lead 60 ps, leaves split by span
+       (``build/flow/dre_lane``, flow of 53aa289)
+     - 0bbebed
+     - lane
+     - global route, after repair
+     - +16.4 against the 40 ps margin
+     - not recorded
+     - +9.1 after 183 hold buffers (tree stage)
+     - 0
+     - 0 after 6 passes (42,712, 10,464, 8,654, 403, 5, 0), 1 h 51 min at 8 threads
+     - 58 leaf buffers moved, 52 copies
+   * - lane run 3
+     - 0bbebed
+     - lane
+     - signoff run (``build/signoff/dre_lane_r3``)
+     - -33.8 (``u_copy.recent[15]``)
+     - -469 (37 endpoints)
+     - -9.3 at FF (12 endpoints)
+     - 0
+     - 0; lvs, drc and ir pass (``ir`` failed on its stale pending row)
+     - VSS 0.42%, VDD 0.41% static drop

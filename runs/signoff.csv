@@ -11,18 +11,18 @@ dre_lane,bench_lane3_decoded_bytes_per_kcycle,14360
 dre_lane,bench_load_cycles,13163
 dre_lane,bench_load_end_ns,13918.8
 dre_lane,bench_load_start_ns,229.32
-dre_lane,cell_area_um2,8708.9
+dre_lane,cell_area_um2,8783.58
 dre_lane,core_area_um2,24326.4
 dre_lane,die_area_um2,25030
 dre_lane,excepted_endpoints,4
 dre_lane,exceptions,4
-dre_lane,hold_slack_ns,-0.006002
+dre_lane,hold_slack_ns,-0.009274
 dre_lane,period_ns,1.0395
-dre_lane,power_mw,99.4923
-dre_lane,setup_slack_ns,-0.056951
+dre_lane,power_mw,99.636
+dre_lane,setup_slack_ns,-0.033776
 dre_lane,synth_cells,61917
 dre_lane,timed_endpoints,41130
-dre_lane,wire_length_um,798694
+dre_lane,wire_length_um,773874
 dre_record,bench_cycles,18462
 dre_record,bench_decoded_bytes_per_kcycle,58189
 dre_record,bench_idle_end_ns,19148.5

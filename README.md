@@ -9,9 +9,9 @@ ASAP7 as a hierarchy: one lane partition placed four times, a record partition
 and a top, with 76 SRAM macros, for 962 MHz (revision A) and then 1.0 GHz by
 timing ECOs (revision B).
 
-![routed lane](runs/lane_run2_routed.png)
+![routed lane](runs/lane_run3_routed.png)
 
-The routed lane (`dre_lane`, lane run 2 in `build/flow/dre_lane`, flow of commit 77ddc8b):
+The routed lane (`dre_lane`, lane run 3 in `build/flow/dre_lane`, flow of commit 53aa289):
 sixteen banks (orange) in two groups at the north corners and the lane's cells (blue), placed
 once and used four times at the top.
 
@@ -20,11 +20,13 @@ are complete at full size, and the RTL and the outline are frozen at commit 0bbe
 (`doc/specification.rst`, "RTL freeze"). Every level is routed to GDS and judged by a whole
 `signoff run`, and none passes:
 
-- The lane, lane run 2 (flow of commit 77ddc8b, `runs/lane_run2.rst`): its banks are now
-  clocked from feeds at the tree's drivers and ahead of their earliest read capture, and its
-  leaves are split. Its whole signoff run passes 23 checks; open are setup -57.0 ps (59
-  endpoints) and hold -6.0 ps (3 endpoints), 1 slew miss (333 ps against 320), clock-pin slew
-  on 54 pins (worst 75.5 ps against 60) and IR drop (1.00% against 0.5%).
+- The lane, lane run 3 (flow of commit 53aa289, `runs/lane_run3.rst`): a denser M5 grid over
+  and between its banks, repeaters on the banks' clock feeds, a 60 ps bank lead and clock leaves
+  split by their span. Its whole signoff run passes 23 checks; IR drop is within its bound (VSS
+  0.42%, VDD 0.41% against 0.5%) and `ir` failed only on its pending row, now removed; open are setup -33.8 ps (37 endpoints, bank read wires) and hold
+  -9.3 ps (12 endpoints), 2 slew misses (334.8 ps against 320), clock-pin slew on 23 pins
+  (worst 200.8 ps on a leaf in the rows between the banks) and port skew (52.9 ps against 52.0 at
+  one register).
 - The record partition, record run 9 (flow of commit 725b26b, `runs/closure.rst`): routed with
   no violation; its final netlist matches synthesis and the RTL. Slack (setup -74.9 ps, hold
   -32.2 ps), electrical (163 slew misses), clocks (port skew 103 ps, clock-pin slew 212 ps) and
@@ -51,7 +53,7 @@ of commit 0bbebed unless a row names another run.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (`build/verif/mutants`); two survivors listed in `doc/testbench.rst` | met |
 | coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,712 of 1,712), branches 99.72% (718 of 720) (`build/verif/coverage`); each partition above 90% at its own level | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
-| lane, routed, signoff | SIGNOFF PASS | lane run 2: 23 checks pass; setup -57.0 ps, hold -6.0 ps, 1 slew miss, clock-pin slew 75.5 ps on 54 pins, IR 1.00% against 0.5% (`build/signoff/dre_lane_r2`, `runs/lane_run2.rst`) | open |
+| lane, routed, signoff | SIGNOFF PASS | lane run 3: 23 checks pass; IR drop VSS 0.42%, VDD 0.41% within the bound (`ir` failed on its stale pending row, now removed); setup -33.8 ps, hold -9.3 ps, 2 slew misses, clock-pin slew 200.8 ps on 23 pins, port skew 52.9 ps at one register (`build/signoff/dre_lane_r3`, `runs/lane_run3.rst`) | open |
 | record, routed, signoff | SIGNOFF PASS | record run 9: routed to GDS with no routing violation; whole signoff run with `--record`: 23 checks pass (equiv, rtl, gatesim and power among them), open are setup -74.9 ps and hold -32.2 ps, 163 slew misses, port skew 103 ps and clock-pin slew 212 ps, IR 0.84% against 0.5% (`build/signoff/dre_record_r9b`, `runs/closure.rst`) | open |
 | top, routed | SIGNOFF PASS | top run 17: no overflow, no detailed-routing violation, GDS written; whole signoff run: ir, hold, macros, lvs, equiv, rtl and gatesim among the checks that pass; open are setup -33.0 ps, 47 slew misses, clocks (clock-pin slew 124.7 ps on 65 pins, port skew 82.8 ps) and the partitions' runs (`build/signoff/dre_top_r17`, `runs/top_run17.rst`) | open |
 | 1.0 GHz (revision B) | signed off | not started | open |
