@@ -155,8 +155,9 @@ lane run 2's (``build/signoff/dre_lane_r2``):
 The verdict was SIGNOFF FAIL with 23 checks passed: ``ir`` failed only on
 its pending row (nothing failed under it), which is removed, and slack,
 clocks and electrical are open; lvs, drc, equiv, rtl, gatesim, crossings and
-power pass. The drop came out as the copy of lane run 2 with the new grid
-had predicted. The run wrote its figures to ``runs/signoff.csv``.
+power pass. With the row removed, ``signoff run --only ir``
+(``build/signoff/dre_lane_r3_ir``) passed, 2 of 2 items. The drop came out as
+the copy of lane run 2 with the new grid had predicted. The run wrote its figures to ``runs/signoff.csv``.
 
 What is left
 ------------

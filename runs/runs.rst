@@ -511,3 +511,25 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - 0
      - 0; lvs, drc and ir pass (``ir`` failed on its stale pending row)
      - VSS 0.42%, VDD 0.41% static drop
+   * - top run 18: lane run 3's views, register port and scan moved, lanes'
+       margins closed to global routing, leaves split by span
+       (``build/flow/dre_top``, flow of e72d11a)
+     - 0bbebed
+     - top
+     - global route, after repair
+     - +17.5 against the 40 ps margin
+     - not recorded
+     - +19.8 after 2,163 (tree) and 242 hold buffers
+     - 0
+     - 0 after 8 passes (13,040, 3,003, 2,360, 208, 67, 2, 2, 0), 55 min at 7 threads
+     - 350 slew violations found at global route
+   * - top run 18
+     - 0bbebed
+     - top
+     - signoff run without drc, bench, coverage, mutants (``build/signoff/dre_top_r18``)
+     - -28.7 (``u_drain_chain.west_data[134]``)
+     - -168 (23 endpoints)
+     - met at FF
+     - 0
+     - 0; lvs passes, drc not run
+     - VSS 1.44%, VDD 1.66% static drop
