@@ -165,7 +165,9 @@ block-order, DMA and register rules, which the first fixes had changed.
        crowded them, routes without overflow and without violation, and its
        GDS passes the ``routing`` and ``lvs`` checks (``runs/closure.rst``);
        top run 16, rebuilt from synthesis, likewise (``runs/leaves.rst``);
-       top run 17, with the denser M9 mesh, likewise (``runs/top_run17.rst``)
+       top run 17, with the denser M9 mesh, likewise (``runs/top_run17.rst``);
+       top run 18, with the lanes' margins closed to global routing, likewise
+       (``runs/top_run18.rst``)
    * - 14
      - The lane banks draw 1.6 W/mm2. At that density the drop from the bumps
        alone reads 1.3% to 2.7% at the top, against a planned top share of
@@ -176,9 +178,11 @@ block-order, DMA and register rules, which the first fixes had changed.
      - the ``ir`` check at every level
      - run: the top passes with its M9 straps as sources, VSS 1.43% and VDD
        1.65% against 2.5% (top run 17, ``build/signoff/dre_top_r17``,
-       ``runs/top_run17.rst``), after 3.85% in top run 16; failed in the
-       partitions, the lane 1.00% (lane run 2) and the record 0.84% against
-       their 0.5% share (``runs/lane_run2.rst``, ``runs/closure.rst``);
+       ``runs/top_run17.rst``), after 3.85% in top run 16, and VSS 1.44% and
+       VDD 1.66% in top run 18 (``build/signoff/dre_top_r18``); the lane
+       passes its 0.5% share with VSS 0.42% and VDD 0.41% (lane run 3,
+       ``build/signoff/dre_lane_r3``, ``runs/lane_run3.rst``), after 1.00% in
+       lane run 2; the record fails it with 0.84% (``runs/closure.rst``);
        estimates, since the banks have a typical view only
    * - 15
      - Block E is lost and block E + 4 reaches its lane. The top waits for E
