@@ -69,8 +69,8 @@ tree stage had planned, and the worst read path missed by 57.0 ps
   to hang a bank on;
 - runs five passes and then hangs each bank on the net that came nearest to
   its lead in any pass, since the pick moved between nets at different
-  distances from pass to pass (a trial on lane run 2's placement left one
-  bank 6 ps ahead after three passes);
+  distances from pass to pass (lane run 3's first tree run, stopped, left
+  one bank 6.4 ps ahead after three passes);
 - hangs the banks 60 ps ahead of their earliest reading register
   (``BANK_CLOCK_LEAD``; 40 before), since write setup had 150 ps or more to
   spare;
