@@ -25,9 +25,9 @@ and `mutants`), and none passes:
   and between its banks, repeaters on the banks' clock feeds, a 60 ps bank lead and clock leaves
   split by their span. Its whole signoff run passes 23 checks; IR drop is within its bound (VSS
   0.42%, VDD 0.41% against 0.5%) and `ir` failed only on its pending row, now removed; open
-  are setup -33.8 ps (37 endpoints, bank read wires) and hold -9.3 ps (12 endpoints), 2 slew misses (334.8 ps against 320), clock-pin slew on 23 pins
-  (worst 200.8 ps on a leaf in the rows between the banks) and port skew (52.9 ps against 52.0 at
-  one register).
+  are setup -33.8 ps (37 endpoints, bank read wires) and hold -9.3 ps (12 endpoints), 2 slew
+  misses (334.8 ps against 320), clock-pin slew on 23 pins (worst 200.8 ps on a leaf in the rows
+  between the banks) and port skew (52.9 ps against 52.0 at one register).
 - The record partition, record run 9 (flow of commit 725b26b, `runs/closure.rst`): routed with
   no violation; its final netlist matches synthesis and the RTL. Slack (setup -74.9 ps, hold
   -32.2 ps), electrical (163 slew misses), clocks (port skew 103 ps, clock-pin slew 212 ps) and
@@ -46,8 +46,8 @@ and `mutants`), and none passes:
 No repair round after detailed routing has finished at any level: on the record and on the top
 the round's detailed routing behaved as a whole new route, and it stopped with DRT-1231 on the
 record and stalled at 188 violations on the top (`runs/leaves.rst`). The round now keeps every
-net's guides and reopens the nets of a pin without access; it has not yet been run to its end. Figures come from the RTL
-of commit 0bbebed unless a row names another run.
+net's guides and reopens the nets of a pin without access; it has not yet been run to its end.
+Figures come from the RTL of commit 0bbebed unless a row names another run.
 
 | target | specification | measured | state |
 |---|---|---|---|
