@@ -83,5 +83,19 @@ export MIN_CLK_ROUTING_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
 
+# ECO ROUND (flow/scripts/eco.tcl)
+# Swaps first: RVT to LVT on paths under 5 ps of setup slack, LVT to RVT on paths under 5 ps of
+# hold slack where a cell's setup slack keeps 60 ps. Then, with ECO_ROUTE, wires: leaves whose
+# register clock pins see over 58 ps at the slow corner are split into groups of 25 um (lane run
+# 3's slowest leaves read 2 to 15% more at SS than at TT, where the bound of 60 ps applies), and
+# slew, setup and hold are repaired with margins of 5% and 5 ps on the routed parasitics.
+export ECO_ROUTE ?= 1
+export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 5
+export ECO_HOLD_GUARD ?= 60
+export ECO_CLOCK_SLEW ?= 58
+export ECO_CLOCK_DIAMETER ?= 25
+export ECO_SLEW_MARGIN ?= 5
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl

@@ -39,5 +39,10 @@ export CLOCK_LEAF_DIAMETER = 50
 # repeaters of its own type, one each 50 um.
 export CLOCK_LEAF_FEED_STEP = 50
 
+# ECO ROUND
+# drain_valid's register was clocked 52.9 ps after the mean of the port registers, against 52.0
+# (lane run 3, port skew at SS): the round clocks it from its leaf buffer's input net.
+export ECO_EARLY_REGISTERS = drain_valid$$_SDFF_PP0_
+
 # ROUTING
 export MAX_ROUTING_LAYER = M6

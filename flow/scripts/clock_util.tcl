@@ -1,4 +1,7 @@
 namespace eval clock_util {
+  # Inserted into the names of split_leaves' copies and repeaters, so that a later round (the ECO's
+  # "eco") adds no name that the tree stage already gave.
+  variable split_tag ""
 
   proc block {} {
     return [ord::get_db_block]
@@ -62,8 +65,15 @@ namespace eval clock_util {
     return $latest
   }
 
+  # The tree stages time on placement's estimates. The ECO round sets estimate to 0: it times on
+  # the routed layout's extraction, which an estimate would replace (and repair_design then stops
+  # with EST-0104).
+  variable estimate 1
   proc update_arrivals {} {
-    estimate_parasitics -placement
+    variable estimate
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
     sta::worst_slack_cmd max
   }
 
@@ -642,8 +652,10 @@ namespace eval clock_util {
   # registers, which gave their clock pins up to 228 ps of slew at TT against 60. Each leaf
   # buffer with a register beyond reach_um is moved to the middle of its registers; registers
   # that do not fit within diameter_um of the first group get a copy of the buffer of their
-  # own, fed from the same net, so that every register keeps the same number of stages.
-  proc split_leaves {reach_um diameter_um} {
+  # own, fed from the same net, so that every register keeps the same number of stages. With a
+  # list of net names, only those leaves are looked at (the ECO round's slow leaves).
+  proc split_leaves {reach_um diameter_um {only {}}} {
+    variable split_tag
     set dbu [[block] getDbUnitsPerMicron]
     set reach [expr {$reach_um * $dbu}]
     set diameter [expr {$diameter_um * $dbu}]
@@ -705,6 +717,9 @@ namespace eval clock_util {
         }
       }
       if {$driver eq "" || [llength $loads] == 0 || ![is_buffer [$driver getInst]]} {
+        continue
+      }
+      if {[llength $only] > 0 && [$net getName] ni $only} {
         continue
       }
       set leaf 1
@@ -832,7 +847,7 @@ namespace eval clock_util {
           }
           set start_net $feed_net
           set feed_net [repeat_path $feed_net $source_x $source_y $x $y [[$buffer getMaster] getName] \
-            $::env(CLOCK_LEAF_FEED_STEP) "[$buffer getName]_feed_$index"]
+            $::env(CLOCK_LEAF_FEED_STEP) "[$buffer getName]_${split_tag}feed_$index"]
           if {$feed_net ne $start_net} {
             incr repeated
           }
@@ -845,7 +860,7 @@ namespace eval clock_util {
           }
           incr moved
         } else {
-          set name "[$buffer getName]_split_$index"
+          set name "[$buffer getName]_${split_tag}split_$index"
           set group_net [new_buffer [[$buffer getMaster] getName] $name $x $y $feed_net]
           foreach point $group {
             set load [lindex $point 2]

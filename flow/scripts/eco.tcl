@@ -1,9 +1,18 @@
 # POST-ROUTE ECO
-# Repairs what detailed routing changed, on the routed database with its fill cells: slew and
-# capacitance (repair_design), setup and hold (repair_timing), and output ports that meet logic
-# without a buffer. Timing is read from the layout's own extraction, one read per corner. Cells
-# that the repair leaves alone keep their places; the nets of new, removed, resized, moved or
-# re-pinned cells lose their wires and are routed again, globally and then in detail.
+# Repairs what detailed routing changed, on the routed database with its fill cells. Timing is
+# read from the layout's own extraction, one read per corner.
+#
+# First, threshold swaps, which change no wire (flow/scripts/eco_util.tcl). Cells on paths under
+# ECO_SETUP_MARGIN ps of setup slack move one threshold faster (RVT to LVT, and LVT to SLVT where
+# SLVT is loaded), and cells on paths under ECO_HOLD_MARGIN ps of hold slack one slower, where
+# their setup slack keeps ECO_HOLD_GUARD ps.
+#
+# Then, unless ECO_ROUTE is 0, the repairs that need wires: leaf nets whose register clock pins
+# see more than ECO_CLOCK_SLEW ps are split into groups of ECO_CLOCK_DIAMETER um
+# (clock_util::split_leaves), slew and capacitance (repair_design), setup and hold
+# (repair_timing), and output ports that meet logic without a buffer. Cells that the repair leaves
+# alone keep their places; the nets of new, removed, resized, moved or re-pinned cells lose their
+# wires and are routed again, globally and then in detail.
 #
 # Reads 5_3_fillcell.odb, so that a second run starts from the same routed layout, and writes
 # 5_4_eco.odb, and 5_route.odb and 5_route.sdc for the finishing stage, whose own extraction
@@ -61,7 +70,36 @@ proc eco_signature {inst} {
 }
 
 eco_read_parasitics
+
+# REVISION CONSTRAINTS
+# A revision's own SDC (ECO_SDC) is read over the start database's, once the layout's parasitics
+# are in, so that its port budgets count from the routed tree's mean arrival.
+if {[env_var_exists_and_non_empty ECO_SDC]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+}
 eco_report before
+
+# THRESHOLD SWAPS
+source $::env(FLOW_SCRIPTS)/eco_util.tcl
+set setup_swaps [eco_util::setup_swaps $::env(ECO_SETUP_MARGIN) 6]
+set hold_swaps [eco_util::hold_swaps $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_GUARD) 4]
+puts "ECO: $setup_swaps cells to LVT for setup, $hold_swaps cells to RVT for hold"
+eco_report "after the swaps"
+
+proc eco_write {} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/5_route.sdc
+}
+
+if {!$::env(ECO_ROUTE)} {
+  # The swaps moved no pin and no wire: the routed layout stands as it is.
+  eco_write
+  exit
+}
 
 # SNAPSHOT
 remove_fillers
@@ -74,7 +112,47 @@ global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-clock_util::free_delay_cells
+
+# SLOW LEAVES
+# A leaf whose registers' clock pins are over ECO_CLOCK_SLEW ps is split into groups of
+# ECO_CLOCK_DIAMETER um, each with its own copy of the leaf buffer on the same input net.
+set clock_util::split_tag eco
+set clock_util::estimate 0
+set slow [eco_util::slow_leaves $::env(ECO_CLOCK_SLEW)]
+if {[llength $slow] > 0} {
+  clock_util::split_leaves 0 $::env(ECO_CLOCK_DIAMETER) $slow
+}
+
+# EARLY REGISTERS
+# Each register named in ECO_EARLY_REGISTERS moves its clock pin from its leaf net to the net that
+# feeds the leaf's buffer, one stage (about 25 ps) earlier: a port register whose clock comes
+# later than the port budget allows.
+if {[env_var_exists_and_non_empty ECO_EARLY_REGISTERS]} {
+  foreach name $::env(ECO_EARLY_REGISTERS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "ECO: no register $name"
+    }
+    set clock_iterm ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock_iterm $iterm
+      }
+    }
+    if {$clock_iterm eq "" || [$clock_iterm getNet] eq "NULL"} {
+      error "ECO: register $name has no clocked clock pin"
+    }
+    set driver [clock_util::net_driver [$clock_iterm getNet]]
+    set leaf_buffer [expr {$driver eq "" ? "" : [$driver getInst]}]
+    if {$leaf_buffer eq "" || ![clock_util::is_buffer $leaf_buffer]} {
+      error "ECO: the clock of $name comes from no buffer"
+    }
+    set feed [[clock_util::input_iterm $leaf_buffer] getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $feed
+    puts "ECO: $name clocked from [$feed getName], ahead of [$leaf_buffer getName]"
+  }
+}
 
 # PORT BUFFERS
 # An output port driven by anything but a buffer that drives it alone gets a buffer of its own
@@ -83,17 +161,28 @@ source $::env(FLOW_SCRIPTS)/pin_util.tcl
 pin_util::buffer_output_ports eco
 
 # REPAIR
+# The margins are the round's own: the parasitics are the routed layout's.
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(ECO_SLEW_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_design_helper
+# The split leaves move some capture clocks: the swaps run again before any buffering.
+eco_util::setup_swaps $::env(ECO_SETUP_MARGIN) 6
 repair_timing_helper -setup
+# The HB delay cells are freed for hold alone. Freed before repair_design on top run 18, they
+# became its wire buffers: an HB1xp67 on a 15.6 fF route took 194 ps after routing, which the
+# unrouted estimate had not shown.
+clock_util::free_delay_cells
 repair_timing_helper -hold
 
 # LEGALIZATION
-# Only new and resized cells move.
+# Only new, resized and moved cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [eco_footprint $inst]} {
+      [lrange [dict get $before $name] 0 3] eq [lrange [eco_signature $inst] 0 3]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -247,7 +336,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/5_route.sdc
+eco_report after
+eco_write
+# The session ends here: on top run 18 it otherwise failed after writing its results, with a
+# Tcl error on a command name that no line holds.
+exit
