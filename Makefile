@@ -51,8 +51,6 @@ route-%:
 # The ECO round repairs the routed layout (flow/scripts/eco.tcl) after an extraction in a session
 # of its own (flow/scripts/eco_extract.tcl). It starts from the routed database with its fill
 # cells, so it runs again whenever routing does, and hands 5_route.odb to the finishing stage.
-# No level has finished a round yet (runs/routing.rst), so final-LEVEL does not call it: run
-# eco-LEVEL and then final-LEVEL.
 eco-%: route-%
 	if [ ! -f $(call RESULTS,$*)/5_4_eco.odb ] || \
 		[ $(call RESULTS,$*)/5_3_fillcell.odb -nt $(call RESULTS,$*)/5_4_eco.odb ]; then \
@@ -60,7 +58,7 @@ eco-%: route-%
 		$(call ORFS,$*) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 		test $(call RESULTS,$*)/5_4_eco.odb -nt $(call RESULTS,$*)/5_3_fillcell.odb; fi
 
-final-%:
+final-%: eco-%
 	$(call ORFS,$*) finish
 
 # Each corner's view is written in a session of its own, since a session with several corners
@@ -91,6 +89,26 @@ synth-dre_top: $(addprefix abstract-,$(PARTITIONS))
 
 netlist-%:
 	$(call ORFS,$*) $(CURDIR)/$(call RESULTS,$*)/1_2_yosys.v
+
+# REVISION B
+# The 1.0 GHz lane starts from a copy of revision A's final lane, whose extraction it reads, and
+# is finished and written to GDS in a variant of its own (flow/dre_lane_revb/config.mk).
+REVB = build/flow/dre_lane/results/asap7/dre_lane/revb
+ORFS_REVB = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/dre_lane_revb/config.mk \
+	WORK_HOME=$(CURDIR)/build/flow/dre_lane FLOW_VARIANT=revb \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: revb
+revb: final-dre_lane
+	mkdir -p $(REVB)
+	cp $(call RESULTS,dre_lane)/6_final.odb $(REVB)/5_3_fillcell.odb
+	cp $(call RESULTS,dre_lane)/6_final.sdc $(REVB)/5_1_grt.sdc
+	$(ORFS_REVB) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$(ORFS_REVB) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS_REVB) do-finish
+	$(ORFS_REVB) do-gds
 
 # CHECKS
 # CI takes the main partition through placement and holds it to the floorplan and scan targets.

@@ -88,14 +88,19 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
 # hold slack where a cell's setup slack keeps 60 ps. Then, with ECO_ROUTE, wires: leaves whose
 # register clock pins see over 58 ps at the slow corner are split into groups of 25 um (lane run
 # 3's slowest leaves read 2 to 15% more at SS than at TT, where the bound of 60 ps applies), and
-# slew, setup and hold are repaired with margins of 5% and 5 ps on the routed parasitics.
+# slew, setup and hold are repaired with margins of 5% and 5 ps on the routed parasitics. The
+# drivers of nets still over 320 ps less 5% are upsized.
 export ECO_ROUTE ?= 1
+export ECO_INPUT ?= 5_3_fillcell.odb
+export ECO_INPUT_SDC ?= 5_1_grt.sdc
+export ECO_NAME ?= 5_4_eco
 export ECO_SETUP_MARGIN ?= 5
 export ECO_HOLD_MARGIN ?= 5
 export ECO_HOLD_GUARD ?= 60
 export ECO_CLOCK_SLEW ?= 58
 export ECO_CLOCK_DIAMETER ?= 25
 export ECO_SLEW_MARGIN ?= 5
+export ECO_MAX_SLEW ?= 320
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl

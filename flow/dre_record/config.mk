@@ -44,3 +44,8 @@ export ROUTING_LAYER_ADJUSTMENT = 0.10
 # A bound on detailed routing's passes, so that a run always writes its database; violations left
 # after the last pass are read from 5_route_drc.rpt and fail the DRC check.
 export DETAILED_ROUTE_END_ITERATION = 40
+
+# ECO ROUND
+# Threshold swaps alone. The record's slow leaves are most of its tree (1,020 clock pins over
+# 60 ps), and splitting them reroutes the partition as a whole (record run 10, runs/leaves.rst).
+export ECO_ROUTE = 0

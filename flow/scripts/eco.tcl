@@ -14,11 +14,11 @@
 # alone keep their places; the nets of new, removed, resized, moved or re-pinned cells lose their
 # wires and are routed again, globally and then in detail.
 #
-# Reads 5_3_fillcell.odb, so that a second run starts from the same routed layout, and writes
-# 5_4_eco.odb, and 5_route.odb and 5_route.sdc for the finishing stage, whose own extraction
-# and report give the timing after the round.
+# Reads ECO_INPUT (5_3_fillcell.odb in the first round), so that a second run starts from the same
+# routed layout, and writes ECO_NAME.odb, and 5_route.odb and 5_route.sdc for the finishing
+# stage, whose own extraction and report give the timing after the round.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
 source $::env(FLOW_SCRIPTS)/clock_util.tcl
 set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
@@ -34,7 +34,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # extraction in this session, detailed routing ended its first pass with over a million
 # violations on the lane.
 proc eco_read_parasitics {} {
-  set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+  set spef $::env(RESULTS_DIR)/$::env(ECO_NAME)_before.spef
   if {![file exists $spef]} {
     error "ECO: no parasitics in $spef; run flow/scripts/eco_extract.tcl first"
   }
@@ -83,16 +83,19 @@ eco_report before
 
 # THRESHOLD SWAPS
 source $::env(FLOW_SCRIPTS)/eco_util.tcl
+if {!$::env(ECO_ROUTE)} {
+  eco_util::slew_upsizes $::env(ECO_MAX_SLEW) $::env(ECO_SLEW_MARGIN) 2 1
+}
 set setup_swaps [eco_util::setup_swaps $::env(ECO_SETUP_MARGIN) 6]
 set hold_swaps [eco_util::hold_swaps $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_GUARD) 4]
-puts "ECO: $setup_swaps cells to LVT for setup, $hold_swaps cells to RVT for hold"
+puts "ECO: $setup_swaps cells one threshold faster for setup, $hold_swaps one slower for hold"
 eco_report "after the swaps"
 
 proc eco_write {} {
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-  file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
-  file copy -force $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/5_route.sdc
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_NAME).odb
+  orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_NAME).sdc
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_NAME).odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_NAME).sdc $::env(RESULTS_DIR)/5_route.sdc
 }
 
 if {!$::env(ECO_ROUTE)} {
@@ -167,6 +170,7 @@ set ::env(CAP_MARGIN) $::env(ECO_SLEW_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_design_helper
+eco_util::slew_upsizes $::env(ECO_MAX_SLEW) $::env(ECO_SLEW_MARGIN) 3
 # The split leaves move some capture clocks: the swaps run again before any buffering.
 eco_util::setup_swaps $::env(ECO_SETUP_MARGIN) 6
 repair_timing_helper -setup
@@ -280,7 +284,7 @@ puts "ECO: [dict size $dirty] changed nets, $destroyed wires removed"
 # a net that the round did not open has its net's wires removed too, and routing runs again, up
 # to three times.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1

@@ -144,6 +144,94 @@ namespace eval eco_util {
     return $total
   }
 
+  # A larger drive of the same cell and threshold, at least factor times the present one, or the
+  # largest there is; "" when none is larger or allowed.
+  proc larger {master_name factor} {
+    if {![regexp {^(.*?)x(\d+)(p\d+)?(f?)_ASAP7_75t_(R|L|SL)$} $master_name -> stem whole part \
+        flavour threshold]} {
+      return ""
+    }
+    set size [expr {$whole + ($part eq "" ? 0 : double("0.[string range $part 1 end]"))}]
+    set best ""
+    set best_size 0
+    set largest ""
+    set largest_size 0
+    foreach cell [get_lib_cells -quiet */${stem}x*_ASAP7_75t_$threshold] {
+      set name [get_name $cell]
+      if {![regexp "^[string map {[ \\[ ] \\]} $stem]x(\\d+)(p\\d+)?(f?)_ASAP7_75t_$threshold\$" $name -> \
+          other_whole other_part other_flavour]} {
+        continue
+      }
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      set other [expr {$other_whole + ($other_part eq "" ? 0 : double("0.[string range $other_part 1 end]"))}]
+      if {$barred || $other <= $size} {
+        continue
+      }
+      if {$other >= $factor * $size && ($best eq "" || $other < $best_size)} {
+        set best $name
+        set best_size $other
+      }
+      if {$other > $largest_size} {
+        set largest $name
+        set largest_size $other
+      }
+    }
+    return [expr {$best ne "" ? $best : $largest}]
+  }
+
+  # SLEW: the driver of every signal net with a pin over limit_ps less margin_pct is upsized, or
+  # with swap_only moved one threshold faster, round after round. repair_design judges a net by
+  # the placement estimate, under which the top's long routed nets across the corridor (354 ps
+  # routed) were no misses.
+  proc slew_upsizes {limit_ps margin_pct rounds {swap_only 0}} {
+    set bound [expr {$limit_ps * (1.0 - $margin_pct / 100.0)}]
+    set total 0
+    for {set round 0} {$round < $rounds} {incr round} {
+      set drivers [dict create]
+      foreach pin [get_pins -quiet */*] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $bound || [sta::is_clock $pin]} {
+          continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+          continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+      }
+      set sized 0
+      foreach name [dict keys $drivers] {
+        set db_inst [[ord::get_db_block] findInst $name]
+        if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} {
+          continue
+        }
+        if {$swap_only} {
+          set cell [twin [[$db_inst getMaster] getName] 1]
+          set cell [expr {$cell eq "" ? "" : [get_name $cell]}]
+        } else {
+          set cell [larger [[$db_inst getMaster] getName] 2]
+        }
+        if {$cell ne ""} {
+          puts "ECO: [$db_inst getName] [[$db_inst getMaster] getName] to $cell for slew"
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+          incr sized
+        }
+      }
+      incr total $sized
+      if {$sized == 0} {
+        break
+      }
+    }
+    return $total
+  }
+
   # Leaf nets (a buffer driving registers only) whose worst register clock pin slew, over the
   # loaded corners, exceeds limit_ps.
   proc slow_leaves {limit_ps} {
