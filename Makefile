@@ -50,13 +50,19 @@ route-%:
 
 # The ECO round repairs the routed layout (flow/scripts/eco.tcl) after an extraction in a session
 # of its own (flow/scripts/eco_extract.tcl). It starts from the routed database with its fill
-# cells, so it runs again whenever routing does, and hands 5_route.odb to the finishing stage.
+# cells, so it runs again whenever routing does, and hands 5_route.odb to the finishing stage. A
+# round with wires is routed in sessions of its own (flow/scripts/eco_route.tcl), up to three,
+# since each pin without access stops one.
+ECO_DONE = $(call RESULTS,$(1))/5_4_eco.odb -nt $(call RESULTS,$(1))/5_3_fillcell.odb
 eco-%: route-%
-	if [ ! -f $(call RESULTS,$*)/5_4_eco.odb ] || \
-		[ $(call RESULTS,$*)/5_3_fillcell.odb -nt $(call RESULTS,$*)/5_4_eco.odb ]; then \
+	if ! [ $(call ECO_DONE,$*) ]; then \
 		$(call ORFS,$*) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run && \
 		$(call ORFS,$*) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
-		test $(call RESULTS,$*)/5_4_eco.odb -nt $(call RESULTS,$*)/5_3_fillcell.odb; fi
+		for attempt in 1 2 3; do \
+			[ $(call ECO_DONE,$*) ] || $(call ORFS,$*) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+				RUN_LOG_NAME_STEM=5_4_eco_route run || true; \
+		done; \
+		[ $(call ECO_DONE,$*) ]; fi
 
 final-%: eco-%
 	$(call ORFS,$*) finish

@@ -15,8 +15,9 @@
 # wires and are routed again, globally and then in detail.
 #
 # Reads ECO_INPUT (5_3_fillcell.odb in the first round), so that a second run starts from the same
-# routed layout, and writes ECO_NAME.odb, and 5_route.odb and 5_route.sdc for the finishing
-# stage, whose own extraction and report give the timing after the round.
+# routed layout. A round of swaps alone writes ECO_NAME.odb, and 5_route.odb and 5_route.sdc for
+# the finishing stage, whose own extraction and report give the timing after the round; a round
+# with wires writes ECO_NAME_placed.odb for flow/scripts/eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
 source $::env(FLOW_SCRIPTS)/clock_util.tcl
@@ -277,71 +278,12 @@ dict for {name net} $dirty {
 }
 puts "ECO: [dict size $dirty] changed nets, $destroyed wires removed"
 
-# ROUTING
+# GLOBAL ROUTING
 # Every net keeps its guides. With guides only on the changed nets (top run 16, record run 9), the
 # router tore up unchanged nets beside its violations and had no guide to lay them again: the
-# top's passes stalled at 188 violations. A pin that the router finds no access to (DRT-1231) on
-# a net that the round did not open has its net's wires removed too, and routing runs again, up
-# to three times.
+# top's passes stalled at 188 violations. Detailed routing runs in a session of its own
+# (flow/scripts/eco_route.tcl).
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set attempt 0
-while {[catch {detailed_route {*}$route_args} message]} {
-  incr attempt
-  if {$attempt > 3 || ![regexp {DRT-1231} $message]} {
-    error "ECO: detailed routing failed: $message"
-  }
-  # The error names no pin; the log that the flow's run target writes does.
-  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  if {![file exists $log_file]} {
-    error "ECO: DRT-1231, and no log at $log_file to name its pin"
-  }
-  set channel [open $log_file]
-  set log_text [read $channel]
-  close $channel
-  set opened 0
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text] {
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr opened
-      }
-    }
-  }
-  if {$opened == 0} {
-    # No such pin could be read: every signal and clock wire is removed, and the nets are laid
-    # again in their guides.
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr opened
-      }
-    }
-    puts "ECO: no pin named in $log_file; every wire removed"
-  }
-  puts "ECO: routing attempt $attempt stopped with DRT-1231; $opened more nets opened"
-}
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets"
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-eco_report after
-eco_write
-# The session ends here: on top run 18 it otherwise failed after writing its results, with a
-# Tcl error on a command name that no line holds.
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_NAME)_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_NAME)_placed.sdc
 exit
