@@ -22,6 +22,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
 source $::env(FLOW_SCRIPTS)/clock_util.tcl
 set_thread_count $::env(NUM_CORES)
+
+# LIBRARIES
+# The database holds the cell libraries of the flow that wrote it: revision A's has no SLVT, whose
+# LEF a revision B round must add before its first swap.
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+    read_lef -library $lef
+  }
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
