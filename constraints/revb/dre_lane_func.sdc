@@ -1,6 +1,6 @@
 # CORE CLOCK
 create_clock -name core_clk -period 1000 [get_ports core_clk]
-set_clock_uncertainty -setup 30.0 [get_clocks core_clk]
+set_clock_uncertainty -setup 31.2 [get_clocks core_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks core_clk]
 
 # MODE
