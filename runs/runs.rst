@@ -5,7 +5,7 @@ One row per run that decided something. Times are in ps at the slow corner;
 overflow, hold and DRC are given once a run reaches the stage that measures
 them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
 :doc:`bench_throughput`, :doc:`top_placement`, :doc:`clock_trees`,
-:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`.
+:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`, :doc:`eco_round1`.
 
 .. list-table::
    :header-rows: 1
@@ -533,3 +533,57 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - 0
      - 0; lvs passes, drc not run
      - VSS 1.44%, VDD 1.66% static drop
+   * - ECO round 1 on lane run 3 with wires (leaves split, hold and slew
+       buffers; ``build/flow/dre_lane``, not kept)
+     - 0bbebed
+     - lane
+     - ECO detailed route, stopped
+     - +5.2 after 314 swaps (before routing)
+     - 0
+     - +5.4 after 30 hold buffers (before routing)
+     - 0
+     - 7,631 left after 64 passes in the session that DRT-1231 had stopped;
+       405 after 3 passes in a fresh session
+     - 2,890 nets opened
+   * - ECO round 1 on lane run 3, swaps alone (``build/flow/dre_lane``)
+     - 0bbebed
+     - lane
+     - ECO, swaps
+     - +5.2 (ECO's own timing)
+     - 0
+     - -9.3 at FF
+     - 0
+     - routing unchanged
+     - 314 cells to LVT, 3 slew drivers to LVT, 1 cell to RVT
+   * - ECO round 1 on top run 18 (``build/flow/dre_top``)
+     - 0bbebed
+     - top
+     - ECO detailed route
+     - +4.9 (flow's final report)
+     - 0
+     - met (flow's final report)
+     - 0
+     - 0 after 5 passes (2,883, 323, 290, 4, 0), 37 min at 6 threads, 14.5 GB
+     - 126 cells to LVT, 2 leaves split, 221 drivers upsized, 5 slew and 1 hold
+       buffers; 1 slew miss (322.3 ps) in the final report
+   * - ECO round 1 on record run 9, swaps alone (``build/flow/dre_record``)
+     - 0bbebed
+     - record
+     - signoff run (``build/signoff/dre_record_r9e``)
+     - -5.7 (4 endpoints)
+     - -11 (4 endpoints)
+     - -25.6 at FF (7 endpoints)
+     - 0
+     - routing unchanged; SIGNOFF OPEN, 23 checks pass
+     - 1,088 cells to LVT, 27 slew drivers to LVT, 47 cells to RVT
+   * - revision B's lane: ECO round of swaps alone on lane run 3 with ECO
+       round 1, at 1.0 GHz (``build/flow/dre_lane``, variant ``revb``)
+     - 0bbebed
+     - lane
+     - ECO, swaps, finished to GDS
+     - +5.1 (flow's final report)
+     - 0
+     - -9.3 at FF (revision A's endpoints)
+     - 0
+     - routing unchanged
+     - 2,033 cells one threshold faster (3.6%); SLVT 540 of 65,869 cells (0.8%)

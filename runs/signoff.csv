@@ -18,8 +18,8 @@ dre_lane,excepted_endpoints,4
 dre_lane,exceptions,4
 dre_lane,hold_slack_ns,-0.009274
 dre_lane,period_ns,1.0395
-dre_lane,power_mw,99.636
-dre_lane,setup_slack_ns,-0.033776
+dre_lane,power_mw,99.6422
+dre_lane,setup_slack_ns,0.005174
 dre_lane,synth_cells,61917
 dre_lane,timed_endpoints,41130
 dre_lane,wire_length_um,773874
@@ -40,10 +40,10 @@ dre_record,core_area_um2,21685.7
 dre_record,die_area_um2,22498.5
 dre_record,excepted_endpoints,4
 dre_record,exceptions,4
-dre_record,hold_slack_ns,-0.032203
+dre_record,hold_slack_ns,-0.025632
 dre_record,period_ns,1.0395
-dre_record,power_mw,82.1233
-dre_record,setup_slack_ns,-0.074924
+dre_record,power_mw,82.15
+dre_record,setup_slack_ns,-0.005718
 dre_record,synth_cells,46611
 dre_record,timed_endpoints,61944
 dre_record,wire_length_um,760304
