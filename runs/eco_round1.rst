@@ -118,7 +118,16 @@ SLVT, and the last slew miss took one SLVT driver: setup +5.1 ps by the
 round's own timing, hold -9.3 ps as in revision A. That is 2,033 cells,
 3.6% of the lane's 56,471, against the 4% that a revision B round may
 touch. The round moved no cell and no wire. (With 30 ps the same round had
-swapped 1,881 cells.)
+swapped 1,881 cells.) SLVT is 540 of the 65,869 placed cells (0.8%).
+
+Its whole sign-off run (``build/signoff/dre_lane_revb``) gave SIGNOFF FAIL
+with 26 checks passing: ``record`` failed only because the run was made
+without ``--record``, so ``runs/signoff.csv`` has no row for it yet. It passes
+setup at 1.0 GHz at every corner, ``drc``, ``mutants``, ``gatesim``, ``frozen`` (no start cell moved or
+removed, the clock tree and the pins unchanged), ``sdc``, ``electrical``,
+``equiv``, ``rtl``, ``lvs``, ``routing``, ``ir`` and ``bench``. Open are hold
+-9.3 ps on revision A's 12 endpoints, and clock-pin slew on 23 pins and
+port skew (52.9 ps against 50.0 at 1.0 GHz), both from revision A's tree.
 
 Results
 -------

@@ -42,9 +42,10 @@ in the round's own session.
   partitions' own runs (levels).
 - Revision B's lane (`make revb`, `build/signoff/dre_lane_revb`): the same swap round on a copy
   of revision A's lane at 1.0 GHz, with SLVT, moving 2,033 cells (3.6%) and no wire. Its
-  signoff run passes setup at 1.0 GHz at every corner, frozen (every cell in its place, the tree
-  and the pins unchanged), electrical, equiv, lvs, routing and bench; open are hold -9.3 ps on
-  revision A's 12 endpoints and the clock items that revision A's lane leaves open. The record
+  whole signoff run passes 26 checks: setup at 1.0 GHz at every corner, frozen (every cell in
+  its place, the tree and the pins unchanged), drc, lvs, equiv, electrical and ir among them.
+  Open are hold -9.3 ps on revision A's 12 endpoints and the clock items that revision A's lane
+  leaves open; `record` failed because the run was made without `--record`. The record
   and the top have no revision B round yet.
 
 The lane's round with wires (split leaves, hold and slew buffers) did not route clean: 405
