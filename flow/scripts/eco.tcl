@@ -217,6 +217,23 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq $signature} {
     continue
   }
+  # A cell of the same outline in the same place opens only the nets that its pins left or joined:
+  # a register moved to a split leaf keeps its data wires. Opening every net of such registers
+  # opened 23,158 nets at the record (213 leaves split).
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [lrange $signature 0 3]} {
+    foreach old_net [lindex [dict get $before $name] end] new_net [lindex $signature end] {
+      if {$old_net eq $new_net} {
+        continue
+      }
+      foreach net_name [list $old_net $new_net] {
+        set net [expr {$net_name eq "-" ? "NULL" : [$block findNet $net_name]}]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set dirty $net_name $net
+        }
+      }
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -251,11 +268,16 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
+# Only new cells, and cells with a new outline or place, change their neighbours' pin access.
 set changed {}
+set reconnected 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [eco_signature $inst]} {
+  set signature [eco_signature $inst]
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 3] ne [lrange $signature 0 3]} {
     lappend changed $inst
+  } elseif {[dict get $before $name] ne $signature} {
+    incr reconnected
   }
 }
 set neighbours 0
@@ -275,7 +297,7 @@ foreach inst $changed {
     }
   }
 }
-puts "ECO: [llength $changed] changed cells, $neighbours cells beside them"
+puts "ECO: [llength $changed] changed cells, $reconnected cells only reconnected, $neighbours cells beside them"
 
 set destroyed 0
 dict for {name net} $dirty {
