@@ -247,9 +247,14 @@ Limits
 - A write to ``EXPECTED_SEQ`` or ``COMMAND`` during a drain, and counter events in
   the cycle of a clearing write, are not exercised.
 - Scan ports are held at 0. Scan shift has its own simulation.
-- Two changes to the RTL that the mutants check draws survive (see
-  `Mutants`_). The specification gives no rule that would tell the walker's
-  one apart from the RTL, and the other is not seen at the ports.
+- Two changes to the RTL that the top's mutants check draws survive, and one
+  that the lane's check draws (see `Mutants`_). The specification gives no
+  rule that would tell the walker's one apart from the RTL, and the other two
+  are not seen at the ports.
+- A bank word read at the edge where it is written shows only where the lane
+  uses the data. The memory model also prints a line, which the bench cannot
+  read, so a read that nothing uses passes. The lane mutant on bank 7 of
+  buffer 1 makes such reads in every run with traffic.
 - Two branches of the aligner are not reached (see `Coverage`_).
 - The replay time is reloaded, lower, after a core reset between cases of one
   run.
@@ -264,8 +269,10 @@ Coverage
 ``signoff run signoff/dre_top.toml --only coverage`` counts the lines and
 branches of the RTL that the twelve runs reach together. The run in
 ``build/verif/coverage`` gave the figures below, against a bar of 90% for
-each. The run before the ``records`` case and the last two ``history`` blocks
-were added (``build/verif/coverage0``) is shown beside it.
+each. The run before the ``records`` case and the two ``history`` blocks of
+sequence pairs were added (``build/verif/coverage0``) is shown beside it. Both
+runs predate the last ``history`` block, and coverage has not been run since it
+was added.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +292,7 @@ first beat does not leave its row, headers with a bad field or an overrun in a
 block's last row, records that run past their block and are cut by the aligner
 in their first or a later beat, and a second short sequence in one write that
 copies from the first sequence's literals. The ``records`` case and the pairs
-at the end of ``history`` now reach them.
+in ``history`` now reach them.
 
 Two branches are still not reached, both in ``rtl/dre_record_align.sv``: the
 active packet (line 187) and the queue head (line 196) waiting for a row that
@@ -366,6 +373,89 @@ reset lasts at least the 16 cycles that :doc:`interface` asks of
 ``core_rst_n``, and the second edge is always in reset. Only a reset of a single
 cycle, which the specification does not allow, would let the stale stage write
 a row and commit a packet after the reset.
+
+Lane mutants
+~~~~~~~~~~~~
+
+``signoff run signoff/dre_lane.toml`` draws its own mutants in the lane and
+runs the same twelve runs on them, with the lane as ``dut.u_lane0``. Its check in
+``build/signoff/dre_lane_r3`` caught 28 of 30 mutants drawn over all modules
+(bar 26) and 20 of 20 in control logic (bar 14), and proved one equivalent,
+which was replaced. Two survived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - before
+     - now
+   * - ``rtl/dre_lane_copy.sv:203``, ``d == 4'(candidate)`` stuck at 1 in the
+       logic of ``repeat_b``, the repeat table of match B
+     - survived
+     - caught by ``+test=history`` (the last ``history`` block fails its CRC)
+   * - ``rtl/dre_lane_buffer.sv:32``, ``copy_here`` of bank 7 of buffer 1 stuck
+       at 1 in ``read_enable``, so that bank reads every cycle
+     - survived
+     - survived, not seen at the ports
+
+The lane's mutants check has not been run again. The column "now" comes from
+each mutant applied by hand to a copy of the RTL and built as in `Building`_,
+and from the check's own build of the two mutants in
+``build/signoff/dre_lane/mutants/bench0`` (``+signoff_mutant=4`` and ``27``),
+run on the new cases. Both builds agree on the results below.
+
+The ``repeat_b`` mutant is the compare with candidate 13 in the table entry
+for match byte 13. With it, byte 13 of a short match B takes the first byte of its
+pattern instead of byte 13 mod d, for every offset d from 2 to 12. Byte 13 lies
+in the write only when match B runs 14 or 15 bytes, which leaves one or two
+bytes for the segments ahead of it. A search of the earlier cases' ops, by the
+model's op rule, found no such op at an offset from 2 to 12.
+The last ``history`` block (sequence number 0x48, so lane 0) now holds 44 of
+them, one at each offset for each of these shapes:
+
+- two literals and a 14-byte match B;
+- one literal in each segment and a 14-byte match B;
+- one literal and a 15-byte match B;
+- one literal and a one-byte match A, then a 14-byte match B, which the engine
+  splits, so match B is written alone in the second half.
+
+A 16-byte literal run fills the write ahead of each pair, so the pair starts a
+write. The generator stops if a pair does not make one 16-byte write by the
+model's op rule, if the block would go to another lane, or if byte 13 of
+match B equals the first byte of its pattern. Each of these stops was seen once
+on a changed copy of the generator. With the mutant, ``+test=history`` fails
+(``BENCH FAIL 4 errors in history, first: case history not done after 26272
+cycles``), because block 0x48 fails its CRC and its packet is never sent. The
+RTL passes it, and the mutant passes the case as it was before.
+
+The buffer mutant is not seen at the ports for any traffic. It reads bank 7 of
+buffer 1 in every cycle in which the drain does not, at the copy engine's row.
+The read address is never changed, so the mutant alters only the bank's read
+data after a read that the RTL would not make, and nothing uses that data:
+
+- The drain takes ``read_data`` only in the cycle after its own read, which
+  enables every bank of the offered buffer in the RTL as well.
+- The copy engine takes a bank byte only for a window byte that is not in the
+  history. When a match's first source byte lies at most 64 + n' bytes behind
+  the write pointer, n' being the bytes of the write ahead, ``far_a`` or
+  ``far_b`` is low and ``near_from`` is at or below the match's first byte, so
+  all its window bytes come from the history. A match further back reads the
+  three banks that hold its 16 source bytes at the edge that starts C1.
+
+The extra reads do hit words at the edge where they are written, which
+:doc:`specification` rules out. The memory model returns such a word inverted,
+and it sits in the read register until the next read replaces it. With the
+mutant in every lane, the twelve runs pass and make 6,573 such reads, 1,831 of
+them in lane 0. In a copy of the RTL with a print for each window byte taken
+from a bank that was not read at the edge before, the twelve runs printed
+nothing after the core reset had acted, against 78,942 bytes taken from bank 7
+of buffer 1 after a read. Three bytes were printed at 2 ns in
+``+test=both_resets``, from its random start state before the reset. The mutant
+costs only the power of the extra reads. The check's proof cuts the bank out,
+so the read enable becomes an output and the proof finds a difference in the
+first cycle (``build/signoff/dre_lane_r3/mutants/proofs/proof4.log``). The
+check did not set the mutant aside as a read that no output uses, so it stays a
+survivor without a test.
 
 Misses
 ------

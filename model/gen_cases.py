@@ -363,6 +363,53 @@ def history():
         sequences = [sequence for sequence in sequences if sequence[0] or sequence[1]]
         blocks.append(directed_block(seq, start_stamp, sequences))
         seq += 1
+
+    # Second sequences of a write whose match runs 14 or 15 bytes at an offset
+    # of 2 to 12, so the repeat of match B reaches its 14th byte. A 16-byte
+    # literal run fills the write ahead of each pair, so the pair starts a write.
+    # The block must go to lane 0, because the lane's sign-off configuration
+    # checks that instance.
+    shapes = [
+        (2, 0, 0, 14),
+        (1, 0, 1, 14),
+        (1, 0, 0, 15),
+        (1, 1, 0, 14),
+    ]
+    start_stamp = stamp
+    body = [(bytes(rng.randrange(256) for _ in range(40)), 0, 0)]
+    written = 40
+    starts = []
+    for literal_a, match_a, literal_b, match_b in shapes:
+        for offset_b in range(2, 13):
+            fresh = bytes(rng.sample(range(256), 16 + literal_a + literal_b))
+            body.append((fresh[:16], 0, 0))
+            written += 16
+            starts.append(written)
+
+            # The 14th byte of match B must differ from the first byte of its pattern.
+            for offset_a in (range(written, 0, -1) if match_a else [0]):
+                trial = body + [(fresh[16:16 + literal_a], match_a, offset_a),
+                                (fresh[16 + literal_a:], match_b, offset_b)]
+                data = dre_encoder.expand(trial)
+                if data[13 - match_b] != data[-match_b - offset_b]:
+                    break
+            else:
+                raise ValueError("no pair for offset %d" % offset_b)
+            body = trial
+            written += literal_a + match_a + literal_b + match_b
+
+    delta = traffic.wire_time(written) + 5
+    stamp += delta
+    header = written.to_bytes(2, "little") + bytes([next(flows), 0]) + delta.to_bytes(4, "little")
+    padding = bytes(dre_model.pad8(written) - written)
+    sequences = [(header + body[0][0], 0, 0)] + body[1:] + ([(padding, 0, 0)] if padding else [])
+    ops = dre_model.schedule_ops([len(literals) + length for literals, length, _ in sequences])
+    for position in starts:
+        if [dre_model.RECORD_HEADER_BYTES + position, 16] not in ops:
+            raise ValueError("the pair at %d does not fill one write" % position)
+    if seq % 4 != 0:
+        raise ValueError("block %d does not go to lane 0" % seq)
+    blocks.append(directed_block(seq, start_stamp, sequences))
     return blocks, 0x40
 
 
