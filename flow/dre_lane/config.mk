@@ -40,14 +40,13 @@ export CLOCK_LEAF_DIAMETER = 50
 export CLOCK_LEAF_FEED_STEP = 50
 
 # ECO ROUND
-# Threshold swaps alone. The round with wires (split leaves, 30 hold and 35 slew buffers, 2,890
-# nets opened) left 405 routing violations that the router's passes no longer changed
-# (runs/eco_round1.rst). Hold swaps may take a cell down to 20 ps of setup slack.
-export ECO_ROUTE = 0
+# With wires: split leaves, hold and slew buffers, each routed in a session of its own
+# (flow/scripts/eco_route.tcl). The 405 routing violations of the first try came from a database
+# that still held the wires of a routing run stopped in the round's own session
+# (runs/eco_round2.rst). Hold swaps may take a cell down to 20 ps of setup slack.
 export ECO_HOLD_GUARD = 20
-# For a round with wires: drain_valid's register was clocked 52.9 ps after the mean of the port
-# registers, against 52.0 (lane run 3, port skew at SS), and is then clocked from its leaf
-# buffer's input net.
+# drain_valid's register was clocked 52.9 ps after the mean of the port registers, against 52.0
+# (lane run 3, port skew at SS), and is clocked from its leaf buffer's input net.
 export ECO_EARLY_REGISTERS = drain_valid$$_SDFF_PP0_
 
 # ROUTING
