@@ -254,7 +254,8 @@ Limits
 - A bank word read at the edge where it is written shows only where the lane
   uses the data. The memory model also prints a line, which the bench cannot
   read, so a read that nothing uses passes. The lane mutant on bank 7 of
-  buffer 1 makes such reads in every run with traffic.
+  buffer 1 makes such reads in every run with traffic. A bound monitor caught
+  it but breaks the ``design`` check's rule (see `Lane mutants`_).
 - Two branches of the aligner are not reached (see `Coverage`_).
 - The replay time is reloaded, lower, after a core reset between cases of one
   run.
@@ -456,6 +457,15 @@ so the read enable becomes an output and the proof finds a difference in the
 first cycle (``build/signoff/dre_lane_r3/mutants/proofs/proof4.log``). The
 check did not set the mutant aside as a read that no output uses, so it stays a
 survivor without a test.
+
+A monitor bound to every ``fakeregfile_64x64`` and ``fakeregfile_128x64``
+instance, failing the run on any such read after the core reset, was tried. It
+failed the mutant in 8 of the 12 runs (first failure in ``+test=workload``, bank
+7 of buffer 1 in lane 2, word 0, at 460.2 ns), and the RTL passed all 12 runs
+at the lane and at the top with no such read. It was not kept, because the
+sign-off ``design`` check allows no bench to reach inside the design and counts
+a ``bind`` as such a reach (``bench/inside``). A check of this rule would have
+to sit in the memory model or in the RAM wrapper instead.
 
 Misses
 ------
