@@ -55,24 +55,26 @@ route-%:
 # since each pin without access stops one.
 # A level in ECO_SECOND_ROUND takes a second round from the first one's routed database, whose
 # own extraction shows what the first round's new wires did: on top run 18 the net from a flop to
-# an inverter that the first round had upsized read 322.3 ps once routed, over the 320 ps limit.
-ECO_SECOND_ROUND = dre_top
+# an inverter that the first round had upsized read 322.3 ps once routed, over the 320 ps limit,
+# and the lane's first round with wires left setup at -21.8 ps behind a rerouted bank read net.
+# The early registers moved in the first round stay where they are.
+ECO_SECOND_ROUND = dre_lane dre_top
 define eco_round
 	if ! [ $(call RESULTS,$(1))/$(4).odb -nt $(call RESULTS,$(1))/$(2) ]; then \
-		$(call ORFS,$(1)) ECO_INPUT=$(2) ECO_INPUT_SDC=$(3) ECO_NAME=$(4) \
+		$(call ORFS,$(1)) ECO_INPUT=$(2) ECO_INPUT_SDC=$(3) ECO_NAME=$(4) $(5) \
 			RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=$(4)_extract run && \
-		$(call ORFS,$(1)) ECO_INPUT=$(2) ECO_INPUT_SDC=$(3) ECO_NAME=$(4) \
+		$(call ORFS,$(1)) ECO_INPUT=$(2) ECO_INPUT_SDC=$(3) ECO_NAME=$(4) $(5) \
 			RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(4) run && \
 		for attempt in 1 2 3; do \
 			[ $(call RESULTS,$(1))/$(4).odb -nt $(call RESULTS,$(1))/$(2) ] || \
-				$(call ORFS,$(1)) ECO_INPUT=$(2) ECO_INPUT_SDC=$(3) ECO_NAME=$(4) \
+				$(call ORFS,$(1)) ECO_INPUT=$(2) ECO_INPUT_SDC=$(3) ECO_NAME=$(4) $(5) \
 				RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=$(4)_route run || true; \
 		done; \
 		[ $(call RESULTS,$(1))/$(4).odb -nt $(call RESULTS,$(1))/$(2) ]; fi
 endef
 eco-%: route-%
 	$(call eco_round,$*,5_3_fillcell.odb,5_1_grt.sdc,5_4_eco)
-	$(if $(filter $*,$(ECO_SECOND_ROUND)),$(call eco_round,$*,5_4_eco.odb,5_4_eco.sdc,5_5_eco2))
+	$(if $(filter $*,$(ECO_SECOND_ROUND)),$(call eco_round,$*,5_4_eco.odb,5_4_eco.sdc,5_5_eco2,ECO_EARLY_REGISTERS=))
 
 final-%: eco-%
 	$(call ORFS,$*) finish
