@@ -23,6 +23,30 @@ dre_lane,setup_slack_ns,0.005174
 dre_lane,synth_cells,61917
 dre_lane,timed_endpoints,41130
 dre_lane,wire_length_um,773874
+dre_lane_revb,bench_cycles,18499
+dre_lane_revb,bench_decoded_bytes_per_kcycle,58189
+dre_lane_revb,bench_idle_end_ns,18449
+dre_lane_revb,bench_idle_start_ns,14449
+dre_lane_revb,bench_inorder_decoded_bytes_per_kcycle,21046
+dre_lane_revb,bench_lane0_decoded_bytes_per_kcycle,14697
+dre_lane_revb,bench_lane1_decoded_bytes_per_kcycle,14551
+dre_lane_revb,bench_lane2_decoded_bytes_per_kcycle,14579
+dre_lane_revb,bench_lane3_decoded_bytes_per_kcycle,14360
+dre_lane_revb,bench_load_cycles,13163
+dre_lane_revb,bench_load_end_ns,13392.5
+dre_lane_revb,bench_load_start_ns,229.5
+dre_lane_revb,cell_area_um2,8799.58
+dre_lane_revb,core_area_um2,24326.4
+dre_lane_revb,die_area_um2,25030
+dre_lane_revb,excepted_endpoints,4
+dre_lane_revb,exceptions,4
+dre_lane_revb,hold_slack_ns,0.005539
+dre_lane_revb,period_ns,1
+dre_lane_revb,power_mw,102.485
+dre_lane_revb,setup_slack_ns,0.005062
+dre_lane_revb,synth_cells,61917
+dre_lane_revb,timed_endpoints,41130
+dre_lane_revb,wire_length_um,771468
 dre_record,bench_cycles,18462
 dre_record,bench_decoded_bytes_per_kcycle,58189
 dre_record,bench_idle_end_ns,19148.5
