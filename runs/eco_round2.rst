@@ -173,6 +173,33 @@ the repair later in the lane's round found no setup miss. The cause was not
 found. The round uses the figure for nothing, and the sign-off runs time the
 result afresh.
 
+The top after the second round
+------------------------------
+
+The top's whole sign-off run (``build/signoff/dre_top_r18w``) gave SIGNOFF
+FAIL with 27 checks passing: ``drc`` (327 of the die's 1,632 windows),
+``lvs``, ``equiv``, ``gatesim``, ``bench``, ``coverage``, ``mutants``,
+``slack`` (setup +8.1 ps with the lane's new views, hold +13.8 ps), ``electrical``, ``clocks``,
+``routing`` and ``ir`` among them.
+
+- ``macros`` failed: the lane's abstract written after its two rounds covers
+  up to y 120.899 um on every obstruction layer (LVTN to M6), against 120.857
+  um in the abstract that the top was built on. A search of the top's wires on
+  M1 to M6 (``openroad -python``) found none in that strip of any lane. A
+  rebuild of the top reads the final abstract, since the top's synthesis waits
+  for the partitions' abstracts; the mismatch is listed.
+- ``record`` failed, because the run's figures had moved from those recorded
+  for top run 17. Runs of ``power`` and ``ir`` alone and of ``slack`` alone,
+  with ``--record``, renewed them.
+- ``levels`` stayed open on the record. It was judged before the lane's own
+  run had finished; a run of ``levels`` alone afterwards
+  (``build/signoff/dre_top_levels``) finds the lane passing.
+- The whole run's ``power`` counted no power for the lanes (93.6 mW), since
+  no recorded run of the lane matched its new layout; top run 18's earlier
+  runs read 0.44% and 0.54% of drop for the same reason. After the lane's
+  power was recorded, the top reads 492.25 mW and a static drop of 1.44% on
+  VSS and 1.66% on VDD against 2.5% (``build/signoff/dre_top_r18w_power``).
+
 Own checks
 ----------
 

@@ -5,7 +5,7 @@ One row per run that decided something. Times are in ps at the slow corner;
 overflow, hold and DRC are given once a run reaches the stage that measures
 them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
 :doc:`bench_throughput`, :doc:`top_placement`, :doc:`clock_trees`,
-:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`, :doc:`eco_round1`.
+:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`, :doc:`eco_round1`, :doc:`eco_round2`.
 
 .. list-table::
    :header-rows: 1
@@ -587,3 +587,59 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - 0
      - routing unchanged
      - 2,033 cells one threshold faster (3.6%); SLVT 540 of 65,869 cells (0.8%)
+   * - ECO round 1 with wires on lane run 3, from a clean database
+       (``build/lane_eco_dbg``, copied into ``build/flow/dre_lane``)
+     - 0bbebed
+     - lane
+     - signoff run, slack and electrical (``build/signoff/dre_lane_r3w``, stopped)
+     - -21.8 (6 endpoints)
+     - -83
+     - -3.8 at FF (13 endpoints)
+     - 0
+     - 0 after 7 passes (22,297, 1,984, 1,371, 26, 1, 1, 0), 1 h 21 min at 8
+       threads, 26.8 GB
+     - 314 cells to LVT, 7 leaves split, 35 slew and 30 hold buffers; 2 slew
+       misses (380.2 ps)
+   * - ECO round 2 on the lane (``build/flow/dre_lane``, ``5_5_eco2``)
+     - 0bbebed
+     - lane
+     - signoff run (``build/signoff/dre_lane_r3w3``)
+     - +5.5
+     - 0
+     - +5.5 at FF
+     - 0
+     - 0 after 5 passes (3,452, 540, 498, 8, 0), 40 min at 8 threads, 27.1 GB
+     - 41 cells to LVT, 2 to RVT, 9 slew buffers, 2 drivers upsized, 64 hold
+       buffers; SIGNOFF PASS, 28 checks pass
+   * - ECO round 2 on top run 18 (``build/flow/dre_top``, ``5_5_eco2``)
+     - 0bbebed
+     - top
+     - signoff run (``build/signoff/dre_top_r18w``)
+     - +8.1
+     - 0
+     - +13.8 at FF
+     - 0
+     - 0 after 4 passes (385, 119, 106, 0), 31 min at 7 threads, 13.4 GB
+     - 5 slew buffers, 2 drivers upsized, 3 cells to LVT; SIGNOFF FAIL, 27 checks pass (drc among them), failed macros and record, levels open
+   * - ECO round 1 with wires on record run 9, trial (``build/rec_eco_w``)
+     - 0bbebed
+     - record
+     - ECO global route, stopped
+     - +6.2 after the swaps (ECO's own timing)
+     - 0
+     - -17.5 after 655 hold buffers (ECO's own timing)
+     - not finished
+     - not run
+     - 213 leaves split, 57 slew buffers; 9,692 nets opened; incremental
+       global routing had not ended after 60 min
+   * - revision B's lane on the lane of ECO round 2, at 1.0 GHz
+       (``build/flow/dre_lane``, variant ``revb``)
+     - 0bbebed
+     - lane
+     - signoff run (``build/signoff/dre_lane_revb_g``)
+     - +5.1 at 1.0 GHz
+     - 0
+     - +5.5 at FF
+     - 0
+     - routing unchanged
+     - 1,714 cells one threshold faster; SIGNOFF FAIL on clocks alone (port skew 51.17 ps against 50.0); SLVT 450 of 66,019 cells (0.7%)

@@ -18,7 +18,7 @@ dre_lane,excepted_endpoints,4
 dre_lane,exceptions,4
 dre_lane,hold_slack_ns,-0.009274
 dre_lane,period_ns,1.0395
-dre_lane,power_mw,99.6422
+dre_lane,power_mw,99.6565
 dre_lane,setup_slack_ns,0.005174
 dre_lane,synth_cells,61917
 dre_lane,timed_endpoints,41130
@@ -88,11 +88,11 @@ dre_top,core_area_um2,155987
 dre_top,die_area_um2,160622
 dre_top,excepted_endpoints,348
 dre_top,exceptions,17
-dre_top,hold_slack_ns,0.016342
+dre_top,hold_slack_ns,0.013831
 dre_top,max_delays_ns,17.079
 dre_top,period_ns,1.0395
-dre_top,power_mw,491.612
-dre_top,setup_slack_ns,-0.033044
+dre_top,power_mw,492.253
+dre_top,setup_slack_ns,0.008143
 dre_top,synth_cells,15926
 dre_top,timed_endpoints,23708
 dre_top,wire_length_um,760213

@@ -9,49 +9,47 @@ ASAP7 as a hierarchy: one lane partition placed four times, a record partition
 and a top, with 76 SRAM macros, for 962 MHz (revision A) and then 1.0 GHz by
 timing ECOs (revision B).
 
-![routed lane](runs/lane_run3_routed.png)
+![routed lane](runs/lane_eco2_routed.png)
 
-The routed lane (`dre_lane`, lane run 3 in `build/flow/dre_lane`, flow of commit 53aa289):
-sixteen banks (orange) in two groups at the north corners and the lane's cells (blue), placed
-once and used four times at the top.
+The routed lane after its two ECO rounds (`dre_lane`, lane run 3 in `build/flow/dre_lane`,
+flow of commit a1b3735): sixteen banks (orange) in two groups at the north corners and the
+lane's cells (blue), placed once and used four times at the top.
 
-**Status: not signed off.** The RTL, the testbench, the reference model and the constraints
-are complete at full size, and the RTL and the outline are frozen at commit 0bbebed
-(`doc/specification.rst`, "RTL freeze"). Every level is routed to GDS, has had its first ECO
-round after detailed routing (`runs/eco_round1.rst`) and is judged by a `signoff run` (whole at
-the lane and the record; at the top without `drc`, `bench`, `coverage` and `mutants`). None
-passes yet. The lane's and revision B's figures come from the flow of commit 5338afd,
-the record's and the top's from the ECO script of commit 4f37ecd, which routed the top's round
-in the round's own session.
+**Status: the lane is signed off at 962 MHz; the record, the top and revision B are not.**
+The RTL, the testbench, the reference model and the constraints are complete at full size,
+and the RTL and the outline are frozen at commit 0bbebed (`doc/specification.rst`, "RTL
+freeze"). Every level is routed to GDS and repaired by ECO rounds after detailed routing
+(`runs/eco_round1.rst`, `runs/eco_round2.rst`). The figures below come from the flow of
+commit a1b3735 for the lane, revision B and the top, and from that of commit 4f37ecd for the
+record.
 
-- The lane, lane run 3 with ECO round 1 (threshold swaps alone; `build/signoff/dre_lane_r3e`):
-  314 cells moved from RVT to LVT close setup (+5.2 ps, from -33.8). SIGNOFF OPEN: 24 checks
-  pass, drc, lvs, equiv and ir (VSS 0.42%, VDD 0.41% against 0.5%) among them. Open are hold
-  -9.3 ps (12 endpoints), one slew miss (320.6 ps against 320), clock-pin slew on 23 pins
-  (200.8 ps, one leaf between the west banks) and port skew (52.9 ps against 52.0 at
-  `drain_valid`'s register).
+- The lane, lane run 3 with ECO rounds 1 and 2 (`build/signoff/dre_lane_r3w3`): **SIGNOFF
+  PASS**, 28 checks. The first round with wires split the lane's 7 slow leaves, clocked
+  `drain_valid` one stage earlier and added slew and hold buffers; the second round, from the
+  first one's routed database, mended what the new wires had cost. Setup +5.5 ps, hold
+  +5.5 ps, worst slew 302.7 ps, clock-pin slew and port skew (51.17 ps against 51.975) pass,
+  ir 0.414% against 0.5%, and drc, lvs, equiv and mutants pass.
+- Revision B's lane at 1.0 GHz (`make revb`, `build/signoff/dre_lane_revb_g`): 1,714 cells
+  swapped to a faster threshold (about 3.0%), SLVT 0.7% of cells, no cell or wire moved.
+  SIGNOFF FAIL on `clocks` alone, 27 checks pass (setup and hold at 1.0 GHz, frozen, drc,
+  lvs, equiv among them): port skew 51.17 ps against 50.0 at three FIFO registers of revision
+  A's tree. The record and the top have no revision B round yet.
 - The record partition, record run 9 with ECO round 1 (threshold swaps alone;
   `build/signoff/dre_record_r9e`): SIGNOFF OPEN, 23 checks pass. Setup is -5.7 ps on 4
-  endpoints (-74.9 ps and 294 before), and hold -25.6 ps (7 endpoints), 122 slew misses (163
-  before), port skew (103 ps), clock-pin slew (212 ps) and IR drop (0.84%) stay open.
-- The top, top run 18 with ECO round 1 (swaps, 2 leaves split, 221 drivers upsized, 5 slew and 1
-  hold buffers, routed clean in 5 passes; `build/signoff/dre_top_r18e`, without `drc`, `bench`,
-  `coverage` and `mutants`, so no sign-off): setup, hold, clock-pin slew and port skew pass
-  (setup -28.7 ps, 8 slew misses and 13 slow clock pins before), as do lvs, equiv and ir. Open
-  are one slew miss (322.3 ps at the input of an inverter that the round upsized) and the
-  partitions' own runs (levels).
-- Revision B's lane (`make revb`, `build/signoff/dre_lane_revb`): the same swap round on a copy
-  of revision A's lane at 1.0 GHz, with SLVT, moving 2,033 cells (3.6%) and no wire. Its
-  whole signoff run passes 26 checks: setup at 1.0 GHz at every corner, frozen (every cell in
-  its place, the tree and the pins unchanged), drc, lvs, equiv, electrical and ir among them.
-  Open are hold -9.3 ps on revision A's 12 endpoints and the clock items that revision A's lane
-  leaves open; `record` failed because the run was made without `--record`. The record
-  and the top have no revision B round yet.
+  endpoints, and hold -25.6 ps (7 endpoints), 122 slew misses, port skew (103 ps), clock-pin
+  slew (212 ps) and IR drop (0.84%) stay open. Its round with wires (213 leaves split, 655 hold
+  buffers) did not get through global routing.
+- The top, top run 18 with ECO rounds 1 and 2 (`build/signoff/dre_top_r18w`): SIGNOFF FAIL with 27 checks passing, drc, lvs, equiv, gatesim, bench, coverage, mutants, slack
+  (setup +8.1 ps, hold +13.8 ps), electrical, clocks and ir among them. The second ECO round
+  cleared the top's last slew pin (322.3 ps before). Failed are `macros`, since the top was
+  built on the lane's abstract before the lane's rounds added 42 nm of obstruction at its north
+  edge (no top wire lies there; now a pending row), and `record`, whose figures were then renewed
+  by runs with `--only power,ir` and `--only slack` and `--record`. `levels` stays open on the
+  record; a run of `levels` alone after the lane's run finds the lane passing. With each lane
+  counted at its own run's 99.66 mW, the static drop is 1.44% on VSS and 1.66% on VDD against
+  2.5% (`build/signoff/dre_top_r18w_power`).
 
-The lane's round with wires (split leaves, hold and slew buffers) did not route clean: 405
-violations stayed through three passes, so the lane takes swaps alone for now
-(`runs/eco_round1.rst`). Figures come from the RTL of commit 0bbebed unless a row names another
-run.
+Figures come from the RTL of commit 0bbebed unless a row names another run.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -61,29 +59,28 @@ run.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (`build/verif/mutants`); two survivors listed in `doc/testbench.rst` | met |
 | coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,712 of 1,712), branches 99.72% (718 of 720) (`build/verif/coverage`); each partition above 90% at its own level | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
-| lane, routed, signoff | SIGNOFF PASS | lane run 3 with ECO round 1 (swaps alone): SIGNOFF OPEN, 24 checks pass (drc, lvs, equiv, ir among them); setup +5.2 ps (from -33.8), open are hold -9.3 ps, 1 slew miss (320.6 ps), clock-pin slew 200.8 ps on 23 pins, port skew 52.9 ps at one register (`build/signoff/dre_lane_r3e`, `runs/eco_round1.rst`) | open |
+| lane, routed, signoff | SIGNOFF PASS | lane run 3 with ECO rounds 1 and 2: SIGNOFF PASS, 28 checks (setup +5.5 ps, hold +5.5 ps, drc, lvs, equiv, ir 0.414% among them) (`build/signoff/dre_lane_r3w3`, `runs/eco_round2.rst`) | met |
 | record, routed, signoff | SIGNOFF PASS | record run 9 with ECO round 1 (swaps alone): SIGNOFF OPEN, 23 checks pass (equiv, rtl, lvs, gatesim and power among them); open are setup -5.7 ps (from -74.9) and hold -25.6 ps, 122 slew misses, port skew 103 ps and clock-pin slew 212 ps, IR 0.84% against 0.5% (`build/signoff/dre_record_r9e`, `runs/eco_round1.rst`) | open |
-| top, routed | SIGNOFF PASS | top run 18 with ECO round 1: routed clean; signoff run without drc, bench, coverage and mutants, 20 checks pass (setup +4.9 ps, hold, clock-pin slew, port skew, lvs, equiv, ir among them); open are 1 slew miss (322.3 ps) and the partitions' runs; slack and clocks failed only on their pending rows, now removed (`build/signoff/dre_top_r18e`, `runs/eco_round1.rst`); top run 17's whole run passed drc | open |
-| 1.0 GHz (revision B) | signed off | lane only (`make revb`, `build/signoff/dre_lane_revb`): 2,033 cells swapped (3.6%), no wire changed; setup met at 1.0 GHz and frozen passes; open are hold -9.3 ps and revision A's clock items; the record and the top not started | open |
+| top, routed | SIGNOFF PASS | top run 18 with ECO rounds 1 and 2: whole run SIGNOFF FAIL, 27 checks pass (drc, lvs, equiv, slack, electrical, clocks, ir among them); failed `macros` (the lane's abstract changed after the top was built) and `record` (figures renewed since); `levels` open on the record (`build/signoff/dre_top_r18w`, `runs/eco_round2.rst`) | open |
+| 1.0 GHz (revision B) | signed off | lane only (`make revb`, `build/signoff/dre_lane_revb_g`): 1,714 cells swapped, no wire changed; setup and hold met at 1.0 GHz, frozen passes; SIGNOFF FAIL on port skew alone (51.17 ps against 50.0, revision A's tree); the record and the top not started | open |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
 | SRAM macros | 76 | 76 in the RTL, all placed (16 per lane, 12 in the record) | met |
 | utilization | 50% lanes, 54% record | 49.9% lane, 55.6% record at placement (`runs/own_checks.rst`) | met |
-| SLVT share | at most 32% | 0% in revision A; revision B's lane 0.8% (540 of 65,869 placed cells, variant `revb`) | met so far |
-| flops behind clock gates | at least 90% | 100% in the lane, every flop behind the root gate (`runs/own_checks.rst`) | met so far |
-| clock skew and insertion | 100 ps, 595 ps | flat over every level (`make check-clock-tree` on lane run 3, record run 9 and top run 18): insertion 978.4 ps and skew 238.7 ps at SS, 624.7 and 181.9 ps at FF (top run 17's levels: 923.5 and 166.2 ps at SS); the latest flops sit on lane 2's leaf between its west banks; the partitions balanced to one another at the top at about 871 ps | open |
-| static IR drop | 3% in all, 0.5% a partition | lane 0.42% VSS, 0.41% VDD (`build/signoff/dre_lane_r3e`, within its share); record 0.84% (`build/signoff/dre_record_r9e`); the top with its M9 straps as sources: VSS 0.44% and VDD 0.54% against 2.5% after the ECO round (`build/signoff/dre_top_r18e`; top run 18 read 1.44% and 1.66%, and the cause of the difference was not examined); estimates, since the banks have a typical view only | open, the record's share |
-| idle power | at most 15% of load | whole design not run on routed netlists; 0.3% in each routed lane (`runs/own_checks.rst`) | open |
+| SLVT share | at most 32% | 0% in revision A; revision B's lane 0.7% (450 of 66,019 placed cells, variant `revb`) | met so far |
+| flops behind clock gates | at least 90% | 98.5% over all levels, 100% in the lane and in the record (`make check-area` on the routed levels, `runs/eco_round2.rst`) | met |
+| clock skew and insertion | 100 ps, 595 ps | flat over every level (`make check-clock-tree` on lane run 3 with ECO rounds 1 and 2, record run 9 with round 1, top run 18 with rounds 1 and 2): insertion 928.1 ps and skew 188.3 ps at SS, 624.6 and 181.5 ps at FF; the latest flops are the record's `u_input.row_data` registers; the partitions balanced to one another at the top at about 871 ps (`runs/eco_round2.rst`) | open |
+| static IR drop | 3% in all, 0.5% a partition | lane 0.414% on VSS and VDD (`build/signoff/dre_lane_r3w3`, within its share); record 0.84% (`build/signoff/dre_record_r9e`); the top with its M9 straps as sources: VSS 1.44%, VDD 1.66% against 2.5% (`build/signoff/dre_top_r18w_power`); estimates, since the banks have a typical view only | open, the record's share |
+| idle power | at most 15% of load | 2.56% of the load's standard-cell power on the routed levels (`make check-idle-power`, same databases, typical corner, banks left out, `runs/eco_round2.rst`) | met |
 | outline | near 1.6:1 | 509.328 x 315.36 um, 1.615:1 | met |
 
-What is open, and why, stands in `signoff/pending` and in the run records
-under `runs/` (table in `runs/runs.rst`). Sign-off has run whole, with `--record` into
-`runs/signoff.csv`, on the lane (`build/signoff/dre_lane_r3e`) and the record
-(`build/signoff/dre_record_r9e`) after ECO round 1, and on the top for top run 17
-(`build/signoff/dre_top_r17`); the top's run after the round (`build/signoff/dre_top_r18e`) left
-out `drc`, `bench`, `coverage` and `mutants` and recorded nothing. The project's own checks
-(`make check-scripts`) ran on lane run 1's routed database and on the placed levels
-(`runs/own_checks.rst`); `check-clock-tree` ran on lane run 3, record run 9 and top run 18 before
-the ECO round, and none ran after it.
+What is open, and why, stands in `signoff/pending` and in the run records under `runs/`
+(table in `runs/runs.rst`). Whole sign-off runs after the ECO rounds: the lane
+(`build/signoff/dre_lane_r3w3`, PASS, within the recorded figures), revision B's lane
+(`build/signoff/dre_lane_revb_g`, with `--record`), the record (`build/signoff/dre_record_r9e`,
+with `--record`) and the top (`build/signoff/dre_top_r18w`, its power, ir and slack figures
+renewed with `--record` by runs of those checks alone). The project's own checks
+(`make check-scripts`) ran on the routed levels (`runs/eco_round2.rst`): four-state, scan shift,
+area and idle power pass; the flat clock tree and flat timing fail and are listed.
 
 ## Use
 
