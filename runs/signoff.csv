@@ -16,10 +16,10 @@ dre_lane,core_area_um2,24326.4
 dre_lane,die_area_um2,25030
 dre_lane,excepted_endpoints,4
 dre_lane,exceptions,4
-dre_lane,hold_slack_ns,-0.009274
+dre_lane,hold_slack_ns,0.005539
 dre_lane,period_ns,1.0395
 dre_lane,power_mw,99.6565
-dre_lane,setup_slack_ns,0.005174
+dre_lane,setup_slack_ns,0.005523
 dre_lane,synth_cells,61917
 dre_lane,timed_endpoints,41130
 dre_lane,wire_length_um,773874
