@@ -93,6 +93,26 @@ eco_report before
 
 # THRESHOLD SWAPS
 source $::env(FLOW_SCRIPTS)/eco_util.tcl
+
+# Clock buffers named in ECO_FAST_CLOCK_BUFFERS move one threshold faster, which clocks their
+# registers earlier with every wire kept: a leaf whose port registers come later than the
+# revision's port budget allows.
+if {[env_var_exists_and_non_empty ECO_FAST_CLOCK_BUFFERS]} {
+  foreach name $::env(ECO_FAST_CLOCK_BUFFERS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "ECO: no clock buffer $name"
+    }
+    set master [[$inst getMaster] getName]
+    set cell [eco_util::twin $master 1]
+    if {$cell eq ""} {
+      error "ECO: clock buffer $name ($master) has no faster twin loaded"
+    }
+    replace_cell [get_cells $name] $cell
+    puts "ECO: clock buffer $name from $master to [get_name $cell]"
+  }
+}
+
 if {!$::env(ECO_ROUTE)} {
   eco_util::slew_upsizes $::env(ECO_MAX_SLEW) $::env(ECO_SLEW_MARGIN) 2 1
 }
