@@ -11,7 +11,8 @@ gds = "build/flow/dre_lane/results/asap7/dre_lane/revb/6_final.gds"
 [frozen]
 start = "build/flow/dre_lane/results/asap7/dre_lane/revb/5_3_fillcell.odb"
 keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "revision B may resize, swap, buffer or move cells, but the swaps alone close it, so the round also keeps every place and the clock tree"
+except = ["clkbuf_leaf_3__057901__feed_1_0", "clkbuf_leaf_3__057901__split_1"]
+reason = "revision B may resize, swap, buffer or move cells, but the swaps alone close it, so the round also keeps every place and the clock tree; the two clock buffers of the latest port leaf move one threshold faster in place, on the same nets, for the 50 ps port skew at 1.0 GHz (runs/revb.rst)"
 
 [[mode]]
 name = "func"
