@@ -31,6 +31,22 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.64
 
+# CLOCK TREE
+# Each of the twelve row gates of the input buffer (u_input.row_data) clocked 597 registers over
+# the strip's height, and the tree builder gave each gate one subtree whose leaf buffers hung on
+# one upper net: in record run 9 at SS, 57 to 201 ps from that net to the leaves' outputs, and the
+# gate's registers 444 to 604 ps from the clock port. The port registers spread 103 ps from their
+# mean, and the late rows missed hold from the drain inputs. Gates whose registers spread over
+# 60 um, or number over 150, get a copy for each such group (clock_util::clone_gates).
+export CLOCK_GATE_SPAN = 60
+export CLOCK_GATE_SINKS = 150
+# Leaves as in the lane: moved or copied to their registers beyond 50 um, and fed through
+# repeaters every 50 um (record run 10 split at 70 um without feeds, and left 417 clock pins over
+# 60 ps at TT).
+export CLOCK_LEAF_REACH = 50
+export CLOCK_LEAF_DIAMETER = 50
+export CLOCK_LEAF_FEED_STEP = 50
+
 # ROUTING
 export MAX_ROUTING_LAYER = M6
 # The release banks' rows cross the strip's height on M3 and M5, which overflowed about 8,800

@@ -485,6 +485,117 @@ namespace eval clock_util {
     puts "clock_util: removed $removed buffers from $port_name"
   }
 
+  # GATE CLONES
+  # A synthesized clock gate whose registers spread wider than span_um, or number more than
+  # max_sinks, is copied. Its registers are cut into groups by halving the longer side of their box
+  # at the median until each group fits both bounds; the first group stays on the gate, and each
+  # further group gets a copy of the gate with the same clock, enable and test enable, at the
+  # middle of its group. The tree builder then builds each group's subtree where its registers
+  # lie, and balances the copies as sinks of the tree above. The root gates of the clock gate
+  # wrapper (u_icg) and gates that drive anything but registers are left alone. Returns the
+  # number of copies.
+  proc sink_groups {sinks span max_sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $max_sinks && $width <= $span && $height <= $span} {
+      return [list $sinks]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $span $max_sinks] \
+      [sink_groups [lrange $sorted $half end] $span $max_sinks]]
+  }
+
+  proc clone_gates {span_um max_sinks} {
+    set dbu [[block] getDbUnitsPerMicron]
+    set span [expr {round($span_um * $dbu)}]
+    set gates {}
+    foreach inst [[block] getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]] && ![string match *u_icg [$inst getName]]} {
+        lappend gates $inst
+      }
+    }
+    set copies 0
+    set cloned 0
+    foreach gate $gates {
+      set output [$gate findITerm GCLK]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set sinks {}
+      set registers_only 1
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $output || ![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {![string match DFF* $master_name] && ![string match SDF* $master_name]} {
+          set registers_only 0
+          break
+        }
+        set box [$inst getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      if {!$registers_only || [llength $sinks] == 0} {
+        continue
+      }
+      set groups [sink_groups $sinks $span $max_sinks]
+      if {[llength $groups] < 2} {
+        continue
+      }
+      incr cloned
+      set index 0
+      foreach group $groups {
+        set x 0
+        set y 0
+        foreach sink $group {
+          set x [expr {$x + [lindex $sink 1]}]
+          set y [expr {$y + [lindex $sink 2]}]
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        if {$index == 0} {
+          $gate setLocation $x $y
+          $gate setPlacementStatus PLACED
+        } else {
+          set name "[$gate getName]_clone_$index"
+          set copy [odb::dbInst_create [block] [$gate getMaster] $name]
+          foreach iterm [$gate getITerms] {
+            set pin_net [$iterm getNet]
+            if {$iterm ne $output && $pin_net ne "NULL" && [$iterm isInputSignal]} {
+              [$copy findITerm [[$iterm getMTerm] getName]] connect $pin_net
+            }
+          }
+          set copy_net [odb::dbNet_create [block] "${name}_gclk"]
+          $copy_net setSigType CLOCK
+          [$copy findITerm GCLK] connect $copy_net
+          foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+          }
+          $copy setLocation $x $y
+          $copy setPlacementStatus PLACED
+          incr copies
+        }
+        incr index
+      }
+    }
+    puts "clock_util: $copies copies of $cloned clock gates (groups within $span_um um and $max_sinks registers)"
+    return $copies
+  }
+
   # Clock pins of the hardened partitions, as {instance pin net} lists.
   proc detach_partitions {} {
     set found {}

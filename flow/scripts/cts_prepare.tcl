@@ -35,3 +35,14 @@ clock_util::remove_clock_buffers core_clk
 # The top feeds the partitions from a trunk of its own once its tree is built, and holds its
 # registers back to the partitions' own latency.
 set ::partition_clock_pins [clock_util::detach_partitions]
+
+# GATE CLONES
+# With CLOCK_GATE_SPAN set, a synthesized clock gate whose registers spread wider than that, or
+# number more than CLOCK_GATE_SINKS, is copied for each group of them (clock_util::clone_gates),
+# and the copies are legalized before the tree is built.
+if {[env_var_exists_and_non_empty CLOCK_GATE_SPAN]} {
+  if {[clock_util::clone_gates $::env(CLOCK_GATE_SPAN) $::env(CLOCK_GATE_SINKS)] > 0} {
+    detailed_placement
+    check_placement -verbose
+  }
+}
