@@ -5,7 +5,7 @@ One row per run that decided something. Times are in ps at the slow corner;
 overflow, hold and DRC are given once a run reaches the stage that measures
 them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
 :doc:`bench_throughput`, :doc:`top_placement`, :doc:`clock_trees`,
-:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`, :doc:`eco_round1`, :doc:`eco_round2`.
+:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`, :doc:`eco_round1`, :doc:`eco_round2`, :doc:`revb`.
 
 .. list-table::
    :header-rows: 1
@@ -643,3 +643,14 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - 0
      - routing unchanged
      - 1,714 cells one threshold faster; SIGNOFF FAIL on clocks alone (port skew 51.17 ps against 50.0); SLVT 450 of 66,019 cells (0.7%)
+   * - revision B's lane with the latest port leaf's two clock buffers in SLVT, at
+       1.0 GHz (``build/flow/dre_lane``, variant ``revb``)
+     - 0bbebed
+     - lane
+     - signoff run (``build/signoff/dre_lane_revb_i``)
+     - +5.1 at 1.0 GHz
+     - 0
+     - +5.5 at FF
+     - 0
+     - routing unchanged
+     - 2 clock buffers and 1,714 cells one threshold faster; port skew 45.70 ps against 50.0; SIGNOFF PASS, 29 checks

@@ -15,7 +15,7 @@ The routed lane after its two ECO rounds (`dre_lane`, lane run 3 in `build/flow/
 flow of commit a1b3735): sixteen banks (orange) in two groups at the north corners and the
 lane's cells (blue), placed once and used four times at the top.
 
-**Status: the lane is signed off at 962 MHz; the record, the top and revision B are not.**
+**Status: the lane is signed off at 962 MHz and revision B's lane at 1.0 GHz; the record and the top are not.**
 The RTL, the testbench, the reference model and the constraints are complete at full size,
 and the RTL and the outline are frozen at commit 0bbebed (`doc/specification.rst`, "RTL
 freeze"). Every level is routed to GDS and repaired by ECO rounds after detailed routing
@@ -29,11 +29,13 @@ record.
   first one's routed database, mended what the new wires had cost. Setup +5.5 ps, hold
   +5.5 ps, worst slew 302.7 ps, clock-pin slew and port skew (51.17 ps against 51.975) pass,
   ir 0.414% against 0.5%, and drc, lvs, equiv and mutants pass.
-- Revision B's lane at 1.0 GHz (`make revb`, `build/signoff/dre_lane_revb_g`): 1,714 cells
-  swapped to a faster threshold (about 3.0%), SLVT 0.7% of cells, no cell or wire moved.
-  SIGNOFF FAIL on `clocks` alone, 27 checks pass (setup and hold at 1.0 GHz, frozen, drc,
-  lvs, equiv among them): port skew 51.17 ps against 50.0 at three FIFO registers of revision
-  A's tree. The record and the top have no revision B round yet.
+- Revision B's lane at 1.0 GHz (`make revb`, `build/signoff/dre_lane_revb_i`, flow of commit
+  f588e1c): **SIGNOFF PASS**, 29 checks. The round moves the two clock buffers of revision A's
+  latest port leaf one threshold faster, in place, and 1,714 cells for setup (about 3.0%);
+  SLVT is 452 of 66,019 cells (0.7%), and no cell or wire moved. Setup +5.1 ps and hold
+  +5.5 ps at 1.0 GHz, port skew 45.70 ps against 50.0 (51.17 before), ir 0.430%; frozen
+  passes with the two buffers excepted by name (`runs/revb.rst`). The record and the top have
+  no revision B round yet.
 - The record partition, record run 9 with ECO round 1 (threshold swaps alone;
   `build/signoff/dre_record_r9e`): SIGNOFF OPEN, 23 checks pass. Setup is -5.7 ps on 4
   endpoints, and hold -25.6 ps (7 endpoints), 122 slew misses, port skew (103 ps), clock-pin
@@ -62,11 +64,11 @@ Figures come from the RTL of commit 0bbebed unless a row names another run.
 | lane, routed, signoff | SIGNOFF PASS | lane run 3 with ECO rounds 1 and 2: SIGNOFF PASS, 28 checks (setup +5.5 ps, hold +5.5 ps, drc, lvs, equiv, ir 0.414% among them) (`build/signoff/dre_lane_r3w3`, `runs/eco_round2.rst`) | met |
 | record, routed, signoff | SIGNOFF PASS | record run 9 with ECO round 1 (swaps alone): SIGNOFF OPEN, 23 checks pass (equiv, rtl, lvs, gatesim and power among them); open are setup -5.7 ps (from -74.9) and hold -25.6 ps, 122 slew misses, port skew 103 ps and clock-pin slew 212 ps, IR 0.84% against 0.5% (`build/signoff/dre_record_r9e`, `runs/eco_round1.rst`) | open |
 | top, routed | SIGNOFF PASS | top run 18 with ECO rounds 1 and 2: whole run SIGNOFF FAIL, 27 checks pass (drc, lvs, equiv, slack, electrical, clocks, ir among them); failed `macros` (the lane's abstract changed after the top was built) and `record` (figures renewed since); `levels` open on the record (`build/signoff/dre_top_r18w`, `runs/eco_round2.rst`) | open |
-| 1.0 GHz (revision B) | signed off | lane only (`make revb`, `build/signoff/dre_lane_revb_g`): 1,714 cells swapped, no wire changed; setup and hold met at 1.0 GHz, frozen passes; SIGNOFF FAIL on port skew alone (51.17 ps against 50.0, revision A's tree); the record and the top not started | open |
+| 1.0 GHz (revision B) | signed off | lane: SIGNOFF PASS, 29 checks (`make revb`, `build/signoff/dre_lane_revb_i`, `runs/revb.rst`): 2 clock buffers and 1,714 cells swapped, no wire changed, setup +5.1 ps and hold +5.5 ps, port skew 45.70 ps against 50.0; the record and the top not started | open, the record and the top |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
 | SRAM macros | 76 | 76 in the RTL, all placed (16 per lane, 12 in the record) | met |
 | utilization | 50% lanes, 54% record | 49.9% lane, 55.6% record at placement (`runs/own_checks.rst`) | met |
-| SLVT share | at most 32% | 0% in revision A; revision B's lane 0.7% (450 of 66,019 placed cells, variant `revb`) | met so far |
+| SLVT share | at most 32% | 0% in revision A; revision B's lane 0.7% (452 of 66,019 placed cells, variant `revb`) | met so far |
 | flops behind clock gates | at least 90% | 98.5% over all levels, 100% in the lane and in the record (`make check-area` on the routed levels, `runs/eco_round2.rst`) | met |
 | clock skew and insertion | 100 ps, 595 ps | flat over every level (`make check-clock-tree` on lane run 3 with ECO rounds 1 and 2, record run 9 with round 1, top run 18 with rounds 1 and 2): insertion 928.1 ps and skew 188.3 ps at SS, 624.6 and 181.5 ps at FF; the latest flops are the record's `u_input.row_data` registers; the partitions balanced to one another at the top at about 871 ps (`runs/eco_round2.rst`) | open |
 | static IR drop | 3% in all, 0.5% a partition | lane 0.414% on VSS and VDD (`build/signoff/dre_lane_r3w3`, within its share); record 0.84% (`build/signoff/dre_record_r9e`); the top with its M9 straps as sources: VSS 1.44%, VDD 1.66% against 2.5% (`build/signoff/dre_top_r18w_power`); estimates, since the banks have a typical view only | open, the record's share |
@@ -76,7 +78,7 @@ Figures come from the RTL of commit 0bbebed unless a row names another run.
 What is open, and why, stands in `signoff/pending` and in the run records under `runs/`
 (table in `runs/runs.rst`). Whole sign-off runs after the ECO rounds: the lane
 (`build/signoff/dre_lane_r3w3`, PASS, within the recorded figures), revision B's lane
-(`build/signoff/dre_lane_revb_g`, with `--record`), the record (`build/signoff/dre_record_r9e`,
+(`build/signoff/dre_lane_revb_h` with `--record`, then `build/signoff/dre_lane_revb_i`, PASS), the record (`build/signoff/dre_record_r9e`,
 with `--record`) and the top (`build/signoff/dre_top_r18w`, its power, ir and slack figures
 renewed with `--record` by runs of those checks alone). The project's own checks
 (`make check-scripts`) ran on the routed levels (`runs/eco_round2.rst`): four-state, scan shift,
