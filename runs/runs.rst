@@ -5,7 +5,7 @@ One row per run that decided something. Times are in ps at the slow corner;
 overflow, hold and DRC are given once a run reaches the stage that measures
 them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
 :doc:`bench_throughput`, :doc:`top_placement`, :doc:`clock_trees`,
-:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`, :doc:`eco_round1`, :doc:`eco_round2`, :doc:`revb`.
+:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`, :doc:`eco_round1`, :doc:`eco_round2`, :doc:`revb`, :doc:`flat_timing`, :doc:`record_run11`.
 
 .. list-table::
    :header-rows: 1
