@@ -1,0 +1,97 @@
+Record run 11: copied clock gates
+=================================
+
+Record run 9, the record in the top, leaves port skew (103 ps at SS against
+52), clock-pin slew (212 ps at TT against 60) and hold on the drain inputs
+(-25.6 ps at FF) open, and record run 10's split leaves did not mend the skew
+(:doc:`leaves`). Figures are at the slow corner unless named otherwise;
+figures that involve the banks rest on their typical-only view and are
+estimates.
+
+Where the spread comes from
+---------------------------
+
+An STA session on record run 9's final database with sign-off's SS
+extraction (``build/signoff/dre_record_r9e``; a script in ``/tmp`` that is
+not kept) traced the clock path of each of the 8,122 registers and clock
+gates that paths from the drain, MAC and replay-time inputs end at:
+
+- the registers' arrivals have a mean of 502.8 ps and run from 253.5 to
+  604.3 ps;
+- twelve synthesized clock gates clock 597 registers each, the rows of the
+  input buffer (``u_input.row_data``), and each gate's registers spread over
+  about 100 to 160 ps (``_76126_``: 443.9 to 604.3 ps);
+- within one gate the spread is at the leaves: under ``_76126_`` three leaf
+  buffers hang on the same net (``clkbuf_1_1_0__44055_``, 384.4 ps), and
+  their outputs switch at 441.6, 516.7 and 585.6 ps, since that one net
+  reaches leaf buffers over the strip's 300 um height.
+
+The tree builder builds one subtree for each gate, from the gate's place, over
+all its registers. The twelve row gates each reach the whole strip.
+
+The change
+----------
+
+``clock_util::clone_gates`` (``flow/scripts/clock_util.tcl``, called from
+``flow/scripts/cts_prepare.tcl`` before the tree is built) cuts a synthesized
+gate's registers into groups by halving the longer side of their box at the
+median until each group lies within ``CLOCK_GATE_SPAN`` (60 um) and holds at
+most ``CLOCK_GATE_SINKS`` (150) registers. The first group stays on the gate,
+which moves to the group's middle; each further group gets a copy of the gate
+(same clock, enable and test enable) at its middle. The copies are legalized
+before the tree. On record run 9's placement this made 146 copies of 52 gates
+in 0.3 s, and legalization moved cells 4.8 um at most.
+
+The record also takes the lane's leaf settings: leaves moved or copied to
+their registers beyond 50 um, with a repeater every 50 um of a feed
+(``CLOCK_LEAF_REACH``, ``CLOCK_LEAF_DIAMETER``, ``CLOCK_LEAF_FEED_STEP``).
+
+Two variants ran from the floorplan at 4 threads each: ``r11c`` with the
+change alone and ``r11p`` with the lane's denser grid as well (M5 straps every
+2.7 um and the banks' own at 1.08 um, ``PDN_M5_PITCH`` and
+``PDN_MACRO_M5_PITCH``), for the record's static drop.
+
+At the tree stage
+-----------------
+
+Placement parasitics, SS, M5's resistance for clock wires, after the tree
+stage's repair (a script over ``4_cts.odb`` in an STA session of its own; the
+port registers here are the register and gate endpoints of paths from the
+drain, MAC and replay-time inputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup / hold
+     - latest port register after the mean
+     - clock pins over 60 ps (worst)
+   * - record run 9
+     - +22.1 / +11.9 ps
+     - 70.4 ps
+     - 1,106 of 14,652 (214.5 ps)
+   * - ``r11c``
+     - -21.8 / +8.9 ps
+     - 46.9 ps
+     - 1 of 14,798 (94.1 ps)
+   * - ``r11p``
+     - +20.6 / +12.0 ps
+     - 26.4 ps
+     - 1 of 14,793 (95.3 ps)
+
+Global routing
+--------------
+
+- ``r11p`` failed: 27 edges of overflow (22 on M5) after 30 extra iterations
+  (GRT-0116). The denser M5 straps took 7.5% of M5's and 3.9% of M3's
+  tracks, where M3 was already at 70.9% in record run 9. The record's grid
+  stays as it was.
+- ``r11c``: no overflow (M3 69.2%, M5 44.0%); the stage's repair added 363
+  hold buffers and ended at setup -9.6 ps (TNS -42.6 ps). The worst path runs
+  from ``drain_valid`` to the enable of a copied gate (``_76133__clone_7``),
+  whose clock pin switches at 275.4 ps, 172.5 ps before the registers' mean
+  (448.0 ps), with 71.0 ps of setup in the gate's Liberty: a copied gate sits
+  above its subtree, as the gate did before, and the enable now reaches
+  several copies in each row.
+
+``r11c`` went on to detailed routing at 8 threads.
