@@ -82,3 +82,9 @@ export TOP_MARGIN_MASTERS = dre_lane
 # The record's west pins stand within the corridor's span, so that the top's wires into the record
 # run straight along the corridor. With its context pins above the corridor, facing the 6.48 um
 # channel beside lane 1, global routing ended with about 2,800 edges of overflow there.
+
+# ECO ROUNDS
+# Top run 19's second round read setup +5.3 ps on its own extraction, and sign-off -0.5 ps at SS
+# (u_lane2/drain_valid to u_drain_chain.west_data[284], build/signoff/dre_top_r19): the second
+# round swaps to 15 ps.
+export ECO_SETUP_MARGIN_5_5_eco2 = 15

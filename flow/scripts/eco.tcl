@@ -19,6 +19,11 @@
 # the finishing stage, whose own extraction and report give the timing after the round; a round
 # with wires writes ECO_NAME_placed.odb for flow/scripts/eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
+# A round's own setup margin, ECO_SETUP_MARGIN_<ECO_NAME>, stands in for ECO_SETUP_MARGIN.
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN_$::env(ECO_NAME)]} {
+  set ::env(ECO_SETUP_MARGIN) [set ::env(ECO_SETUP_MARGIN_$::env(ECO_NAME))]
+  puts "ECO: setup margin $::env(ECO_SETUP_MARGIN) ps in round $::env(ECO_NAME)"
+}
 load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
 source $::env(FLOW_SCRIPTS)/clock_util.tcl
 set_thread_count $::env(NUM_CORES)
