@@ -94,4 +94,12 @@ Global routing
   above its subtree, as the gate did before, and the enable now reaches
   several copies in each row.
 
-``r11c`` went on to detailed routing at 8 threads.
+A third variant, ``r11m``, has the change and the banks' own M5 straps at
+1.08 um alone (``PDN_MACRO_M5_PITCH``), the core's straps staying at 5.4 um:
+in the lane, the banks' own straps took most of the drop at the banks away
+(:doc:`lane_run3`). Its tree stage added 1,723 hold buffers; global routing
+ended without overflow (M3 68.3%, M5 46.4%), and the stage's repair at setup
+-2.1 ps (TNS -2.1 ps) with 52 more hold buffers.
+
+``r11c`` went on to detailed routing at 8 threads, and ``r11m`` after it at
+6, so that the two routings did not share the machine's memory.
