@@ -59,6 +59,11 @@ route-%:
 # and the lane's first round with wires left setup at -21.8 ps behind a rerouted bank read net.
 # The early registers moved in the first round stay where they are.
 ECO_SECOND_ROUND = dre_lane dre_top
+# A level in ECO_THIRD_ROUND takes a third round of threshold swaps alone, which change no wire, on
+# the second round's routed database and its own extraction: top run 19's second round moved
+# wires near u_lane2/drain_valid's path into u_drain_chain.west_data[284], which its own timing
+# read above 15 ps and the finished layout's extraction at -0.8 ps, the same as sign-off's.
+ECO_THIRD_ROUND = dre_top
 define eco_round
 	if ! [ $(call RESULTS,$(1))/$(4).odb -nt $(call RESULTS,$(1))/$(2) ]; then \
 		$(call ORFS,$(1)) ECO_INPUT=$(2) ECO_INPUT_SDC=$(3) ECO_NAME=$(4) $(5) \
@@ -75,6 +80,7 @@ endef
 eco-%: route-%
 	$(call eco_round,$*,5_3_fillcell.odb,5_1_grt.sdc,5_4_eco)
 	$(if $(filter $*,$(ECO_SECOND_ROUND)),$(call eco_round,$*,5_4_eco.odb,5_4_eco.sdc,5_5_eco2,ECO_EARLY_REGISTERS=))
+	$(if $(filter $*,$(ECO_THIRD_ROUND)),$(call eco_round,$*,5_5_eco2.odb,5_5_eco2.sdc,5_6_eco3,ECO_EARLY_REGISTERS= ECO_ROUTE=0))
 
 final-%: eco-%
 	$(call ORFS,$*) finish

@@ -88,3 +88,6 @@ export TOP_MARGIN_MASTERS = dre_lane
 # (u_lane2/drain_valid to u_drain_chain.west_data[284], build/signoff/dre_top_r19): the second
 # round swaps to 15 ps.
 export ECO_SETUP_MARGIN_5_5_eco2 = 15
+# The third round, threshold swaps alone on the finished wires (Makefile, ECO_THIRD_ROUND), swaps
+# to 15 ps as well.
+export ECO_SETUP_MARGIN_5_6_eco3 = 15
