@@ -101,5 +101,13 @@ in the lane, the banks' own straps took most of the drop at the banks away
 ended without overflow (M3 68.3%, M5 46.4%), and the stage's repair at setup
 -2.1 ps (TNS -2.1 ps) with 52 more hold buffers.
 
-``r11c`` went on to detailed routing at 8 threads, and ``r11m`` after it at
-6, so that the two routings did not share the machine's memory.
+Detailed routing
+----------------
+
+``r11c`` went on to detailed routing at 8 threads (53,665 violations after
+the first pass, 15,268 after the second). After 1 h 34 min, with 24.7 GB
+resident, the kernel's out-of-memory killer ended it, when a CI run
+(``.ci/run``, whose mutant builds run in parallel) had been started beside it
+and the top's round. Nothing of that routing is kept. ``r11m``, which has the
+banks' straps as well and the better setup at global route, then took
+detailed routing at 6 threads, with the CI run held back until it ends.
