@@ -27,6 +27,11 @@ export RECORD_PIN_CHANNEL = 4.32
 # overflowed 240 edges where the wires enter and cross the context column.
 export RECORD_PIN_SPAN = 80
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+# Record run 9 dropped 0.84% against 0.5%, worst at release banks 1 and 3. The banks get M5 straps
+# of their own at 1.08 um, as in the lane. The lane's 2.7 um core straps as well took 7.5% of M5's
+# tracks and overflowed global routing by 27 edges (record run 11, variant r11p,
+# runs/record_run11.rst); with the banks' straps alone (r11m) it routed without overflow.
+export PDN_MACRO_M5_PITCH = 1.08
 
 # PLACEMENT
 export PLACE_DENSITY = 0.64
