@@ -5,7 +5,7 @@ One row per run that decided something. Times are in ps at the slow corner;
 overflow, hold and DRC are given once a run reaches the stage that measures
 them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
 :doc:`bench_throughput`, :doc:`top_placement`, :doc:`clock_trees`,
-:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`, :doc:`eco_round1`, :doc:`eco_round2`, :doc:`revb`, :doc:`flat_timing`, :doc:`record_run11`.
+:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`, :doc:`eco_round1`, :doc:`eco_round2`, :doc:`revb`, :doc:`flat_timing`, :doc:`record_run11`, :doc:`top_run19`.
 
 .. list-table::
    :header-rows: 1
@@ -654,3 +654,45 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - 0
      - routing unchanged
      - 2 clock buffers and 1,714 cells one threshold faster; port skew 45.70 ps against 50.0; SIGNOFF PASS, 29 checks
+   * - record run 11, variant ``r11p``: gates copied, leaves split, denser grid
+       (``build/flow/dre_record``), not adopted
+     - 0bbebed
+     - record
+     - global route
+     - +20.6 at the tree stage
+     - not recorded
+     - +12.0 at the tree stage
+     - 27 edges (22 on M5), failed
+     - not run
+     - latest port register 26.4 ps after the mean at the tree stage (70.4 in record run 9)
+   * - record run 11, variant ``r11c``: gates copied, leaves split
+     - 0bbebed
+     - record
+     - detailed route, ended by the out-of-memory killer
+     - -9.6 at global route
+     - -42.6
+     - met after 363 hold buffers
+     - 0
+     - 15,268 after the second pass
+     - 146 copies of 52 clock gates; latest port register 46.9 ps after the mean at the tree stage
+   * - record run 11, variant ``r11m``: gates copied, leaves split, banks' own M5 straps
+     - 0bbebed
+     - record
+     - detailed route
+     - -2.1 at global route
+     - -2.1
+     - met after 1,723 + 52 hold buffers
+     - 0
+     - see :doc:`record_run11`
+     - M3 68.3%, M5 46.4% at global route
+   * - top run 19: the top from its floorplan on the lane's final abstract, ECO
+       rounds 1 and 2 with wires and round 3 of swaps (``build/flow/dre_top``)
+     - 0bbebed
+     - top
+     - signoff run (``build/signoff/dre_top_r19``)
+     - +14.4
+     - 0
+     - +7.7 at FF
+     - 0
+     - 0 after 7 passes (35 min); rounds clean after 5 and 6 passes; drc and lvs pass
+     - SIGNOFF OPEN, 28 checks pass (macros among them); open: levels (the record)

@@ -83,16 +83,16 @@ dre_top,bench_lane3_decoded_bytes_per_kcycle,14360
 dre_top,bench_load_cycles,13163
 dre_top,bench_load_end_ns,13918.8
 dre_top,bench_load_start_ns,229.32
-dre_top,cell_area_um2,3339.37
+dre_top,cell_area_um2,3287.99
 dre_top,core_area_um2,155987
 dre_top,die_area_um2,160622
 dre_top,excepted_endpoints,348
 dre_top,exceptions,17
-dre_top,hold_slack_ns,0.013831
+dre_top,hold_slack_ns,0.007743
 dre_top,max_delays_ns,17.079
 dre_top,period_ns,1.0395
-dre_top,power_mw,492.253
-dre_top,setup_slack_ns,0.008143
+dre_top,power_mw,492.203
+dre_top,setup_slack_ns,0.014437
 dre_top,synth_cells,15926
 dre_top,timed_endpoints,23708
-dre_top,wire_length_um,760213
+dre_top,wire_length_um,737475

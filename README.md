@@ -15,12 +15,12 @@ The routed lane after its two ECO rounds (`dre_lane`, lane run 3 in `build/flow/
 flow of commit a1b3735): sixteen banks (orange) in two groups at the north corners and the
 lane's cells (blue), placed once and used four times at the top.
 
-**Status: the lane is signed off at 962 MHz and revision B's lane at 1.0 GHz; the record and the top are not.**
+**Status: the lane is signed off at 962 MHz and revision B's lane at 1.0 GHz. The top passes every check but `levels`, which waits for the record; the record is not signed off.**
 The RTL, the testbench, the reference model and the constraints are complete at full size,
 and the RTL and the outline are frozen at commit 0bbebed (`doc/specification.rst`, "RTL
 freeze"). Every level is routed to GDS and repaired by ECO rounds after detailed routing
 (`runs/eco_round1.rst`, `runs/eco_round2.rst`). The figures below come from the flow of
-commit a1b3735 for the lane, revision B and the top, and from that of commit 4f37ecd for the
+commit a1b3735 for the lane, f588e1c for revision B, ae96ff4 for the top and 4f37ecd for the
 record.
 
 - The lane, lane run 3 with ECO rounds 1 and 2 (`build/signoff/dre_lane_r3w3`): **SIGNOFF
@@ -41,15 +41,19 @@ record.
   endpoints, and hold -25.6 ps (7 endpoints), 122 slew misses, port skew (103 ps), clock-pin
   slew (212 ps) and IR drop (0.84%) stay open. Its round with wires (213 leaves split, 655 hold
   buffers) did not get through global routing.
-- The top, top run 18 with ECO rounds 1 and 2 (`build/signoff/dre_top_r18w`): SIGNOFF FAIL with 27 checks passing, drc, lvs, equiv, gatesim, bench, coverage, mutants, slack
-  (setup +8.1 ps, hold +13.8 ps), electrical, clocks and ir among them. The second ECO round
-  cleared the top's last slew pin (322.3 ps before). Failed are `macros`, since the top was
-  built on the lane's abstract before the lane's rounds added 42 nm of obstruction at its north
-  edge (no top wire lies there; now a pending row), and `record`, whose figures were then renewed
-  by runs with `--only power,ir` and `--only slack` and `--record`. `levels` stays open on the
-  record; a run of `levels` alone after the lane's run finds the lane passing. With each lane
-  counted at its own run's 99.66 mW, the static drop is 1.44% on VSS and 1.66% on VDD against
-  2.5% (`build/signoff/dre_top_r18w_power`).
+- The top, top run 19 (`build/signoff/dre_top_r19`, `runs/top_run19.rst`): the top again
+  from its floorplan on the lane's final abstract, with ECO rounds 1 and 2 with wires and a
+  third round of threshold swaps alone. **SIGNOFF OPEN**, 28 checks pass, `levels` open on
+  the record alone. `macros` passes now; setup +14.4 ps, hold +7.7 ps, worst slew 306.5 ps,
+  port skew 50.02 ps against 51.975, clock-pin slew 45.5 ps, static drop 1.44% (VSS) and
+  1.66% (VDD) against 2.5% with each partition's recorded power, drc (327 of 1,632 windows),
+  lvs, equiv, gatesim and mutants pass. It is built on record run 9.
+- Record run 11 (`runs/record_run11.rst`): the record's twelve row gates each clocked 597
+  registers over the strip's height; each synthesized gate is now copied for each 60 um group
+  of its registers (146 copies), and the leaves are split as in the lane. At the tree stage the
+  latest port register comes 26 to 47 ps after the mean (70 ps in record run 9) and one clock
+  pin exceeds 60 ps at SS (1,106 before). The variant with the banks' own M5 straps routes
+  globally without overflow and was in detailed routing at this commit; it has no sign-off run.
 
 Figures come from the RTL of commit 0bbebed unless a row names another run.
 
@@ -63,15 +67,15 @@ Figures come from the RTL of commit 0bbebed unless a row names another run.
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
 | lane, routed, signoff | SIGNOFF PASS | lane run 3 with ECO rounds 1 and 2: SIGNOFF PASS, 28 checks (setup +5.5 ps, hold +5.5 ps, drc, lvs, equiv, ir 0.414% among them) (`build/signoff/dre_lane_r3w3`, `runs/eco_round2.rst`) | met |
 | record, routed, signoff | SIGNOFF PASS | record run 9 with ECO round 1 (swaps alone): SIGNOFF OPEN, 23 checks pass (equiv, rtl, lvs, gatesim and power among them); open are setup -5.7 ps (from -74.9) and hold -25.6 ps, 122 slew misses, port skew 103 ps and clock-pin slew 212 ps, IR 0.84% against 0.5% (`build/signoff/dre_record_r9e`, `runs/eco_round1.rst`) | open |
-| top, routed | SIGNOFF PASS | top run 18 with ECO rounds 1 and 2: whole run SIGNOFF FAIL, 27 checks pass (drc, lvs, equiv, slack, electrical, clocks, ir among them); failed `macros` (the lane's abstract changed after the top was built) and `record` (figures renewed since); `levels` open on the record (`build/signoff/dre_top_r18w`, `runs/eco_round2.rst`) | open |
+| top, routed | SIGNOFF PASS | top run 19 with ECO rounds 1 to 3: SIGNOFF OPEN, 28 checks pass (macros, drc, lvs, equiv, slack +14.4 ps and +7.7 ps, electrical, clocks, ir among them); `levels` open on the record (`build/signoff/dre_top_r19`, `runs/top_run19.rst`) | open, the record |
 | 1.0 GHz (revision B) | signed off | lane: SIGNOFF PASS, 29 checks (`make revb`, `build/signoff/dre_lane_revb_i`, `runs/revb.rst`): 2 clock buffers and 1,714 cells swapped, no wire changed, setup +5.1 ps and hold +5.5 ps, port skew 45.70 ps against 50.0; the record and the top not started | open, the record and the top |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
 | SRAM macros | 76 | 76 in the RTL, all placed (16 per lane, 12 in the record) | met |
 | utilization | 50% lanes, 54% record | 49.9% lane, 55.6% record at placement (`runs/own_checks.rst`) | met |
 | SLVT share | at most 32% | 0% in revision A; revision B's lane 0.7% (452 of 66,019 placed cells, variant `revb`) | met so far |
 | flops behind clock gates | at least 90% | 98.5% over all levels, 100% in the lane and in the record (`make check-area` on the routed levels, `runs/eco_round2.rst`) | met |
-| clock skew and insertion | 100 ps, 595 ps | flat over every level (`make check-clock-tree` on lane run 3 with ECO rounds 1 and 2, record run 9 with round 1, top run 18 with rounds 1 and 2): insertion 928.1 ps and skew 188.3 ps at SS, 624.6 and 181.5 ps at FF; the latest flops are the record's `u_input.row_data` registers; the partitions balanced to one another at the top at about 871 ps (`runs/eco_round2.rst`) | open |
-| static IR drop | 3% in all, 0.5% a partition | lane 0.414% on VSS and VDD (`build/signoff/dre_lane_r3w3`, within its share); record 0.84% (`build/signoff/dre_record_r9e`); the top with its M9 straps as sources: VSS 1.44%, VDD 1.66% against 2.5% (`build/signoff/dre_top_r18w_power`); estimates, since the banks have a typical view only | open, the record's share |
+| clock skew and insertion | 100 ps, 595 ps | flat over every level (`make check-clock-tree` on lane run 3 with ECO rounds 1 and 2, record run 9 with round 1, top run 18 with rounds 1 and 2; not run again on top run 19): insertion 928.1 ps and skew 188.3 ps at SS, 624.6 and 181.5 ps at FF; the latest flops are the record's `u_input.row_data` registers; the partitions balanced to one another at the top at about 871 ps (`runs/eco_round2.rst`) | open |
+| static IR drop | 3% in all, 0.5% a partition | lane 0.414% on VSS and VDD (`build/signoff/dre_lane_r3w3`, within its share); record 0.84% (`build/signoff/dre_record_r9e`); the top with its M9 straps as sources: VSS 1.44%, VDD 1.66% against 2.5% (top run 19, `build/signoff/dre_top_r19`); estimates, since the banks have a typical view only | open, the record's share |
 | idle power | at most 15% of load | 2.56% of the load's standard-cell power on the routed levels (`make check-idle-power`, same databases, typical corner, banks left out, `runs/eco_round2.rst`) | met |
 | outline | near 1.6:1 | 509.328 x 315.36 um, 1.615:1 | met |
 
@@ -79,10 +83,10 @@ What is open, and why, stands in `signoff/pending` and in the run records under 
 (table in `runs/runs.rst`). Whole sign-off runs after the ECO rounds: the lane
 (`build/signoff/dre_lane_r3w3`, PASS, within the recorded figures), revision B's lane
 (`build/signoff/dre_lane_revb_h` with `--record`, then `build/signoff/dre_lane_revb_i`, PASS), the record (`build/signoff/dre_record_r9e`,
-with `--record`) and the top (`build/signoff/dre_top_r18w`, its power, ir and slack figures
-renewed with `--record` by runs of those checks alone). The project's own checks
-(`make check-scripts`) ran on the routed levels (`runs/eco_round2.rst`): four-state, scan shift,
-area and idle power pass; the flat clock tree and flat timing fail and are listed.
+with `--record`) and the top (`build/signoff/dre_top_r19`, top run 19, with `--record`). The
+project's own checks (`make check-scripts`) ran on the routed levels with top run 18
+(`runs/eco_round2.rst`) and not yet on top run 19: four-state, scan shift, area and idle power
+pass; the flat clock tree and flat timing fail and are listed (`runs/flat_timing.rst`).
 
 ## Use
 
