@@ -99,3 +99,10 @@ beside record run 11's detailed routing):
 The top is built on record run 9. Record run 11 (:doc:`record_run11`) changes
 the record's tree and grid, so the top takes another run from its floorplan
 once the record is signed off.
+
+.. figure:: top_run19_routed.png
+   :width: 100%
+
+   Top run 19 routed (``build/flow/dre_top``, ``base``, after ECO round 3):
+   the four lanes and the record strip (orange) and the corridor's cells
+   (blue). Made by ``scripts/layout_picture.py`` from ``6_final.def``.
