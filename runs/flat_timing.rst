@@ -49,3 +49,21 @@ top on the nets into the partitions' pins, and the same figure as the
 partitions' input transition, after which the lane's hold cells on these
 inputs are chosen against the edge that they will see. It changes the lane,
 the record and the top, and has not been made.
+
+On top run 19
+-------------
+
+``make check-flat-timing CHECK_WORK=build/checks_work/r19`` on lane run 3 with
+ECO rounds 1 and 2, record run 9 with round 1 and top run 19 with rounds 1 to
+3 (:doc:`top_run19`), each level's own final extraction:
+
+- functional setup -59.0 ps at SS, from the top's ``east_data[148]`` into
+  lane 3's ``u_fifo.entry_data[3][148]``, with the same shape: the lane's
+  delay cell ``hold14225`` (HB4xp67) takes 587.2 ps behind the top's
+  ``place9254`` (BUFx24) and its wire; functional setup passes at FF (+260.2
+  ps) and TT (+177.1 ps);
+- functional hold -13.6 ps at FF from the top's ``record_data[428]`` into the
+  record's ``u_input.row_data[8][428]``, record run 9's open drain-input hold;
+- shift setup -3,835.5 ps at SS, through ``scan_en``'s buffer tree, as
+  before (the shift SDC holds ``scan_en`` constant, and the flat session moves
+  the constant to the scan flops' enables).

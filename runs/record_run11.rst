@@ -111,3 +111,11 @@ resident, the kernel's out-of-memory killer ended it, when a CI run
 and the top's round. Nothing of that routing is kept. ``r11m``, which has the
 banks' straps as well and the better setup at global route, then took
 detailed routing at 6 threads, with the CI run held back until it ends.
+
+``r11m``'s detailed routing at 6 threads gave 53,752 violations after its
+first pass, 16,412 after the second and 14,741 after the third, and was in
+its fourth pass when the session ended, which ended the run. Record run 11
+has no routed database and no sign-off run. The record's configuration is
+now ``r11m``'s (gates copied, leaves split, the banks' own M5 straps); its
+detailed routing needs a run of its own, at 8 threads with the machine's
+memory to itself.

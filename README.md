@@ -74,7 +74,7 @@ Figures come from the RTL of commit 0bbebed unless a row names another run.
 | utilization | 50% lanes, 54% record | 49.9% lane, 55.6% record at placement (`runs/own_checks.rst`) | met |
 | SLVT share | at most 32% | 0% in revision A; revision B's lane 0.7% (452 of 66,019 placed cells, variant `revb`) | met so far |
 | flops behind clock gates | at least 90% | 98.5% over all levels, 100% in the lane and in the record (`make check-area` on the routed levels, `runs/eco_round2.rst`) | met |
-| clock skew and insertion | 100 ps, 595 ps | flat over every level (`make check-clock-tree` on lane run 3 with ECO rounds 1 and 2, record run 9 with round 1, top run 18 with rounds 1 and 2; not run again on top run 19): insertion 928.1 ps and skew 188.3 ps at SS, 624.6 and 181.5 ps at FF; the latest flops are the record's `u_input.row_data` registers; the partitions balanced to one another at the top at about 871 ps (`runs/eco_round2.rst`) | open |
+| clock skew and insertion | 100 ps, 595 ps | flat over every level (`make check-clock-tree` on lane run 3 with ECO rounds 1 and 2, record run 9 with round 1, top run 19 with rounds 1 to 3, `build/checks_work/r19`): insertion 951.3 ps and skew 185.3 ps at SS, 628.2 and 165.6 ps at FF; the latest flops are the record's `u_input.row_data` registers, whose tree record run 11 reworks (`runs/record_run11.rst`) | open |
 | static IR drop | 3% in all, 0.5% a partition | lane 0.414% on VSS and VDD (`build/signoff/dre_lane_r3w3`, within its share); record 0.84% (`build/signoff/dre_record_r9e`); the top with its M9 straps as sources: VSS 1.44%, VDD 1.66% against 2.5% (top run 19, `build/signoff/dre_top_r19`); estimates, since the banks have a typical view only | open, the record's share |
 | idle power | at most 15% of load | 2.56% of the load's standard-cell power on the routed levels (`make check-idle-power`, same databases, typical corner, banks left out, `runs/eco_round2.rst`) | met |
 | outline | near 1.6:1 | 509.328 x 315.36 um, 1.615:1 | met |
@@ -85,8 +85,9 @@ What is open, and why, stands in `signoff/pending` and in the run records under 
 (`build/signoff/dre_lane_revb_h` with `--record`, then `build/signoff/dre_lane_revb_i`, PASS), the record (`build/signoff/dre_record_r9e`,
 with `--record`) and the top (`build/signoff/dre_top_r19`, top run 19, with `--record`). The
 project's own checks (`make check-scripts`) ran on the routed levels with top run 18
-(`runs/eco_round2.rst`) and not yet on top run 19: four-state, scan shift, area and idle power
-pass; the flat clock tree and flat timing fail and are listed (`runs/flat_timing.rst`).
+(`runs/eco_round2.rst`): four-state, scan shift, area and idle power pass. On top run 19 only
+the two that fail were run again: the flat clock tree (951.3 ps, 185.3 ps) and flat timing
+(setup -59.0 ps at a lane's FIFO input, `runs/flat_timing.rst`), both listed.
 
 ## Use
 
