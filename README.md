@@ -53,7 +53,8 @@ record.
   of its registers (146 copies), and the leaves are split as in the lane. At the tree stage the
   latest port register comes 26 to 47 ps after the mean (70 ps in record run 9) and one clock
   pin exceeds 60 ps at SS (1,106 before). The variant with the banks' own M5 straps routes
-  globally without overflow and was in detailed routing at this commit; it has no sign-off run.
+  globally without overflow; its detailed routing did not finish in its session, so record run 11
+  has no routed database and no sign-off run yet.
 
 Figures come from the RTL of commit 0bbebed unless a row names another run.
 
