@@ -106,3 +106,24 @@ once the record is signed off.
    Top run 19 routed (``build/flow/dre_top``, ``base``, after ECO round 3):
    the four lanes and the record strip (orange) and the corridor's cells
    (blue). Made by ``scripts/layout_picture.py`` from ``6_final.def``.
+
+Own checks
+----------
+
+``make check-scan check-area check-fourstate CHECK_WORK=build/checks_work/r19``
+on the same databases as the flat checks (lane run 3 with ECO rounds 1 and 2,
+record run 9 with its ECO round, top run 19 with ECO rounds 1 to 3):
+
+.. code-block:: text
+
+   CHECK scan_shift_dre_top PASS 12 chains, longest 7269 flops, every bit out after the chain length
+   CHECK scan_shift_dre_lane PASS 2 chains, longest 4387 flops, every bit out after the chain length
+   CHECK scan_shift_dre_record PASS 2 chains, longest 7269 flops, every bit out after the chain length
+   CHECK area_dre_top PASS utilization 80.6% placed, SLVT 0.0%, gated flops 98.5% over all levels, aspect 1.615, widest channel 6.48 um
+   CHECK area_dre_lane PASS utilization 50.0% placed, SLVT 0.0%, gated flops 100.0% of this level
+   CHECK area_dre_record PASS utilization 55.7% placed, SLVT 0.0%, gated flops 100.0% of this level
+   CHECK fourstate PASS 5499 samples, 786 core cycles, 71 DMA beats, 67 MAC beats
+
+``check-idle-power`` was not run on top run 19: its gate-level build of every
+level's netlist was held back while record run 11 routed beside it, and its
+last result is top run 18's (2.56% of the load, :doc:`eco_round2`).

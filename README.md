@@ -86,7 +86,8 @@ What is open, and why, stands in `signoff/pending` and in the run records under 
 (`build/signoff/dre_lane_revb_h` with `--record`, then `build/signoff/dre_lane_revb_i`, PASS), the record (`build/signoff/dre_record_r9e`,
 with `--record`) and the top (`build/signoff/dre_top_r19`, top run 19, with `--record`). The
 project's own checks (`make check-scripts`) ran on the routed levels with top run 18
-(`runs/eco_round2.rst`): four-state, scan shift, area and idle power pass. On top run 19 only
+(`runs/eco_round2.rst`): four-state, scan shift, area and idle power pass. On top run 19,
+four-state, scan shift and area pass again (`runs/top_run19.rst`), idle power was not run, and
 the two that fail were run again: the flat clock tree (951.3 ps, 185.3 ps) and flat timing
 (setup -59.0 ps at a lane's FIFO input, `runs/flat_timing.rst`), both listed.
 
