@@ -115,24 +115,27 @@ netlist-%:
 	$(call ORFS,$*) $(CURDIR)/$(call RESULTS,$*)/1_2_yosys.v
 
 # REVISION B
-# The 1.0 GHz lane starts from a copy of revision A's final lane, whose extraction it reads, and
-# is finished and written to GDS in a variant of its own (flow/dre_lane_revb/config.mk).
-REVB = build/flow/dre_lane/results/asap7/dre_lane/revb
+# A 1.0 GHz partition starts from a copy of revision A's final partition, whose extraction it
+# reads, and is finished and written to GDS in a variant of its own (flow/<level>_revb/config.mk).
+# The top's revision B is not built yet.
+REVB = build/flow/$(1)/results/asap7/$(1)/revb
 ORFS_REVB = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/dre_lane_revb/config.mk \
-	WORK_HOME=$(CURDIR)/build/flow/dre_lane FLOW_VARIANT=revb \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)_revb/config.mk \
+	WORK_HOME=$(CURDIR)/build/flow/$(1) FLOW_VARIANT=revb \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: revb
-revb: final-dre_lane
-	mkdir -p $(REVB)
-	cp $(call RESULTS,dre_lane)/6_final.odb $(REVB)/5_3_fillcell.odb
-	cp $(call RESULTS,dre_lane)/6_final.sdc $(REVB)/5_1_grt.sdc
-	$(ORFS_REVB) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
-	$(ORFS_REVB) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(ORFS_REVB) do-finish
-	$(ORFS_REVB) do-gds
+.PHONY: revb $(addprefix revb-,$(PARTITIONS))
+revb: $(addprefix revb-,$(PARTITIONS))
+
+revb-%: final-%
+	mkdir -p $(call REVB,$*)
+	cp $(call RESULTS,$*)/6_final.odb $(call REVB,$*)/5_3_fillcell.odb
+	cp $(call RESULTS,$*)/6_final.sdc $(call REVB,$*)/5_1_grt.sdc
+	$(call ORFS_REVB,$*) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$(call ORFS_REVB,$*) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(call ORFS_REVB,$*) do-finish
+	$(call ORFS_REVB,$*) do-gds
 
 # CHECKS
 # CI takes the main partition through placement and holds it to the floorplan and scan targets.
