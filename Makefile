@@ -125,7 +125,7 @@ ORFS_REVB = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: revb $(addprefix revb-,$(PARTITIONS))
+.PHONY: revb
 revb: $(addprefix revb-,$(PARTITIONS))
 
 revb-%: final-%
