@@ -114,8 +114,101 @@ detailed routing at 6 threads, with the CI run held back until it ends.
 
 ``r11m``'s detailed routing at 6 threads gave 53,752 violations after its
 first pass, 16,412 after the second and 14,741 after the third, and was in
-its fourth pass when the session ended, which ended the run. Record run 11
-has no routed database and no sign-off run. The record's configuration is
-now ``r11m``'s (gates copied, leaves split, the banks' own M5 straps); its
-detailed routing needs a run of its own, at 8 threads with the machine's
-memory to itself.
+its fourth pass when the session ended, which ended the run.
+
+Detailed routing again, at 12 threads
+-------------------------------------
+
+``r11m`` was routed again from its global route at 12 threads, with nothing
+else large beside it (peak 27.7 GB). The passes gave the same counts as at 6
+threads, and then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - passes
+     - violations after each
+     - minutes each
+   * - 1 to 4
+     - 53,752; 16,412; 14,741; 3,557
+     - 21, 30, 27, 22
+   * - 5 to 12
+     - 2,315; 1,469; 930; 758; 485; 304; 164; 64
+     - 5 to 10
+   * - 13 to 22
+     - 40; 32; 31; 29; 29; 29; 28; 25; 25
+     - 7 to 11
+
+Record run 9 had reached 0 after 17 passes in 94 minutes. The late passes
+here run on one or two cores at a time, and the count stands near 25.
+
+Where the last violations stand
+-------------------------------
+
+The router's report after pass 15 (``5_route_drc.rpt-15.rpt``) lists 29: 21
+spacing, 4 cut spacing and 4 shorts, on M3 to M5, all within x 23 to 50 um
+and y 146 to 260 um. Of 23 of their places, counted in an OpenROAD session on
+the global route, 16 lie within 5 um of a clock gate and 10 within 5 um of
+twelve gates at once; 14 of the 29 involve the non-default root wires of
+copied gates (``clknet_0__76123__clone_2_gclk`` and its neighbours), and most
+of the others are M3 wires next to the grid's via stacks among the input
+buffer's registers.
+
+An OpenROAD session on ``r11m``'s global route counted the synthesized gates
+and their copies (265 ICGs): at 17 places, 8 to 25 of them stand within 3 um
+of each other, for example the second copies of all twelve row gates at
+(34.1, 157.0) um. Counting the gated trees' root buffers as well (415 cells),
+299 of them have eight or more such cells within 3 um, and one has 51.
+
+Two causes, each seen in a session of its own on ``r11m``'s placement:
+
+- the twelve row gates clock interleaved registers, so their groups have the
+  same middles, and the copies are legalized side by side;
+- the tree builder moves each clock gate to its registers' middle, and puts
+  the gate's root buffer there: a copy placed at (30.7, 153.2) um stood at
+  (34.1, 156.5) um after ``clock_tree_synthesis``, its root buffer beside
+  it. No option of the command leaves the gates in place; a gate set FIRM
+  stays.
+
+The change for the next run: slots
+----------------------------------
+
+With ``CLOCK_GATE_SLOT`` set, ``clock_util::clone_gates`` gives each gate and
+copy the free slot of a grid (the slot's width by half of it) nearest its
+group's middle, searched in rings, holds them FIRM through the tree
+(``clock_util::hold_slotted_gates`` in ``cts_prepare.tcl``), and afterwards
+releases them and moves each gated tree's root buffer beside its gate
+(``clock_util::release_slotted_gates`` in ``post_cts.tcl``), ahead of the
+legalization there. Unset, the flow is as before.
+
+Variant ``r11s`` took the tree stage again from ``r11m``'s placement at 3
+threads with ``CLOCK_GATE_SLOT = 4.32``. At the tree stage (the same script
+as above; placement parasitics, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup / hold
+     - latest port register after the mean
+     - clock pins over 60 ps
+     - most gates and root buffers within 3 um of one; cells with 8 or more
+   * - ``r11m``
+     - -10.0 / +10.3 ps
+     - 38.1 ps
+     - 1 (94.5 ps)
+     - 51; 299 of 415
+   * - ``r11s``
+     - -8.4 / +11.7 ps
+     - 40.4 ps
+     - 1 (90.6 ps)
+     - 12; 25 of 415
+
+``r11s`` then went through global routing at 3 threads: no overflow (M3
+68.3%, M5 46.9%, as in ``r11m``), and the stage's repair ended at setup
+-6.3 ps (TNS -8.4 ps; worst ``drain_data[135]`` to
+``u_input.row_data[11][135]``) with 440 hold buffers, after 1,927 at the tree
+stage (``r11m``: -2.1 ps, 52 and 1,723). The record's configuration now sets
+``CLOCK_GATE_SLOT = 4.32``. Whether the slots let detailed routing end needs a
+detailed routing of ``r11s``, which was not started: with ``r11m``'s run still
+going on the same machine, neither would have ended within the session.

@@ -45,6 +45,12 @@ export PLACE_DENSITY = 0.64
 # 60 um, or number over 150, get a copy for each such group (clock_util::clone_gates).
 export CLOCK_GATE_SPAN = 60
 export CLOCK_GATE_SINKS = 150
+# The twelve row gates' groups share their middles, and the tree builder moved each gate and its
+# root buffer to its registers' middle: in r11m up to 51 gates and root buffers stood within 3 um
+# of one, and detailed routing's last violations stood there (runs/record_run11.rst). Each gate
+# and copy takes its own slot of 4.32 by 2.16 um, is held there through the tree, and gets its
+# root buffer beside it (variant r11s: at most 12 within 3 um).
+export CLOCK_GATE_SLOT = 4.32
 # Leaves as in the lane: moved or copied to their registers beyond 50 um, and fed through
 # repeaters every 50 um (record run 10 split at 70 um without feeds, and left 417 clock pins over
 # 60 ps at TT).

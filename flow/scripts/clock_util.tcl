@@ -514,9 +514,51 @@ namespace eval clock_util {
       [sink_groups [lrange $sorted $half end] $span $max_sinks]]
   }
 
-  proc clone_gates {span_um max_sinks} {
+  # Where several gates' groups share a middle (the record's twelve row gates clock interleaved
+  # registers, so their groups coincide), the gates and copies would stand side by side with
+  # their root buffers and non-default root wires: record run 11 left twelve to 33 gates within
+  # 3 um of each other, and detailed routing's last violations stood there. With slot_um above 0,
+  # each gate or copy takes the free slot of a slot_um grid nearest its group's middle (slots of
+  # slot_um by half of it, searched in rings), so no two share one.
+  proc take_slot {slots_name x y pitch_x pitch_y} {
+    upvar $slots_name slots
+    set core [[block] getCoreArea]
+    set cx [expr {round(double($x) / $pitch_x)}]
+    set cy [expr {round(double($y) / $pitch_y)}]
+    for {set ring 0} {$ring < 50} {incr ring} {
+      set best {}
+      for {set dx -$ring} {$dx <= $ring} {incr dx} {
+        for {set dy -$ring} {$dy <= $ring} {incr dy} {
+          if {max(abs($dx), abs($dy)) != $ring || [info exists slots([expr {$cx + $dx}],[expr {$cy + $dy}])]} {
+            continue
+          }
+          set sx [expr {($cx + $dx) * $pitch_x}]
+          set sy [expr {($cy + $dy) * $pitch_y}]
+          if {$sx < [$core xMin] || $sx > [$core xMax] || $sy < [$core yMin] || $sy > [$core yMax]} {
+            continue
+          }
+          set d [expr {hypot($sx - $x, $sy - $y)}]
+          if {$best eq {} || $d < [lindex $best 0]} {
+            set best [list $d [expr {$cx + $dx}] [expr {$cy + $dy}] $sx $sy]
+          }
+        }
+      }
+      if {$best ne {}} {
+        lassign $best d sx_index sy_index sx sy
+        set slots($sx_index,$sy_index) 1
+        return [list $sx $sy]
+      }
+    }
+    error "clock_util: no free slot near $x $y"
+  }
+
+  proc clone_gates {span_um max_sinks {slot_um 0}} {
+    set ::clock_gate_slotted {}
     set dbu [[block] getDbUnitsPerMicron]
     set span [expr {round($span_um * $dbu)}]
+    set pitch_x [expr {round($slot_um * $dbu)}]
+    set pitch_y [expr {round($slot_um * $dbu / 2.0)}]
+    array set slots {}
     set gates {}
     foreach inst [[block] getInsts] {
       if {[string match ICG* [[$inst getMaster] getName]] && ![string match *u_icg [$inst getName]]} {
@@ -565,6 +607,10 @@ namespace eval clock_util {
         }
         set x [expr {$x / [llength $group]}]
         set y [expr {$y / [llength $group]}]
+        if {$pitch_x > 0} {
+          lassign [take_slot slots $x $y $pitch_x $pitch_y] x y
+          lappend ::clock_gate_slotted [expr {$index == 0 ? [$gate getName] : "[$gate getName]_clone_$index"}]
+        }
         if {$index == 0} {
           $gate setLocation $x $y
           $gate setPlacementStatus PLACED
@@ -592,8 +638,47 @@ namespace eval clock_util {
         incr index
       }
     }
-    puts "clock_util: $copies copies of $cloned clock gates (groups within $span_um um and $max_sinks registers)"
+    puts "clock_util: $copies copies of $cloned clock gates (groups within $span_um um and $max_sinks registers, slots of $slot_um um)"
     return $copies
+  }
+
+  # The tree builder moves each clock gate to its registers' middle, which brings the slotted
+  # gates together again, and puts each gate's root buffer there too. The slotted gates are held
+  # (FIRM) through the tree, and afterwards released, with each root buffer moved beside its gate.
+  proc hold_slotted_gates {} {
+    foreach name $::clock_gate_slotted {
+      [[block] findInst $name] setPlacementStatus FIRM
+    }
+    puts "clock_util: [llength $::clock_gate_slotted] slotted clock gates held through the tree"
+  }
+
+  proc release_slotted_gates {} {
+    if {![info exists ::clock_gate_slotted]} {
+      return 0
+    }
+    set moved 0
+    foreach name $::clock_gate_slotted {
+      set gate [[block] findInst $name]
+      $gate setPlacementStatus PLACED
+      set net [[$gate findITerm GCLK] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![is_buffer [lindex $loads 0]]} {
+        continue
+      }
+      set box [$gate getBBox]
+      [lindex $loads 0] setLocation [$box xMax] [$box yMin]
+      incr moved
+    }
+    puts "clock_util: [llength $::clock_gate_slotted] slotted clock gates released, $moved root buffers moved beside them"
+    return $moved
   }
 
   # Clock pins of the hardened partitions, as {instance pin net} lists.

@@ -39,10 +39,15 @@ set ::partition_clock_pins [clock_util::detach_partitions]
 # GATE CLONES
 # With CLOCK_GATE_SPAN set, a synthesized clock gate whose registers spread wider than that, or
 # number more than CLOCK_GATE_SINKS, is copied for each group of them (clock_util::clone_gates),
-# and the copies are legalized before the tree is built.
+# and the copies are legalized before the tree is built. With CLOCK_GATE_SLOT set, no two of the
+# gates and copies share a slot of that pitch.
 if {[env_var_exists_and_non_empty CLOCK_GATE_SPAN]} {
-  if {[clock_util::clone_gates $::env(CLOCK_GATE_SPAN) $::env(CLOCK_GATE_SINKS)] > 0} {
+  set slot_um [expr {[env_var_exists_and_non_empty CLOCK_GATE_SLOT] ? $::env(CLOCK_GATE_SLOT) : 0}]
+  if {[clock_util::clone_gates $::env(CLOCK_GATE_SPAN) $::env(CLOCK_GATE_SINKS) $slot_um] > 0} {
     detailed_placement
     check_placement -verbose
+  }
+  if {$slot_um > 0} {
+    clock_util::hold_slotted_gates
   }
 }

@@ -20,6 +20,7 @@ pin_util::buffer_output_ports cts
 # (clock_util::split_leaves), before the banks are hung and the partitions' feeds are balanced
 # against the tree, so that both measure the arrivals that the split leaves give.
 source $::env(FLOW_SCRIPTS)/clock_util.tcl
+clock_util::release_slotted_gates
 if {[env_var_exists_and_non_empty CLOCK_LEAF_REACH]} {
   clock_util::split_leaves $::env(CLOCK_LEAF_REACH) $::env(CLOCK_LEAF_DIAMETER)
 }
