@@ -683,8 +683,19 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - -2.1
      - met after 1,723 + 52 hold buffers
      - 0
-     - see :doc:`record_run11`
-     - M3 68.3%, M5 46.4% at global route
+     - 25 after 22 passes at 12 threads, not ended within the session (:doc:`record_run11`)
+     - M3 68.3%, M5 46.4% at global route; up to 51 gates and root buffers within 3 um
+   * - record run 11, variant ``r11s``: as ``r11m``, with the clock gates in slots of
+       4.32 um through the tree (``CLOCK_GATE_SLOT``), from ``r11m``'s placement
+     - 0bbebed
+     - record
+     - global route
+     - -6.3 at global route
+     - -8.4
+     - met after 1,927 + 440 hold buffers
+     - 0
+     - not run
+     - at most 12 gates and root buffers within 3 um; latest port register 40.4 ps after the mean at the tree stage
    * - top run 19: the top from its floorplan on the lane's final abstract, ECO
        rounds 1 and 2 with wires and round 3 of swaps (``build/flow/dre_top``)
      - 0bbebed

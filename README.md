@@ -34,8 +34,10 @@ record.
   latest port leaf one threshold faster, in place, and 1,714 cells for setup (about 3.0%);
   SLVT is 452 of 66,019 cells (0.7%), and no cell or wire moved. Setup +5.1 ps and hold
   +5.5 ps at 1.0 GHz, port skew 45.70 ps against 50.0 (51.17 before), ir 0.430%; frozen
-  passes with the two buffers excepted by name (`runs/revb.rst`). The record and the top have
-  no revision B round yet.
+  passes with the two buffers excepted by name (`runs/revb.rst`). The record's revision B
+  (`signoff/dre_record_revb.toml`, its own SDC and flow variant) is written and is built by
+  `make revb`, but has no sign-off run, since its revision A is not routed; the top has no
+  revision B round yet.
 - The record partition, record run 9 with ECO round 1 (threshold swaps alone;
   `build/signoff/dre_record_r9e`): SIGNOFF OPEN, 23 checks pass. Setup is -5.7 ps on 4
   endpoints, and hold -25.6 ps (7 endpoints), 122 slew misses, port skew (103 ps), clock-pin
@@ -48,13 +50,18 @@ record.
   port skew 50.02 ps against 51.975, clock-pin slew 45.5 ps, static drop 1.44% (VSS) and
   1.66% (VDD) against 2.5% with each partition's recorded power, drc (327 of 1,632 windows),
   lvs, equiv, gatesim and mutants pass. It is built on record run 9.
-- Record run 11 (`runs/record_run11.rst`): the record's twelve row gates each clocked 597
-  registers over the strip's height; each synthesized gate is now copied for each 60 um group
-  of its registers (146 copies), and the leaves are split as in the lane. At the tree stage the
-  latest port register comes 26 to 47 ps after the mean (70 ps in record run 9) and one clock
-  pin exceeds 60 ps at SS (1,106 before). The variant with the banks' own M5 straps routes
-  globally without overflow; its detailed routing did not finish in its session, so record run 11
-  has no routed database and no sign-off run yet.
+- Record run 11 (`runs/record_run11.rst`, flow of commit 52f3d4f for variant `r11s`): the
+  record's twelve row gates each clocked 597 registers over the strip's height; each
+  synthesized gate is now copied for each 60 um group of its registers (150 copies), and the
+  leaves are split as in the lane. At the tree stage the latest port register comes 38 to 40 ps
+  after the mean (70 ps in record run 9) and one clock pin exceeds 60 ps at SS (1,106 before).
+  Variant `r11m` (with the banks' own M5 straps) routed globally without overflow, but its
+  detailed routing at 12 threads stalled near 25 violations after 22 passes and did not end
+  within the session, so record run 11 has no routed database and no sign-off run. The last
+  violations stood where the row gates' copies and their root buffers stood together (up to
+  51 within 3 um): the copies now take slots of their own, held through the tree, with each
+  root buffer beside its gate (variant `r11s`: at most 12 within 3 um, global route without
+  overflow, setup -6.3 ps). `r11s` has not been routed in detail.
 
 Figures come from the RTL of commit 0bbebed unless a row names another run.
 
@@ -69,7 +76,7 @@ Figures come from the RTL of commit 0bbebed unless a row names another run.
 | lane, routed, signoff | SIGNOFF PASS | lane run 3 with ECO rounds 1 and 2: SIGNOFF PASS, 28 checks (setup +5.5 ps, hold +5.5 ps, drc, lvs, equiv, ir 0.414% among them) (`build/signoff/dre_lane_r3w3`, `runs/eco_round2.rst`) | met |
 | record, routed, signoff | SIGNOFF PASS | record run 9 with ECO round 1 (swaps alone): SIGNOFF OPEN, 23 checks pass (equiv, rtl, lvs, gatesim and power among them); open are setup -5.7 ps (from -74.9) and hold -25.6 ps, 122 slew misses, port skew 103 ps and clock-pin slew 212 ps, IR 0.84% against 0.5% (`build/signoff/dre_record_r9e`, `runs/eco_round1.rst`) | open |
 | top, routed | SIGNOFF PASS | top run 19 with ECO rounds 1 to 3: SIGNOFF OPEN, 28 checks pass (macros, drc, lvs, equiv, slack +14.4 ps and +7.7 ps, electrical, clocks, ir among them); `levels` open on the record (`build/signoff/dre_top_r19`, `runs/top_run19.rst`) | open, the record |
-| 1.0 GHz (revision B) | signed off | lane: SIGNOFF PASS, 29 checks (`make revb`, `build/signoff/dre_lane_revb_i`, `runs/revb.rst`): 2 clock buffers and 1,714 cells swapped, no wire changed, setup +5.1 ps and hold +5.5 ps, port skew 45.70 ps against 50.0; the record and the top not started | open, the record and the top |
+| 1.0 GHz (revision B) | signed off | lane: SIGNOFF PASS, 29 checks (`make revb`, `build/signoff/dre_lane_revb_i`, `runs/revb.rst`): 2 clock buffers and 1,714 cells swapped, no wire changed, setup +5.1 ps and hold +5.5 ps, port skew 45.70 ps against 50.0; the record's configuration written, not run; the top not started | open, the record and the top |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
 | SRAM macros | 76 | 76 in the RTL, all placed (16 per lane, 12 in the record) | met |
 | utilization | 50% lanes, 54% record | 49.9% lane, 55.6% record at placement (`runs/own_checks.rst`) | met |
@@ -102,7 +109,7 @@ command), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
     make place-dre_lane          # one level to one stage (synth, floorplan, place, cts, route, eco, final)
     make signoff                 # every level to GDS, signoff run at each, then the own checks
     make check-scripts           # the project's own checks on the final layouts
-    make revb                    # revision B's lane (1.0 GHz): swap ECO on revision A's lane, to GDS
+    make revb                    # revision B (1.0 GHz) of both partitions: swap ECO on revision A, to GDS
     python3 model/gen_cases.py   # regenerate tests/cases from the reference model
 
 The build folder `build/` is made by the flow; it is not part of the
