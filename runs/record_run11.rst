@@ -138,9 +138,20 @@ threads, and then:
    * - 13 to 22
      - 40; 32; 31; 29; 29; 29; 28; 25; 25
      - 7 to 11
+   * - 23 to 40
+     - 6 from pass 24, 4 from pass 28 to the last
+     - 2 to 5
 
-Record run 9 had reached 0 after 17 passes in 94 minutes. The late passes
-here run on one or two cores at a time, and the count stands near 25.
+The run stopped at its bound of 40 passes (``DETAILED_ROUTE_END_ITERATION``)
+after 5 h 19 min, with 4 violations, and wrote its database
+(``r11m/5_2_route.odb``). Record run 9 had reached 0 after 17 passes in 94
+minutes. The late passes run on one or two cores at a time.
+
+All four violations left (``5_route_drc.rpt``) are on the non-default root
+wires of copied clock gates: M4 spacing to VDD on
+``clknet_0__76133__clone_5_gclk`` at (44.7, 255.2) um and on
+``clknet_0__76123__clone_2_gclk`` at (28.5, 160.1) um, and M5 and V4 spacing
+on ``clknet_0__76123__clone_5_gclk`` at (47.8, 255.8) um.
 
 Where the last violations stand
 -------------------------------
@@ -212,3 +223,7 @@ stage (``r11m``: -2.1 ps, 52 and 1,723). The record's configuration now sets
 ``CLOCK_GATE_SLOT = 4.32``. Whether the slots let detailed routing end needs a
 detailed routing of ``r11s``, which was not started: with ``r11m``'s run still
 going on the same machine, neither would have ended within the session.
+
+``r11m``'s swap round, finishing and views were started on its routed database
+with the 4 violations, to give the record's timing at the routed stage; their
+figures are not in this record, since the session ended with them.

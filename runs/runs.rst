@@ -683,7 +683,7 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - -2.1
      - met after 1,723 + 52 hold buffers
      - 0
-     - 25 after 22 passes at 12 threads, not ended within the session (:doc:`record_run11`)
+     - 4 after 40 passes at 12 threads (5 h 19 min), all on copied gates' root wires (:doc:`record_run11`)
      - M3 68.3%, M5 46.4% at global route; up to 51 gates and root buffers within 3 um
    * - record run 11, variant ``r11s``: as ``r11m``, with the clock gates in slots of
        4.32 um through the tree (``CLOCK_GATE_SLOT``), from ``r11m``'s placement

@@ -56,10 +56,10 @@ record.
   leaves are split as in the lane. At the tree stage the latest port register comes 38 to 40 ps
   after the mean (70 ps in record run 9) and one clock pin exceeds 60 ps at SS (1,106 before).
   Variant `r11m` (with the banks' own M5 straps) routed globally without overflow, but its
-  detailed routing at 12 threads stalled near 25 violations after 22 passes and did not end
-  within the session, so record run 11 has no routed database and no sign-off run. The last
-  violations stood where the row gates' copies and their root buffers stood together (up to
-  51 within 3 um): the copies now take slots of their own, held through the tree, with each
+  detailed routing at 12 threads ended at its bound of 40 passes with 4 violations (5 h 19
+  min), all on the root wires of copied gates, so record run 11 has no clean routed database
+  and no sign-off run. The row gates' copies and their root buffers stood together there (up
+  to 51 within 3 um): the copies now take slots of their own, held through the tree, with each
   root buffer beside its gate (variant `r11s`: at most 12 within 3 um, global route without
   overflow, setup -6.3 ps). `r11s` has not been routed in detail.
 
