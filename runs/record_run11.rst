@@ -224,6 +224,32 @@ stage (``r11m``: -2.1 ps, 52 and 1,723). The record's configuration now sets
 detailed routing of ``r11s``, which was not started: with ``r11m``'s run still
 going on the same machine, neither would have ended within the session.
 
-``r11m``'s swap round, finishing and views were started on its routed database
-with the 4 violations, to give the record's timing at the routed stage; their
-figures are not in this record, since the session ended with them.
+``r11m`` at the routed stage
+----------------------------
+
+``r11m``'s swap round (``5_4_eco``, threshold swaps alone), finishing and views
+ran on its routed database with the 4 violations, to measure the record at
+the routed stage: the round moved 856 cells one threshold faster for setup
+and 57 slower for hold, and 7 drivers for slew. A partial sign-off run
+(``signoff run`` on a copy of ``signoff/dre_record.toml`` pointing at
+``r11m``, ``--only parasitics,slack,clocks,electrical,power,ir,routing``,
+``build/signoff/dre_record_r11m_timing``, flow of commit 299df3c) gave:
+
+- electrical: pass, no pin over the slew or capacitance limits (122 slew
+  misses in record run 9);
+- ir: pass, static drop 0.50% on VSS and 0.38% on VDD against 0.5% (0.81%
+  and 0.84% in record run 9); estimates, since the banks have only a typical
+  view;
+- slack: setup -39.0 ps at SS from ``drain_valid`` to the enable of the copied
+  gate ``_76117__clone_7`` (29 endpoints), as in ``r11c`` at global route: the
+  enable now reaches several copies in each row, and a copy's clock pin
+  switches early, ahead of its subtree; hold -8.1 ps at FF from
+  ``row_address[4]`` to release bank 2's write address (14 endpoints). The
+  drain inputs' hold, -25.6 ps in record run 9, is met;
+- routing: fails on the router's 4 violations, which signoff's own reading
+  finds on the copied gates' root wires;
+- clocks: not finished when the session ended.
+
+The gates' enable timing is the next miss to mend at the record: a copy's
+enable arrives from ``drain_valid`` across the strip, while its clock comes
+at the head of its subtree.

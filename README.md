@@ -61,7 +61,10 @@ record.
   and no sign-off run. The row gates' copies and their root buffers stood together there (up
   to 51 within 3 um): the copies now take slots of their own, held through the tree, with each
   root buffer beside its gate (variant `r11s`: at most 12 within 3 um, global route without
-  overflow, setup -6.3 ps). `r11s` has not been routed in detail.
+  overflow, setup -6.3 ps). `r11s` has not been routed in detail. A partial sign-off run on
+  `r11m` after its swap round (`build/signoff/dre_record_r11m_timing`): electrical and ir pass
+  (0.50% and 0.38%), setup -39.0 ps from `drain_valid` to a copied gate's enable, hold -8.1
+  ps at a release bank's write address, routing fails on the 4 violations.
 
 Figures come from the RTL of commit 0bbebed unless a row names another run.
 
