@@ -76,3 +76,7 @@ export DETAILED_ROUTE_END_ITERATION = 40
 # Threshold swaps alone. The record's slow leaves are most of its tree (1,020 clock pins over
 # 60 ps), and splitting them reroutes the partition as a whole (record run 10, runs/leaves.rst).
 export ECO_ROUTE = 0
+# The copies of the clock gates near their registers take the clock about 175 ps before the
+# registers' mean, and their enables come from drain_valid: on record run 11 (r11m) they missed
+# setup by up to 39.0 ps at SS at sign-off, and by 20.5 ps with every missing gate in LVT.
+export ECO_GATE_SWAPS = 1

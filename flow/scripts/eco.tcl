@@ -121,6 +121,10 @@ if {[env_var_exists_and_non_empty ECO_FAST_CLOCK_BUFFERS]} {
 if {!$::env(ECO_ROUTE)} {
   eco_util::slew_upsizes $::env(ECO_MAX_SLEW) $::env(ECO_SLEW_MARGIN) 2 1
 }
+# Clock gates whose enable misses move one threshold faster where ECO_GATE_SWAPS is 1.
+if {[env_var_exists_and_non_empty ECO_GATE_SWAPS] && $::env(ECO_GATE_SWAPS)} {
+  eco_util::gate_swaps $::env(ECO_SETUP_MARGIN)
+}
 set setup_swaps [eco_util::setup_swaps $::env(ECO_SETUP_MARGIN) 6]
 set hold_swaps [eco_util::hold_swaps $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_GUARD) 4]
 puts "ECO: $setup_swaps cells one threshold faster for setup, $hold_swaps one slower for hold"

@@ -77,6 +77,43 @@ namespace eval eco_util {
     return [dict keys $names]
   }
 
+  # CLOCK GATES: a clock gate whose enable check has less than margin_ps of setup slack moves one
+  # threshold faster. The swaps above and below leave clock gates alone, since they belong to the
+  # tree; but a gate that sits upstream of its own tree takes the clock well before the registers'
+  # mean arrival, from which the ports' budgets count, so an enable from a port reaches it late.
+  # At SS, ICGx1's enable setup time is about 73 ps in RVT and 57 in LVT, and its clock-to-output
+  # a few ps shorter, which moves its registers' clock earlier by as much: the setup and hold
+  # swaps that follow see that.
+  proc gate_swaps {margin_ps} {
+    set names [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max $margin_ps -sort_by_slack] {
+      set pin [$path_end pin]
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq "" || [sta::is_clock $pin]} {
+        continue
+      }
+      set name [get_full_name $inst]
+      foreach output [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+        if {[sta::is_clock $output]} {
+          dict set names $name 1
+        }
+      }
+    }
+    set swapped 0
+    foreach name [dict keys $names] {
+      set master [[[ord::get_db_block] findInst $name] getMaster]
+      set cell [twin [$master getName] 1]
+      if {$cell ne ""} {
+        puts "ECO: clock gate $name from [$master getName] to [get_name $cell] for its enable"
+        replace_cell [get_cells $name] $cell
+        incr swapped
+      }
+    }
+    puts "ECO: [dict size $names] clock gates with enable slack under $margin_ps ps, $swapped one threshold faster"
+    return $swapped
+  }
+
   # SETUP: every cell on a path whose slack is under margin_ps moves one threshold faster, round
   # after round, until no such path is left or a round swaps nothing.
   proc setup_swaps {margin_ps rounds} {
