@@ -319,6 +319,11 @@ are written in the partitions' SDC and sign-off configurations.
      - 420 of 1,039.5
      - clock to output of the corridor flop, up to 110 um of buffered wire from the nearest
        repeater stage, and the partition's input buffer
+   * - ``drain_valid`` (record)
+     - 380 of 1,039.5
+     - it enables the row buffer's clock gates, whose copies beside their registers take the
+       clock about 175 ps before the registers' mean (record run 11); the top's path from its
+       ``record_valid`` register took 341 ps in top run 19
    * - lane and record outputs to the corridor
      - 520 of 1,039.5
      - the wire to the corridor's drain mux stage and that stage's 2:1 mux and setup

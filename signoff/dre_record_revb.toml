@@ -48,9 +48,17 @@ reason = "scan flops, their chains and the test enables of the inferred clock ga
 # MAC and replay-time ports run straight to the top's pins, whose 400 ps budget grows by the wire
 # across the east and south margins to 450 ps.
 [[timing.port]]
-name = ["drain_valid", "drain_data*", "drain_first", "drain_last", "drain_bytes*", "drain_stamp*", "ctx_req", "ctx_write", "ctx_flow*", "ctx_wdata*", "core_rst", "scan_en", "scan_in*"]
+name = ["drain_data*", "drain_first", "drain_last", "drain_bytes*", "drain_stamp*", "ctx_req", "ctx_write", "ctx_flow*", "ctx_wdata*", "core_rst", "scan_en", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.42]
+
+# drain_valid enables the row buffer's clock gates, whose copies beside their registers take the
+# clock about 175 ps before the registers' mean, so the top keeps 380 ps of it (341 ps on its path
+# in top run 19).
+[[timing.port]]
+name = ["drain_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
 
 # The root clock gate is clocked at the head of the tree, so its enable keeps a quarter of the
 # period.

@@ -73,10 +73,19 @@ export ROUTING_LAYER_ADJUSTMENT = 0.10
 export DETAILED_ROUTE_END_ITERATION = 40
 
 # ECO ROUND
-# Threshold swaps alone. The record's slow leaves are most of its tree (1,020 clock pins over
-# 60 ps), and splitting them reroutes the partition as a whole (record run 10, runs/leaves.rst).
-export ECO_ROUTE = 0
+# Swaps, then repairs with wires, but no leaf is split: the record's slow leaves are most of its
+# tree (1,020 clock pins over 60 ps), and splitting them rerouted the partition as a whole (record
+# run 10, runs/leaves.rst). Swaps alone leave hold misses at the release banks' inputs (-8.1 ps at
+# FF on r11m) that only delay cells mend; on r11m's routed layout the repairs placed 57 hold
+# buffers and resized 12 cells, and opened 620 nets.
+export ECO_ROUTE = 1
+export ECO_CLOCK_SLEW = 100000
 # The copies of the clock gates near their registers take the clock about 175 ps before the
 # registers' mean, and their enables come from drain_valid: on record run 11 (r11m) they missed
 # setup by up to 39.0 ps at SS at sign-off, and by 20.5 ps with every missing gate in LVT.
 export ECO_GATE_SWAPS = 1
+# The round reads the record's own SDC over the routed layout's extraction, so that the ports'
+# budgets count from the routed tree's mean arrival, as sign-off's do. The flow's written SDC
+# keeps the reference register that global routing's tree gave: on r11m the round saw 15 gates'
+# enables under 5 ps where sign-off saw 29 miss.
+export ECO_SDC = $(PROJECT_DIR)/constraints/dre_record_func.sdc
