@@ -323,7 +323,8 @@ are written in the partitions' SDC and sign-off configurations.
      - 380 of 1,039.5
      - it enables the row buffer's clock gates, whose copies beside their registers take the
        clock about 175 ps before the registers' mean (record run 11); the top's path from its
-       ``record_valid`` register took 341 ps in top run 19
+       ``record_valid`` register reached the pin about 304 ps after the record's mean in top
+       run 19 at SS (record run 9's mean, about 441 ps behind its clock pin)
    * - lane and record outputs to the corridor
      - 520 of 1,039.5
      - the wire to the corridor's drain mux stage and that stage's 2:1 mux and setup

@@ -53,8 +53,8 @@ modes = ["func"]
 input_ns = [0.0, 0.42]
 
 # drain_valid enables the row buffer's clock gates, whose copies beside their registers take the
-# clock about 175 ps before the registers' mean, so the top keeps 380 ps of it (341 ps on its path
-# in top run 19).
+# clock about 175 ps before the registers' mean, so the top keeps 380 ps of it (its path reached the
+# pin about 304 ps after the record's mean in top run 19, at SS).
 [[timing.port]]
 name = ["drain_valid"]
 modes = ["func"]

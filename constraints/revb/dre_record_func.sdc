@@ -27,7 +27,8 @@ set_input_delay {*}$core -max 420 $drain_inputs
 set_input_delay {*}$core -min 0 $drain_inputs
 # drain_valid enables the row buffer's clock gates, whose copies beside their registers take the
 # clock about 175 ps before the registers' mean (record run 11), so the top keeps 380 ps of it. The
-# top's own path to this pin, from its record_valid register, took 341 ps in top run 19.
+# top's path from its record_valid register reached this pin about 304 ps after the record's mean
+# in top run 19 at SS (record run 9's registers' mean, about 441 ps behind its clock pin).
 set_input_delay {*}$core -max 380 [get_ports drain_valid]
 set_output_delay {*}$core -max 520 [get_ports drain_credit]
 set_output_delay {*}$core -min 0 [get_ports drain_credit]
