@@ -253,3 +253,55 @@ and 57 slower for hold, and 7 drivers for slew. A partial sign-off run
 The gates' enable timing is the next miss to mend at the record: a copy's
 enable arrives from ``drain_valid`` across the strip, while its clock comes
 at the head of its subtree.
+
+Enable and hold repairs, tried on ``r11m``'s routed layout
+----------------------------------------------------------
+
+The copies' enable misses were measured again in an OpenROAD session of
+two threads that read sign-off's netlist, its SS extraction and the
+record's SDC (``build/signoff/dre_record_r11m_timing``). With every gate
+whose enable missed moved from ``ICGx1_ASAP7_75t_R`` to its LVT twin, the
+worst setup went from -39.0 to -20.5 ps and the total from -470 to -121 ps.
+At SS the gate's enable setup time is about 73 ps in RVT and 57 in LVT. The
+ECO round now does this where ``ECO_GATE_SWAPS`` is 1 (the record).
+
+A copy of ``r11m``'s routed database (variant ``r11x``) then took the round
+with wires and no leaf split (``ECO_ROUTE=1``, ``ECO_CLOCK_SLEW=100000``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraints the round read
+     - gates swapped
+     - after the swaps
+     - after ``repair_timing``
+   * - the flow's SDC from global routing
+     - 15
+     - setup -20.5 ps, hold -8.1 ps
+     - setup +0.2 ps (12 cells resized), 92 hold buffers
+   * - the record's own SDC (``ECO_SDC``)
+     - 28
+     - hold -8.1 ps
+     - setup -17.8 ps at ``_76117__clone_7/ENA`` (15 endpoints; 12 cells
+       resized), 57 hold buffers, 620 nets opened
+
+The flow's SDC counts the ports from the register that global routing's
+tree put at the mean; sign-off and the record's own SDC count from the routed
+tree's mean, which saw 28 gates miss where the flow's saw 15. The round now
+reads the record's SDC. Its summary line after the swaps printed a worst
+setup of -1,404.9 ps, while ``report_checks`` in the same state gave
+-20.5 ps and ``repair_timing`` found 19 endpoints: that summary line is not
+read. The trial's detailed routing, at 3 threads beside ``r11s``'s, was
+stopped by a memory guard 24 minutes in, at 10% of its first pass.
+
+Swaps and ``repair_timing`` do not close the copies' enables: the enable
+crosses the strip from ``drain_valid`` to copies clocked about 175 ps before
+the registers' mean. ``drain_valid`` now keeps 380 ps outside the record in
+place of 420 (``constraints/dre_record_func.sdc``, ``signoff/dre_record.toml``,
+``doc/floorplan.rst``), as ``cfg_clock_on`` keeps 260 ps for the root gate.
+In top run 19 at SS, the top's path from ``record_valid`` reached the pin
+about 304 ps after the record's registers' mean (the record's clock pin at
+337.9 ps, record run 9's mean about 441 ps behind it). The top's path runs
+through an ``INVx1_ASAP7_75t_R`` with a 259 ps slew, which its next run can
+size. A design that closes at 420 ps registers ``drain_valid`` before the
+row gates, one cycle more in the record; that is not built.
