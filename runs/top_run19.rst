@@ -124,6 +124,14 @@ record run 9 with its ECO round, top run 19 with ECO rounds 1 to 3):
    CHECK area_dre_record PASS utilization 55.7% placed, SLVT 0.0%, gated flops 100.0% of this level
    CHECK fourstate PASS 5499 samples, 786 core cycles, 71 DMA beats, 67 MAC beats
 
-``check-idle-power`` was not run on top run 19: its gate-level build of every
-level's netlist was held back while record run 11 routed beside it, and its
-last result is top run 18's (2.56% of the load, :doc:`eco_round2`).
+``make check-idle-power CHECK_WORK=build/checks_work/r19`` ran in a later
+session on the same databases (typical corner, the banks left out; the bank
+figures rest on their typical-only model and are estimates):
+
+.. code-block:: text
+
+   load: POWER RESULT load cells 120.7109 mW macros 399.0193 mW, activity of 100.0% of the pins
+   idle: POWER RESULT idle cells 3.0613 mW macros 9.7964 mW, activity of 100.0% of the pins
+   CHECK idle_power PASS 2.54% idle over load standard-cell power (3.0613 mW over 120.7109 mW, typical corner, macros left out)
+
+Top run 18 had given 2.56% (:doc:`eco_round2`).
