@@ -305,3 +305,37 @@ about 304 ps after the record's registers' mean (the record's clock pin at
 through an ``INVx1_ASAP7_75t_R`` with a 259 ps slew, which its next run can
 size. A design that closes at 420 ps registers ``drain_valid`` before the
 row gates, one cycle more in the record; that is not built.
+
+``r11s`` routed
+---------------
+
+``r11s``'s detailed routing ran from its global route at 12 threads, alone on
+the machine but for two-thread analysis sessions, with the flow of commit
+52f3d4f. It ended clean after 22 passes in 3 h 3 min (peak 27.0 GB), where
+``r11m`` had stopped at its bound of 40 passes with 4 violations:
+
+.. code-block:: text
+
+   passes 0-10:  52482 15808 13850 2932 1435 1016 736 607 472 376 170
+   passes 11-21: 52 29 19 19 16 16 16 14 14 14 0
+
+After pass 15 the 16 left were on M3 beside the M2-to-M5 supply via stacks,
+at x = 23.0, 28.4, 44.7 and 50.0 um (one strap pitch of 5.4 um apart), and 3
+of them on copied gates' clock nets.
+
+The ECO round (``5_4_eco``) then ran with the configuration of commit 3776c07:
+the record's own SDC, with ``drain_valid`` at 380 ps, gate swaps, and repairs
+with wires but no leaf split. Read on the routed extraction:
+
+- before the round: setup -95.3 ps, hold -5.9 ps, 11 slew misses;
+- no gate's enable was under 5 ps, so no gate was swapped;
+- swaps: 1,055 cells one threshold faster for setup, 16 slower for hold;
+- repairs: 9 buffers and 4 resized drivers for slew, 4 cells resized and 1
+  cloned for setup, which ended at -2.5 ps on 6 endpoints
+  (``u_input.word_bad[5][0]``), and 31 hold buffers;
+- 49 cells changed, 484 nets opened for routing.
+
+Its first detailed routing session stopped on DRT-1231 (a pin without an
+access point, ``u_release.entry_length[10][3]`` beside a changed cell) in its
+third pass, after 6,348 and 2,564 violations; the script opened that cell's
+5 nets and ran the routing again.
