@@ -339,3 +339,22 @@ Its first detailed routing session stopped on DRT-1231 (a pin without an
 access point, ``u_release.entry_length[10][3]`` beside a changed cell) in its
 third pass, after 6,348 and 2,564 violations; the script opened that cell's
 5 nets and ran the routing again.
+The second and third sessions stopped the same way, each on another pin in
+the same pass (6,391 and 2,568, then 6,441 and 2,562 violations), about 43
+minutes each at 12 threads; the third was stopped when the session's time
+ran short. ``r11s`` therefore has its clean routed database
+(``5_3_fillcell.odb``) and the round's placed database
+(``5_4_eco_placed.odb``), and no routed ECO round.
+
+A copy of the clean layout (variant ``r11t``) took the round's swaps alone
+(``ECO_ROUTE=0``): 1,053 cells one threshold faster for setup, 16 slower for
+hold and 10 drivers faster for slew, no gate. It was finished
+(``do-finish``). Neither ``r11s`` nor ``r11t`` has a sign-off run, so the
+record's figures in the README are still record run 9's. The hold misses
+before the round (-5.9 ps) need the round's delay cells, and so the round's
+routing, which needs the DRT-1231 pins opened before its first session.
+
+``make finish`` on a variant is no longer safe once the SDC or the
+configuration is newer than the variant's synthesis: on ``r11t`` it began the
+flow again from the floorplan, and was stopped; ``do-finish`` runs the
+finishing steps alone.

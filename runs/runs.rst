@@ -689,12 +689,12 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
        4.32 um through the tree (``CLOCK_GATE_SLOT``), from ``r11m``'s placement
      - 0bbebed
      - record
-     - global route
-     - -6.3 at global route
-     - -8.4
-     - met after 1,927 + 440 hold buffers
+     - detailed route, ECO round placed
+     - -6.3 at global route; -2.5 after the round's repairs, before its wires (routed extraction, ``drain_valid`` at 380 ps)
+     - -8.4 at global route
+     - met after 1,927 + 440 hold buffers; -5.9 before the round, 31 hold buffers placed
      - 0
-     - not run
+     - 0 after 22 passes at 12 threads (3 h 3 min); the round's routing stopped three times on DRT-1231 (:doc:`record_run11`)
      - at most 12 gates and root buffers within 3 um; latest port register 40.4 ps after the mean at the tree stage
    * - top run 19: the top from its floorplan on the lane's final abstract, ECO
        rounds 1 and 2 with wires and round 3 of swaps (``build/flow/dre_top``)
