@@ -65,6 +65,12 @@ record.
   `r11m` after its swap round (`build/signoff/dre_record_r11m_timing`): electrical and ir pass
   (0.50% and 0.38%), setup -39.0 ps from `drain_valid` to a copied gate's enable, hold -8.1
   ps at a release bank's write address, routing fails on the 4 violations.
+  Variant `r11s` has since routed clean in 22 passes (3 h 3 min at 12 threads). `drain_valid`
+  now keeps 380 ps outside the record, since it enables the row gates' early-clocked copies, and
+  clock gates whose enables miss move to LVT in the ECO round. The round's wires (31 hold
+  buffers) were not routed: their detailed routing stopped three times on DRT-1231. `r11t`
+  (the round's swaps alone on `r11s`) is finished but has no sign-off run; the record's figures
+  above remain record run 9's. Idle power on top run 19: 2.54% (`runs/top_run19.rst`).
 
 Figures come from the RTL of commit 0bbebed unless a row names another run.
 
