@@ -189,8 +189,9 @@ block-order, DMA and register rules, which the first fixes had changed.
        on that lane for ever, and every later block stalls behind it.
      - high
      - A good block ahead of E means block E was lost. The top counts it in
-       ``COUNT_LOST``, advances E and keeps the offer. The ``SKIP`` command
-       advances E when no later block will come, as at the end of a recording.
+       ``COUNT_LOST``, advances E and keeps the offer. When the DMA will not
+       send block E and its lane reads idle, the controller writes ``SKIP``,
+       which advances E, wherever the loss is in the recording.
      - ``+test=errors``, a block missing in mid-stream, and
        ``+test=registers``, a block withheld and passed over with ``SKIP``
      - both run, passed

@@ -32,7 +32,7 @@ Outline
      - target utilization
    * - ``dre_top``
      - 509.328 x 315.36
-     - 3.24 to 506.088, 3.24 to 312.12
+     - 3.24 to 508.248, 3.24 to 312.12
      - none (partitions and corridor)
    * - ``dre_lane``
      - 206.928 x 120.96

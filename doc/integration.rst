@@ -48,14 +48,18 @@ Before each replay, wait until ``STATUS`` reads 0, write ``EXPECTED_SEQ`` with
 the first block's sequence number, clear the counters that are wanted (a write
 of any value clears one), and start the DMA.
 
-At the end of a recording, a lost last block would leave the engine waiting. Once
-the DMA has sent the last block (sequence number Z), the controller reads
-``EXPECTED_SEQ`` and ``STATUS``. While ``EXPECTED_SEQ`` has not passed Z and lane
-``EXPECTED_SEQ`` mod 4 is not busy, that block will never come, and the controller
-writes 1 to ``COMMAND`` (``SKIP``). Sequence numbers compare modulo 2^32, as in
-the engine. The replay is over when ``EXPECTED_SEQ`` is Z + 1 and ``STATUS``
-reads 0. A lost block in mid-stream needs nothing, because the next block of
-its lane advances the engine past it and counts it in ``COUNT_LOST``.
+A lost block anywhere in a recording can leave the engine waiting, since the
+other lanes fill and stop the DMA before a later block reaches the lost one's
+lane. One rule covers every case. When the DMA will not send block E (the value
+of ``EXPECTED_SEQ``) and lane E mod 4 reads idle in ``STATUS``, the controller
+writes 1 to ``COMMAND`` (``SKIP``), and the DMA sends that lane no later block
+until ``EXPECTED_SEQ`` has passed E. The controller reads ``STATUS`` first and
+``EXPECTED_SEQ`` after it, because a drain that starts between the two reads
+advances E and leaves the drained lane busy. After each ``SKIP`` it waits until
+``EXPECTED_SEQ`` has changed before it reads again, since a ``SKIP`` written
+during a drain waits for the drain's last row. Sequence numbers compare modulo
+2^32, as in the engine. When the last block is Z, the replay is over once
+``EXPECTED_SEQ`` is Z + 1 and ``STATUS`` reads 0.
 
 To stop a replay before its end, assert the core reset and follow the steps
 after reset.
@@ -89,7 +93,10 @@ Clocks and resets
 Both resets are synchronized inside the engine, and neither acts without its
 clock. They may be asserted alone or together, in any order. A register reset
 alone leaves traffic untouched, and a write in flight may or may not take
-effect, so the host repeats it. A core reset alone completes a register access
+effect, so the host repeats it. A ``SKIP`` is the exception, because a second
+one skips another block. The host reads ``COUNT_LOST``, which counts a ``SKIP``
+when the core performs it, and writes ``COMMAND`` again only if the count has
+not changed. A core reset alone completes a register access
 in flight once, and the next access waits until the reset has ended.
 
 MAC
@@ -122,8 +129,8 @@ latency of the MAC path is allowed for by an offset in ``replay_time``.
 Scan
 ----
 
-``scan_en``, ``scan_in[11:0]`` and ``scan_out[11:0]`` are on the south edge at the
-west end. ``scan_en`` is also the test enable of every clock gate, so it must be
+``scan_en``, ``scan_in[11:0]`` and ``scan_out[11:0]`` are on the west edge, just
+south of the corridor. ``scan_en`` is also the test enable of every clock gate, so it must be
 low in functional operation. In shift both clocks run at 10 ns through their
 own ports. Chains 0 to 10 are on ``core_clk`` and chain 11 on ``reg_clk``, and
 their lengths are recorded in ``runs/`` once they are stitched.

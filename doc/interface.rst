@@ -32,7 +32,10 @@ Clocks and resets
 
 Each reset is synchronized in its own domain by three plain flops, so it acts
 three cycles of its clock after the port falls and releases three cycles after
-the port rises. Until it acts, the logic behind it works as before.
+the port rises. Until it acts, the logic behind it works as before. Counting the
+first ``core_clk`` rising edge that samples ``core_rst_n`` low as edge 1, every
+output port behaves as in reset from edge 4 on, at power-up too. The flops
+inside the partitions take up to 7 cycles to see it.
 
 ``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles. This covers the
 synchronizer, the root clock gates, which open during the reset, and the
@@ -44,7 +47,8 @@ order, and both must be asserted at power-up.
 A core reset alone does the following:
 
 - every block in the lanes, the dispatcher, the drain chain, the release buffer
-  and the context pipeline is discarded, and every counter reads 0 afterwards;
+  and the context pipeline is discarded, every counter reads 0 afterwards, and
+  every context reads as zero;
 - ``dma_tready`` and ``dma_lane_ready`` are low from the cycle the reset acts,
   and rise within four cycles after ``core_rst_n`` rises; the DMA channel must be
   reset or flushed together with the engine, since a beat presented when the
@@ -52,14 +56,18 @@ A core reset alone does the following:
 - a MAC frame cut by the reset is closed by one more beat with ``mac_tlast`` and
   ``mac_tuser`` set (data and ``mac_tkeep`` are then 1 byte, content undefined),
   which stays on the port until ``mac_tready``; nothing else leaves before it,
-  and ``mac_tvalid`` is otherwise low during the reset;
+  and ``mac_tvalid`` is otherwise low during the reset; the output register
+  can't tell a power-up from such a reset, so at power-up the port may offer
+  that one beat until ``mac_tready`` has been high for a cycle during the reset,
+  and a MAC that holds ``mac_tready`` low through the power-up reset receives it
+  afterwards as a bad one-byte frame;
 - the expected sequence number is 0 afterwards;
 - a register access in flight completes once (see `Register port`_).
 
 A register reset alone clears the register port's own handshake. ``reg_ack`` is
 low during it. A write whose request had reached the core before the reset may
-or may not take effect, so the host repeats it. Core state and traffic are not
-disturbed.
+or may not take effect, so the host repeats it, except a ``SKIP`` (see `Block
+order and sequence numbers`_). Core state and traffic are not disturbed.
 
 DMA input
 ---------
@@ -75,7 +83,7 @@ DMA input
      - 64 bytes of a compressed block
    * - ``dma_tkeep[63:0]``
      - in
-     - byte enables, all ones except on a block's last beat, where they are contiguous from byte 0
+     - byte enables, all ones except on a block's last beat, where they are contiguous from byte 0; not used by the engine, since ``compressed_length`` ends the block
    * - ``dma_tlast``
      - in
      - last beat of a block
@@ -97,10 +105,9 @@ Block n is decoded by lane n mod 4, and the DMA tags each of its beats with
 beats of up to four open blocks, one per lane, in any order.
 
 The DMA may present a beat for lane k in a cycle whose rising edge saw
-``dma_lane_ready[k]`` high. Up to two further beats for lane k may follow after
-``dma_lane_ready[k]`` falls, to allow for the DMA's own reaction time, and the
-engine takes them. ``dma_lane_ready[k]`` is high only while lane k has room for
-the beats that this rule still allows, so a beat presented under the rule is
+``dma_lane_ready[k]`` high, and in the two cycles after the last such cycle, to
+allow for the DMA's own reaction time. The engine takes those beats.
+``dma_lane_ready[k]`` is high only while lane k has room for the beats that this rule still allows, so a beat presented under the rule is
 never lost and never stalls the beats of other lanes. The engine counts as
 outstanding every beat it has not yet seen leave the lane's FIFO, plus five for
 those the rule allows it not to have seen yet (the beat of the cycle in which
@@ -131,7 +138,7 @@ A block is a 32-byte header followed by LZ sequences.
      - block sequence number
    * - 4 to 5
      - ``decoded_length``
-     - bytes of decoded data, 8 to 4096, a multiple of 8
+     - bytes of decoded data, 8 to 4096, a multiple of 8 (a value that is no multiple of 8 is out of range)
    * - 6 to 7
      - ``compressed_length``
      - bytes of the whole block with its header, 36 to 4096
@@ -272,11 +279,19 @@ D = S - E as a signed 32-bit number.
      - keep the offer, E = E + 1 (block E was lost)
      - ``COUNT_LOST``
 
-When no later block will reach lane E mod 4, the controller writes ``SKIP`` to
-``COMMAND``, which advances E as a lost block. A write to ``EXPECTED_SEQ`` or
-``COMMAND`` during a drain takes effect after that block's last row, in the
-order written, and ``EXPECTED_SEQ`` reads the old value until then. A SKIP is
-counted when it is written.
+E advances when a block's drain starts, so ``EXPECTED_SEQ`` names the next
+block while the drained block's lane still reads busy.
+
+The engine passes over a lost block by itself only when a later block reaches
+lane E mod 4, which need not happen, since the other lanes can fill and stop the
+DMA. When the DMA will not send block E and lane E mod 4 reads idle, the
+controller writes ``SKIP`` to ``COMMAND``, which advances E as a lost block, and
+the DMA sends that lane no later block until ``EXPECTED_SEQ`` has passed E. A
+write to ``EXPECTED_SEQ`` or ``COMMAND`` during a drain takes effect after that
+block's last row, in the order written, and ``EXPECTED_SEQ`` reads the old value
+until then. A ``SKIP`` is counted in ``COUNT_LOST`` when the core performs the
+write. Unlike other writes it is not idempotent, so a ``COMMAND`` write cut by a
+register reset is repeated only if ``COUNT_LOST`` has not changed.
 
 Drained rows go to the record partition at one 64-byte row per cycle, so a
 block of L bytes takes ceil(L/64) rows.
@@ -318,7 +333,11 @@ first beat is on the port at most four cycles after the latest of these:
 
 - the first cycle in which ``replay_time`` at the port reaches its stamp;
 - the cycle after the previous packet's last beat was taken;
-- the cycle after the packet's last row was written into the release buffer.
+- the cycle after the packet's last row was written into the release buffer,
+  which is not visible at the ports.
+
+After a packet's first beat, each beat is on the port in the cycle after the
+one before it is taken.
 
 A packet of N bytes takes ceil(N/64) beats, and the MAC appends the frame check
 sequence. The release buffer holds 4 KB, and at least one packet of any length
@@ -357,8 +376,10 @@ Register port
 The port is a four-phase handshake on ``reg_clk``. The host raises
 ``reg_req`` with the other inputs stable, waits for ``reg_ack``, lowers
 ``reg_req``, and waits for ``reg_ack`` to fall before the next request. The core
-performs each access exactly once. A request that arrives during a core reset
-waits until the reset has ended. A core reset that acts after the core has
+performs each access exactly once. Out of reset, ``reg_ack`` rises within 8
+``reg_clk`` cycles after ``reg_req`` rises for every register but
+``CTX_COMMAND``, whose bound is given below. A request that arrives during a
+core reset waits until the reset has ended. A core reset that acts after the core has
 taken a request does not break it: the core completes the handshake once, with
 read data that stays stable until ``reg_req`` falls. A read then returns the
 value at the time the core performed it.
@@ -381,7 +402,7 @@ in the cycle of its clearing write is lost.
    * - 0x004
      - ``STATUS``
      - RO
-     - bits 3 to 0: lane k busy; bit 4: record partition busy (packets held, or rows in flight); bit 5: a drain in progress
+     - bits 3 to 0: lane k busy (beats in its FIFO, a block decoding, or a decoded block not yet freed); bit 4: record partition busy (packets held, rows in flight, or a closing beat waiting); bit 5: a drain in progress
    * - 0x008
      - ``EXPECTED_SEQ``
      - RW

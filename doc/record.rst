@@ -308,5 +308,7 @@ Limits
   row arrives. By then its first beat may have rebuilt and written its flow's
   context, which stays until the next block clears it.
 - ``drain_first`` must follow the ``drain_last`` of the previous block.
-- In a four-state simulation the output flops start unknown. They settle in
-  the reset once ``mac_tready`` has been high for a cycle.
+- At power-up the output flops start in any state (unknown in a four-state
+  simulation). They settle in the reset once ``mac_tready`` has been high for a
+  cycle, and until then the port may offer a closing beat, also after the
+  reset.

@@ -148,9 +148,11 @@ engine from hanging or replaying out of order are these:
 - A good block whose sequence number is ahead of E means that block E was lost.
   The top counts it in ``COUNT_LOST``, advances E and keeps the offer for its
   turn.
-- When no later block will reach lane E mod 4, as at the end of a recording, the
+- When the DMA will not send block E and lane E mod 4 reads idle, the
   controller writes ``SKIP`` (``COMMAND`` bit 0), which advances E as a lost
-  block.
+  block, and the DMA sends that lane no later block until E has passed it. A
+  later block of the lane need not come, since the other lanes can fill and stop
+  the DMA, so this holds for a loss anywhere in a recording.
 - The controller loads ``EXPECTED_SEQ`` before each replay and after each core
   reset, which leaves E at 0. The DMA discards blocks older than E, including a
   block that a core reset cut part way. A good block behind E that reaches a lane
@@ -361,7 +363,7 @@ port paths. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 3 fF.
      - none
      - none
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - south, west end
+     - west, just south of the corridor
      - both, in ``shift``
      - 5 ns
 
@@ -392,7 +394,8 @@ What each reset does is given in :doc:`interface`. In short:
   once with stable read data. A new access waits until the reset has ended.
 - A register reset alone clears only the register port's handshake. Traffic and
   core state are untouched. A write whose request had reached the core may or
-  may not take effect, so the host repeats it.
+  may not take effect, so the host repeats it. A ``SKIP`` is repeated only if
+  ``COUNT_LOST`` has not changed, since a second one skips another block.
 - Both together, in either order, leave the core as a core reset does and the
   handshake idle. An access in flight is abandoned, and the host repeats it once
   both resets have ended.
