@@ -476,7 +476,10 @@ The grid is planned as follows:
 - Each partition has straps on M5 and M6 and its supply pins on M6.
 - The top has a mesh on M8 and M9, with stacked vias to the partitions' M6 pins
   and to the corridor's own M5 and M6 straps. It is fed at bump sites on M9 at a
-  50 um pitch per rail, each modelled as a pad footprint on the straps.
+  50 um pitch per rail, each modelled as a pad footprint on the straps. We take
+  a 20 um square pad centred on the nearest strap of its rail, fed at three
+  points on each of the five straps of that rail under it, which gives 60 bumps
+  and 900 feed points per rail.
 
 Static IR drop is at most 3% of the supply on each rail in all. The drops of the
 levels add, so the budget is divided as 0.5% within a partition and 2.5% at

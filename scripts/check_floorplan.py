@@ -42,8 +42,9 @@ TARGETS = {
         "sides": [
             (r"dma_.*", "west"),
             (r"core_clk|core_rst_n", "west"),
+            (r"scan_.*", "west"),
             (r"mac_.*", "east"),
-            (r"replay_time.*|reg_.*|scan_.*", "south"),
+            (r"replay_time.*|reg_.*", "south"),
         ],
         "chains": 2,
     },

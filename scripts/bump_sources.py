@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+
+import os
+import re
+import sys
+import textwrap
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CONFIG = os.path.join(ROOT, "flow", "dre_top", "config.mk")
+GRID = os.path.join(ROOT, "flow", "scripts", "pdn_top.tcl")
+
+# BUMP PLAN
+# The specification ("Power") sets the pitch and models each bump as a pad footprint on the M9
+# straps. It gives no pad size and no number of feed points. We take a 20 um square pad, about half
+# of the 35 um between neighbouring bumps of the two rails, fed at three heights on each strap of
+# its net under it.
+BUMP_PITCH_UM = 50.0
+FOOTPRINT_UM = 20.0
+POINTS_PER_FOOTPRINT = 15
+LAYER = "M9"
+
+
+def config_area(name):
+    with open(CONFIG) as config:
+        match = re.search(rf"^export {name} = (.+)$", config.read(), re.MULTILINE)
+    if match is None:
+        sys.exit(f"bump_sources: {CONFIG} sets no {name}")
+    return [float(value) for value in match.group(1).split()]
+
+
+def tcl_options(line):
+    tokens = line.split()
+    return {tokens[i][1:]: tokens[i + 1] for i in range(len(tokens) - 1) if tokens[i].startswith("-")}
+
+
+def mesh_straps():
+    with open(GRID) as grid:
+        text = grid.read()
+    stripe = re.search(rf"^add_pdn_stripe -grid core -layer {LAYER} (.+)$", text, re.MULTILINE)
+    core_grid = re.search(r"^define_pdn_grid -name core (.+)$", text, re.MULTILINE)
+    if stripe is None or core_grid is None:
+        sys.exit(f"bump_sources: no {LAYER} stripe of the core grid in {GRID}")
+    options = {key: float(value) for key, value in tcl_options(stripe.group(1)).items()}
+
+    # pdngen lays the ground strap of each pair first, at the offset from the core's edge to the
+    # strap's centre, unless the grid starts with power.
+    nets = ["VSS", "VDD"]
+    if tcl_options(core_grid.group(1)).get("starts_with", "GROUND").upper() == "POWER":
+        nets.reverse()
+    core_left, _, core_right, _ = config_area("CORE_AREA")
+    straps = {}
+    for index, net in enumerate(nets):
+        first = core_left + options["offset"] + index * (options["width"] + options["spacing"])
+        count = int((core_right - first) // options["pitch"]) + 1
+        straps[net] = [round(first + k * options["pitch"], 3) for k in range(count)]
+    return straps, options
+
+
+def main():
+    straps, options = mesh_straps()
+    die_left, die_bottom, die_right, die_top = config_area("DIE_AREA")
+    core_left, core_bottom, core_right, core_top = config_area("CORE_AREA")
+
+    # SITES
+    # Each rail has its own square lattice at the pitch, VSS half a pitch off VDD in both axes,
+    # centred on the die. A footprint must stay on the core's straps after its snap below.
+    half = BUMP_PITCH_UM / 2
+    reach = FOOTPRINT_UM / 2 + options["pitch"] / 2
+
+    def lattice(low, high, centre):
+        count = int((high - low - 2 * reach) // half) + 1
+        first = centre - (count - 1) * half / 2
+        return [first + k * half for k in range(count)]
+
+    columns = lattice(core_left, core_right, (die_left + die_right) / 2)
+    rows = lattice(core_bottom, core_top, (die_bottom + die_top) / 2)
+
+    # FEED POINTS
+    # The pitch is no multiple of the 3.6 um strap pitch, so each footprint is centred on the
+    # strap of its net nearest to its site. It then covers the same straps wherever it stands.
+    bumps = {"VDD": [], "VSS": []}
+    strap_counts = set()
+    for row_index, y in enumerate(rows):
+        for column_index, x in enumerate(columns):
+            if row_index % 2 != column_index % 2:
+                continue
+            net = "VDD" if row_index % 2 == 0 else "VSS"
+            centre = min(straps[net], key=lambda strap: abs(strap - x))
+            covered = [strap for strap in straps[net] if abs(strap - centre) <= FOOTPRINT_UM / 2]
+            strap_counts.add(len(covered))
+            if POINTS_PER_FOOTPRINT % len(covered):
+                sys.exit(f"bump_sources: {len(covered)} straps under the footprint at {x:.3f}, {y:.3f}")
+            heights = POINTS_PER_FOOTPRINT // len(covered)
+            points = [(strap, round(y + FOOTPRINT_UM * ((k + 0.5) / heights - 0.5), 3))
+                      for strap in covered for k in range(heights)]
+            inside = (centre - FOOTPRINT_UM / 2 >= core_left and centre + FOOTPRINT_UM / 2 <= core_right
+                      and y - FOOTPRINT_UM / 2 >= core_bottom and y + FOOTPRINT_UM / 2 <= core_top)
+            if not inside:
+                sys.exit(f"bump_sources: the footprint at {centre:.3f}, {y:.3f} leaves the core")
+            bumps[net].append(points)
+
+    if len(strap_counts) != 1:
+        sys.exit(f"bump_sources: footprints cover {sorted(strap_counts)} straps of their net")
+
+    # TABLE
+    note = (f"Bump sites on {LAYER} at {BUMP_PITCH_UM:g} um per rail, {len(bumps['VDD'])} of VDD and "
+            f"{len(bumps['VSS'])} of VSS, each a {FOOTPRINT_UM:g} um pad footprint fed at "
+            f"{POINTS_PER_FOOTPRINT} points on {strap_counts.pop()} straps of its net. Generated by "
+            "scripts/bump_sources.py from flow/dre_top/config.mk and flow/scripts/pdn_top.tcl. Run it "
+            "from the project's root and put its output in place of this table.")
+    print("# POWER")
+    print("\n".join(textwrap.wrap(note, 98, initial_indent="# ", subsequent_indent="# ")))
+    print("[power]")
+    for net in ("VDD", "VSS"):
+        print(f"sources.{net} = [")
+        for points in bumps[net]:
+            print("  " + " ".join(f'["{LAYER}", {x:.3f}, {y:.3f}],' for x, y in points))
+        print("]")
+
+
+if __name__ == "__main__":
+    main()
