@@ -69,8 +69,9 @@ Every check fails the run with an ``ERROR`` line, and the last line is
   the same way. In that window ``dma_tready`` and ``dma_lane_ready`` must be low
   and ``mac_tvalid`` low except for one closing beat (``mac_tlast``,
   ``mac_tuser``, ``mac_tkeep`` = 1) after a frame that the reset cut. That
-  beat must come before anything else. Outside the window ``dma_tready`` must
-  be high.
+  beat must come before anything else, and it must be taken once. No packet is
+  one byte long, so a beat of that shape taken right after a closing beat fails
+  any run. Outside the window ``dma_tready`` must be high.
 - Register port. ``reg_ack`` may rise only after a request, must stay high
   until ``reg_req`` falls, must rise once for each access, and ``reg_rdata``
   must not change while it is high. ``reg_ack`` must be low while the register
@@ -114,7 +115,9 @@ Runs
        is sent; output and counters; ``COUNT_OVERRUN`` 1 to 4, one length error,
        and no other block lost
    * - ``+test=lengths``
-     - ``lengths``, then ``records`` with random ``mac_tready``
+     - ``lengths``, then ``records`` with random ``mac_tready``, then
+       ``overruns`` with blocks strictly one after another and ``mac_tready``
+       high in 60% of cycles
      - output and counters
    * - ``+test=history``
      - ``history``, DMA two edges late
@@ -135,7 +138,9 @@ Runs
      - a core reset in each cycle of a register read, write and ``SKIP``; a
        request held through a reset that ends 0 to 15 cycles later; requests
        just after a reset; ``smoke`` cut in each cycle of its longest block
-       transfer and of its longest frame, restarted each time
+       transfer and of its longest frame, restarted each time; that frame cut
+       after its second beat, 20 times, with ``mac_tready`` first high at a
+       swept edge around the reset's end
      - see `Resets`_
    * - ``+test=reg_reset``
      - ``workload`` throttled by the DMA; a register reset of 8 to 10 cycles in
@@ -231,6 +236,55 @@ only what followed the last reset. Around a core reset:
   cycles after ``core_rst_n`` rises, and its write holds;
 - a request in the first cycles after the reset is performed.
 
+The closing beat of a cut frame waits on the port until ``mac_tready``, also
+after the reset has ended, so the record partition's clock must keep running
+under it. ``+test=core_reset`` cuts the 1,500-byte frame of ``smoke`` 20 times
+for this. The MAC takes the frame's first two beats, ``mac_tready`` falls, and
+``core_rst_n`` falls in the next cycle for 16 cycles. ``mac_tready`` then stays
+low until a given edge and is high from it on. That edge runs from 6 edges
+before the first edge that samples ``core_rst_n`` high to 13 after it, which is
+10 after the reset has released. Each time exactly one closing beat must be
+taken.
+
+The record partition's earlier RTL cleared its busy flag during the reset, so
+its root clock gate closed for one edge after the reset. Built with it, the run
+fails where ``mac_tready`` first rises at the fourth edge, and it passes with
+the current RTL::
+
+    ERROR 84952.920 ns: the closing beat of a frame cut by the core reset was taken twice
+    BENCH FAIL 2 errors in core_reset, first: the closing beat of a frame cut by the core reset was taken twice
+
+Records past a block's end
+--------------------------
+
+A record that runs past its block's decoded length must cost only its own
+packet. It sends nothing, ``COUNT_RECORD_ERRORS`` counts one more, and every
+later block's packets leave whole and in order. ``records`` has ten such blocks
+of random layout. ``overruns`` places the packet so that one of its beats ends
+exactly at the block's end, where the next beat would start in the next block,
+which goes to another lane:
+
+- at word 0 of a row, found in a later beat (the 399-byte packet of block 229,
+  with 256 of its bytes in the block) or in its first beat;
+- at word 3, 5 or 7 of a row, with a beat that ends in its second row, the
+  block's last.
+
+``+test=lengths`` sends it with blocks strictly one after another and
+``mac_tready`` high in 60% of cycles. The aligner's earlier overrun check let a
+beat that is not the packet's last and ends exactly at the block's end pass.
+Built with it, the run fails where the packet of block 230 is due. The MAC gets
+a 399-byte packet there instead, which ran on into block 230's rows::
+
+    ERROR 3610.360 ns: MAC beat 14 (packet 4) differs: keep ffffffffffffffff/ffffffffffffffff last 0/0 user 0/0 first bad byte 5
+    BENCH FAIL 79 errors in lengths, first: MAC beat 14 (packet 4) differs: keep ffffffffffffffff/ffffffffffffffff last 0/0 user 0/0 first bad byte 5
+
+Each bad block was also run in a case of its own (not kept), with a good block
+before it and the good block after it, against that check. Both packets at
+word 0 fail. The three that start inside a row
+pass, because the beat after the one that ends at the block's end starts in the
+block's last row, where the check finds the overrun and drops the packet before
+it is committed.
+
 Limits
 ------
 
@@ -272,8 +326,9 @@ branches of the RTL that the twelve runs reach together. The run in
 ``build/verif/coverage`` gave the figures below, against a bar of 90% for
 each. The run before the ``records`` case and the two ``history`` blocks of
 sequence pairs were added (``build/verif/coverage0``) is shown beside it. Both
-runs predate the last ``history`` block, and coverage has not been run since it
-was added.
+runs predate the last ``history`` block, the ``overruns`` case and the
+closing-beat sweep in ``+test=core_reset``, and coverage has not been run since
+they were added.
 
 .. list-table::
    :header-rows: 1

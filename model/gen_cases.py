@@ -250,6 +250,58 @@ def records():
     return blocks, first
 
 
+@case
+def overruns():
+    """Records past their block's end whose packet has a beat that ends exactly at that end."""
+    first = 228
+    blocks = []
+    seq = first
+    stamp = STAMP_BASE
+    numbers = [0] * 32
+
+    def frames(plan):
+        nonlocal stamp
+        captures = []
+        for length, flow in plan:
+            index = flow % 32
+            stamp += traffic.wire_time(length) + 3
+            captures.append(Capture(stamp, flow, 0, build_frame(index, length, numbers[index])))
+            numbers[index] += 1
+        return captures
+
+    # Each bad block is followed by a good one, which goes to the next lane.
+    # The entries give the records before the bad one, the bad record's frame
+    # and claimed length, and where its packet starts and the block ends.
+    plan = [
+        ([(64, 20), (168, 21)], (256, 41), 399, 256, 512),   # word 0 of row 4, the fourth beat ends there
+        ([(200, 22), (224, 23)], (64, 43), 65, 448, 512),    # word 0 of the last row, the first beat
+        ([(100, 24), (152, 25)], (192, 44), 300, 280, 472),  # word 3, the third beat, in its second row
+        ([(120, 26), (280, 27)], (64, 45), 150, 424, 488),   # word 5, the first beat, in its second row
+        ([(64, 28), (160, 29)], (128, 46), 129, 248, 376),   # word 7, the second beat, one byte claimed past it
+    ]
+    following = [[(182, 42)], [(576, 30), (64, 31)], [(128, 33), (40, 34)], [(1500, 35)], [(64, 36), (200, 37)]]
+
+    base = stamp
+    blocks.append(dre_encoder.encode_block(seq, base, frames([(64, 38), (576, 39)])))
+    seq += 1
+    for (before, (length, flow), claimed, start, end), after in zip(plan, following):
+        base = stamp
+        block = dre_encoder.encode_block(seq, base, frames(before + [(length, flow)]))
+        block = with_long_record(block, claimed - length)
+        packet = sum(8 + dre_model.pad8(frame) for frame, _ in before) + dre_model.RECORD_HEADER_BYTES
+        if packet != start or block.decoded_length != end or packet + length != end:
+            raise ValueError("block %d: packet at %d ending at %d, planned %d and %d"
+                             % (seq, packet, block.decoded_length, start, end))
+        if (end - start) % dre_model.BEAT_BYTES != 0 or claimed <= end - start:
+            raise ValueError("block %d: no beat of the packet ends at the block's end" % seq)
+        blocks.append(block)
+        seq += 1
+        base = stamp
+        blocks.append(dre_encoder.encode_block(seq, base, frames(after)))
+        seq += 1
+    return blocks, first
+
+
 def with_long_record(block, extra):
     """Makes the last record's length field claim `extra` bytes more than the block holds."""
     data = bytearray(block.decoded)

@@ -308,10 +308,12 @@ module dre_record (
 
   // STATUS
   // The inputs are included so that sts_busy is high in the cycle after a row
-  // or a request arrives, before any unit has registered it.
+  // or a request arrives, before any unit has registered it. During the core
+  // reset it follows mac_tvalid, so that the root clock gate stays open after
+  // the reset while a cut frame's closing beat waits for mac_tready.
   always_ff @(posedge clk)
     if (core_rst)
-      sts_busy <= 1'b0;
+      sts_busy <= mac_tvalid;
     else
       sts_busy <= drain_valid || ctx_req || walker_busy || align_busy || context_busy || release_busy;
 

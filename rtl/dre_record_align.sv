@@ -111,9 +111,12 @@ module dre_record_align (
     done_b     = need_b && last_b && end_word_b == {1'b0, words_b};
 
     // Row B is not awaited behind a block's last row, where the beat can only
-    // be an overrun.
+    // be an overrun. A beat that is not the packet's last and ends exactly at
+    // the block's end is an overrun too, since the next beat would start in
+    // the next block.
     check.present     = row != pointer && (!need_b || last_a || row_b != pointer);
-    check.overrun     = last_a ? end_word > {1'b0, words_a} : need_b && last_b && end_word_b > {1'b0, words_b};
+    check.overrun     = last_a ? end_word > {1'b0, words_a} || (!last && end_word == {1'b0, words_a})
+                               : need_b && last_b && (end_word_b > {1'b0, words_b} || (!last && end_word_b == {1'b0, words_b}));
     check.advance_one = last ? done_a && !done_b : 1'b1;
     check.advance_two = last && done_b;
     return check;

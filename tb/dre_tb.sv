@@ -41,6 +41,7 @@ module dre_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALLS = 2;
   localparam int READY_LOW    = 3;
+  localparam int READY_FROM   = 4;    // low until the edge mac_ready_from, then high
   localparam int REPLAY_AHEAD = 0;
   localparam int REPLAY_HELD  = 1;
 
@@ -626,6 +627,7 @@ module dre_tb;
   int          mac_ready_mode = READY_ALWAYS;
   int          mac_ready_percent = 100;
   int          mac_stall_left = 0;
+  longint      mac_ready_from = 0;
   bit          mac_ready_now = 1'b1;
   int          replay_mode = REPLAY_AHEAD;
   logic [63:0] replay_value = '0;     // on the port in this cycle
@@ -649,6 +651,7 @@ module dre_tb;
           mac_ready_now = engine_range(100) < mac_ready_percent;
         end
       end
+      READY_FROM:   mac_ready_now = cycle + 1 >= mac_ready_from;
       default: mac_ready_now = 1'b0;
     endcase
     mac_tready <= mac_ready_now;
@@ -685,6 +688,8 @@ module dre_tb;
   real          mac_last_time = 0.0;
   int           beats_checked = 0;
   int           frames_cut = 0;
+  int           closing_taken = 0;     // beats of the closing shape taken
+  bit           closing_before = 1'b0; // the last beat taken closed a cut frame
   int           worst_latency = 0;
   int           latency_checked = 0;
   bit           hold_valid = 1'b0;
@@ -801,6 +806,7 @@ module dre_tb;
     bit     valid;
     bit     taken;
     bit     closing;
+    bit     repeated;
     bit     in_reset;
     longint first_cycle;
     longint start;
@@ -858,10 +864,19 @@ module dre_tb;
     if (taken) begin
       mac_last_cycle = cycle;
       mac_last_time = $realtime;
-      if (mac_cut_pending) begin
+      repeated = closing && closing_before;
+      closing_before = repeated;
+      if (closing)
+        closing_taken++;
+
+      // No packet is one byte long, so a closing beat right after another is the same beat taken twice.
+      if (repeated) begin
+        fail("the closing beat of a frame cut by the core reset was taken twice");
+      end else if (mac_cut_pending) begin
         if (closing) begin
           mac_cut_pending = 1'b0;
           mac_in_frame = 1'b0;
+          closing_before = 1'b1;
           frames_cut++;
         end else begin
           fail("a frame cut by the core reset was not closed with tlast, tuser and one byte");
@@ -1181,14 +1196,15 @@ module dre_tb;
   endtask
 
   // A whole case with the model's counters at the end.
-  task automatic run_case(input string name, input bit inorder, input int lag, input int ready_mode);
+  task automatic run_case(input string name, input bit inorder, input int lag, input int ready_mode,
+                          input int ready_percent = 70);
     load_case(name);
     if (!case_ok)
       return;
     watchdog_cycles = cycle + 2 * traffic_limit();
     replay_far_ahead();
     mac_ready_mode = ready_mode;
-    mac_ready_percent = 70;
+    mac_ready_percent = ready_percent;
     dma_inorder = inorder;
     dma_lag = lag;
     traffic_start(0, summary[11]);
@@ -1453,6 +1469,10 @@ module dre_tb;
       return;
     core_reset_pulse(16);
     run_case("records", 1'b0, 1, READY_RANDOM);
+    if (!case_ok)
+      return;
+    core_reset_pulse(16);
+    run_case("overruns", 1'b1, 0, READY_RANDOM, 60);
   endtask
 
   task automatic test_stalls();
@@ -1982,6 +2002,7 @@ module dre_tb;
       wait_cycles(d);
       core_reset_restart(16 + d % 3, -1, restart);
     end
+    closing_beat_sweep(target, restart);
     mac_ready_mode = READY_ALWAYS;
     wait_traffic_done(traffic_limit(), mac_count);
     note($sformatf("core_reset: %0d frames closed by a reset", frames_cut));
@@ -1990,6 +2011,47 @@ module dre_tb;
     expected[0] = 32'(block_count - restart);
     expected[6] = 32'(packet_count - block_first_packet[restart]);
     check_counters(expected, "after the last restart");
+  endtask
+
+  // A long frame is cut while its third beat waits for mac_tready, which rises
+  // at a swept edge from 6 before the first edge that samples core_rst_n high
+  // to 10 after the reset has released. The closing beat is taken once.
+  task automatic closing_beat_sweep(input int target, inout int restart);
+    int     closed;
+    int     cut;
+    longint rise;
+
+    require(packet_length(target) >= 900 && packet_length(target) <= 2000,
+            "core_reset: no frame of 900 to 2000 bytes to cut");
+    mac_ready_mode = READY_ALWAYS;
+    core_reset_restart(16, packet_block[target], restart);
+    for (int d = -6; d <= 13; d++) begin
+      while (mac_packet <= target && !(mac_packet == target && mac_expect == packet_first_beat[target] + 1))
+        @(negedge core_clk);
+
+      // the first beat was taken at the last edge, the second goes at the next
+      mac_ready_from = cycle + 1000000;
+      mac_ready_mode = READY_FROM;
+      wait_cycles(2);
+      require(mac_packet == target && mac_expect == packet_first_beat[target] + 2,
+              "core_reset: the long frame's first two beats were not taken in a row");
+      dma_enable = 1'b0;
+      core_rst_n = 1'b0;
+      rise = cycle + 17;
+      mac_ready_from = rise + d;
+      closed = closing_taken;
+      cut = frames_cut;
+      wait_cycles(16);
+      restart = restart_block();
+      core_rst_n = 1'b1;
+      wait_cycles(24);
+      require(core_high_edge == rise, "core_reset: core_rst_n was not sampled high at the planned edge");
+      if (closing_taken - closed != 1 || frames_cut - cut != 1)
+        fail($sformatf("frame cut with mac_tready first high %0d edges from core_rst_n's rise: %0d closing beats taken, expected 1",
+                       d, closing_taken - closed));
+      mac_ready_mode = READY_ALWAYS;
+      traffic_start(restart, block_seq(restart));
+    end
   endtask
 
   // Resets the core in traffic, and restarts the DMA at the block of the first
