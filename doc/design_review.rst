@@ -176,14 +176,18 @@ block-order, DMA and register rules, which the first fixes had changed.
      - The drop is divided as 0.5% in each partition and 2.5% at the top.
        Bumps are modelled as pad footprints on the M9 straps.
      - the ``ir`` check at every level
-     - run: the top passes with its M9 straps as sources, VSS 1.43% and VDD
+     - run in part: with every M9 strap as an ideal source, not the bump
+       model that this case chose, the top reads VSS 1.43% and VDD
        1.65% against 2.5% (top run 17, ``build/signoff/dre_top_r17``,
        ``runs/top_run17.rst``), after 3.85% in top run 16, and VSS 1.44% and
        VDD 1.66% in top run 18 (``build/signoff/dre_top_r18``); the lane
        passes its 0.5% share with VSS 0.42% and VDD 0.41% (lane run 3,
        ``build/signoff/dre_lane_r3``, ``runs/lane_run3.rst``), after 1.00% in
        lane run 2; the record fails it with 0.84% (``runs/closure.rst``);
-       estimates, since the banks have a typical view only
+       estimates, since the banks have a typical view only; the top's check
+       with the bump sources of ``signoff/dre_top.toml`` (60 bumps a rail,
+       20 um pads) has not run on any top layout, so whether the top meets
+       2.5%, and the levels 3% together, is not shown
    * - 15
      - Block E is lost and block E + 4 reaches its lane. The top waits for E
        on that lane for ever, and every later block stalls behind it.

@@ -48,7 +48,8 @@ record.
   third round of threshold swaps alone. **SIGNOFF OPEN**, 28 checks pass, `levels` open on
   the record alone. `macros` passes now; setup +14.4 ps, hold +7.7 ps, worst slew 306.5 ps,
   port skew 50.02 ps against 51.975, clock-pin slew 45.5 ps, static drop 1.44% (VSS) and
-  1.66% (VDD) against 2.5% with each partition's recorded power, drc (327 of 1,632 windows),
+  1.66% (VDD) against 2.5% with each partition's recorded power and every M9 strap as an ideal
+  source (the planned bump sources were added to the check later and have not run), drc (327 of 1,632 windows),
   lvs, equiv, gatesim and mutants pass. It is built on record run 9.
 - Record run 11 (`runs/record_run11.rst`, flow of commit 52f3d4f for variant `r11s`): the
   record's twelve row gates each clocked 597 registers over the strip's height; each
@@ -92,7 +93,7 @@ Figures come from the RTL of commit 0bbebed unless a row names another run.
 | SLVT share | at most 32% | 0% in revision A; revision B's lane 0.7% (452 of 66,019 placed cells, variant `revb`) | met so far |
 | flops behind clock gates | at least 90% | 98.5% over all levels, 100% in the lane and in the record (`make check-area` on the routed levels, `runs/eco_round2.rst`) | met |
 | clock skew and insertion | 100 ps, 595 ps | flat over every level (`make check-clock-tree` on lane run 3 with ECO rounds 1 and 2, record run 9 with round 1, top run 19 with rounds 1 to 3, `build/checks_work/r19`): insertion 951.3 ps and skew 185.3 ps at SS, 628.2 and 165.6 ps at FF; the latest flops are the record's `u_input.row_data` registers, whose tree record run 11 reworks (`runs/record_run11.rst`) | open |
-| static IR drop | 3% in all, 0.5% a partition | lane 0.414% on VSS and VDD (`build/signoff/dre_lane_r3w3`, within its share); record 0.84% (`build/signoff/dre_record_r9e`); the top with its M9 straps as sources: VSS 1.44%, VDD 1.66% against 2.5% (top run 19, `build/signoff/dre_top_r19`); estimates, since the banks have a typical view only | open, the record's share |
+| static IR drop | 3% in all, 0.5% a partition | lane 0.414% on VSS and VDD (`build/signoff/dre_lane_r3w3`, within its share); record 0.84% (`build/signoff/dre_record_r9e`); the top with every M9 strap as an ideal source: VSS 1.44%, VDD 1.66% against 2.5% (top run 19, `build/signoff/dre_top_r19`), which does not show the top's share; the check from the planned bumps (`signoff/dre_top.toml`, 60 a rail) has not run; estimates, since the banks have a typical view only | open, the bump model not run and the record's share |
 | idle power | at most 15% of load | 2.56% of the load's standard-cell power on the routed levels (`make check-idle-power`, same databases, typical corner, banks left out, `runs/eco_round2.rst`) | met |
 | outline | near 1.6:1 | 509.328 x 315.36 um, 1.615:1 | met |
 
