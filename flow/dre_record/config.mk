@@ -58,12 +58,6 @@ export CLOCK_LEAF_REACH = 50
 export CLOCK_LEAF_DIAMETER = 50
 export CLOCK_LEAF_FEED_STEP = 50
 
-# Hold is repaired to 25 ps at the tree stage and after global routing, over the common 10 ps:
-# on r11s the routed extraction read -5.9 ps at FF into the release banks' write addresses, and
-# on r11m sign-off read -8.1 ps, about 16 to 18 ps below global routing's estimate. The routed
-# round's hold buffers (r11s, 31) stopped detailed routing on DRT-1231 (runs/record_run11.rst).
-export HOLD_SLACK_MARGIN = 25
-
 # ROUTING
 export MAX_ROUTING_LAYER = M6
 # The release banks' rows cross the strip's height on M3 and M5, which overflowed about 8,800
