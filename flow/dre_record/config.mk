@@ -60,6 +60,11 @@ export CLOCK_LEAF_FEED_STEP = 50
 
 # ROUTING
 export MAX_ROUTING_LAYER = M6
+# Hold at the banks' inputs is repaired to 30 ps after global routing (flow/scripts/grt_bank_hold.tcl):
+# r11s's routed extraction read -5.9 ps there at FF after repair to the common 10 ps. A 25 ps margin
+# everywhere found 17,558 endpoints at the tree stage, most of them scan inputs.
+export BANK_HOLD_MARGIN = 30
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_bank_hold.tcl
 # The release banks' rows cross the strip's height on M3 and M5, which overflowed about 8,800
 # gcells at the common 20% reduction, before the pin channels. With all west pins within 40 um
 # of the corridor line and the context column whole, 10% left about 100 gcells of overflow at
