@@ -89,6 +89,11 @@ export ECO_CLOCK_SLEW = 100000
 # registers' mean, and their enables come from drain_valid: on record run 11 (r11m) they missed
 # setup by up to 39.0 ps at SS at sign-off, and by 20.5 ps with every missing gate in LVT.
 export ECO_GATE_SWAPS = 1
+# Cells up to 2.16 um beside a changed cell, in its row and the rows above and below, have their
+# nets opened for the round's routing: with 1.08 um in the row alone, r11s's round stopped three
+# times on DRT-1231, each time on another flop beside changed cells.
+export ECO_NEIGHBOUR_REACH = 2.16
+export ECO_NEIGHBOUR_ROWS = 1
 # The round reads the record's own SDC over the routed layout's extraction, so that the ports'
 # budgets count from the routed tree's mean arrival, as sign-off's do. The flow's written SDC
 # keeps the reference register that global routing's tree gave: on r11m the round saw 15 gates'

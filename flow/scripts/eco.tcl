@@ -290,13 +290,17 @@ foreach bterm [$block getBTerms] {
 # A new or moved cell changes the pin access of the cells beside it in its row. With only the
 # changed nets open, detailed routing on record run 9 stopped 13 minutes in with DRT-1231 (a pin
 # without access point) on flops beside new hold buffers, whose own nets were untouched. The
-# nets of every cell within 1.08 um of a changed cell in its row are opened too.
-set reach [expr {int(round(1.08 * [$block getDbUnitsPerMicron]))}]
+# nets of every cell within ECO_NEIGHBOUR_REACH um of a changed cell in its row, and in
+# ECO_NEIGHBOUR_ROWS rows above and below it, are opened too. With 1.08 um in the row alone, the
+# record's r11s round still stopped three times, each time on another flop beside changed cells.
+set reach [expr {int(round($::env(ECO_NEIGHBOUR_REACH) * [$block getDbUnitsPerMicron]))}]
 set by_row [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
 # Only new cells, and cells with a new outline or place, change their neighbours' pin access.
 set changed {}
 set reconnected 0
@@ -312,7 +316,14 @@ foreach inst [$block getInsts] {
 set neighbours 0
 foreach inst $changed {
   set box [$inst getBBox]
-  foreach entry [dict get $by_row [$box yMin]] {
+  set entries {}
+  for {set row -$::env(ECO_NEIGHBOUR_ROWS)} {$row <= $::env(ECO_NEIGHBOUR_ROWS)} {incr row} {
+    set y [expr {[$box yMin] + $row * $row_height}]
+    if {[dict exists $by_row $y]} {
+      lappend entries {*}[dict get $by_row $y]
+    }
+  }
+  foreach entry $entries {
     lassign $entry x1 x2 other
     if {$other eq $inst || $x2 < [$box xMin] - $reach || $x1 > [$box xMax] + $reach} {
       continue
