@@ -76,6 +76,16 @@ Every check fails the run with an ``ERROR`` line, and the last line is
   until ``reg_req`` falls, must rise once for each access, and ``reg_rdata``
   must not change while it is high. ``reg_ack`` must be low while the register
   reset acts, timed as for the core.
+- ``reg_ack`` must rise within 8 ``reg_clk`` cycles after ``reg_req`` rises
+  (``REG_ACK_CYCLES``) for every access but a ``CTX_COMMAND`` write. An access
+  that either reset overlaps, from the first edge that samples its port low
+  until its release shows at the ports, is not held to it, because
+  :doc:`interface` gives no bound there. Each run prints the accesses checked
+  and the worst latency. The worst in the twelve runs was 6 cycles, which
+  every run reached (in ``+test=registers`` first by the read of ``STATUS``
+  after reset). Built with ``-GREG_ACK_CYCLES=3``, ``+test=registers`` failed
+  on it (``BENCH FAIL 101 errors in registers, first: reg_ack not within 3
+  reg_clk cycles of reg_req for the access to 000``).
 - ``scan_en`` must be low at every ``core_clk`` edge. The functional
   constraints leave setup on the scan ports to the shift mode
   (``constraints/*_func.sdc``), and this check holds the bench to the mode
@@ -86,7 +96,8 @@ Every check fails the run with an ``ERROR`` line, and the last line is
 - Every check that cannot run fails: a missing case file, a file with fewer
   lines than ``summary.hex`` states, files that disagree, or a run in which a
   required event (a compared beat, a held packet, a cut frame, a seen context
-  write) never happened. A cycle watchdog ends every run.
+  write, a register access held to the ``reg_ack`` bound) never happened. A
+  cycle watchdog ends every run.
 
 Runs
 ----

@@ -935,6 +935,39 @@ module dre_tb;
            (reg_low || edge_index <= reg_high_edge + 3);
   endfunction
 
+  // reg_ack bound
+  parameter int REG_ACK_CYCLES = 8;
+  int          core_high_edges = 0;
+  realtime     core_reset_seen = 0.0;
+  realtime     request_rise = 0.0;
+  bit          request_open = 1'b0;
+  bit          request_bounded = 1'b0;
+  bit          request_reset = 1'b0;
+  bit          request_late = 1'b0;
+  longint      request_edge = 0;
+  logic [11:0] request_address = '0;
+  int          requests_seen = 0;
+  int          ack_checked = 0;
+  int          ack_reset_excluded = 0;
+  int          ack_context_writes = 0;
+  longint      ack_worst = 0;
+  logic [11:0] ack_worst_address = '0;
+  realtime     ack_worst_time = 0.0;
+
+  // An access overlaps a reset from the first edge that samples the reset's port low through the
+  // third edge after it samples it high again, when the release reaches the ports.
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1)
+      core_high_edges = 0;
+    else if (core_high_edges < 5)
+      core_high_edges++;
+    if (core_high_edges <= 4)
+      core_reset_seen = $realtime;
+  end
+
+  always @(posedge reg_req)
+    request_rise = $realtime;
+
   always @(posedge reg_clk) begin
     reg_cycle = reg_cycle + 1;
     if (reg_rst_n !== 1'b1 && !reg_low) begin
@@ -958,6 +991,49 @@ module dre_tb;
       end
       if (reg_ack !== 1'b1 && ack_before && request_before && !reg_low && reg_cycle > reg_low_edge + 5)
         fail("reg_ack fell while reg_req was high");
+    end
+    if (reg_req === 1'b1 && !request_before) begin
+      requests_seen++;
+      request_open = 1'b1;
+      request_edge = reg_cycle;
+      request_address = reg_addr;
+      request_bounded = !(reg_write === 1'b1 && reg_addr === ADDR_CTX_COMMAND);
+      request_reset = 1'b0;
+      request_late = 1'b0;
+    end
+    // Latency counts the edges from the first that samples reg_req high to the first that samples
+    // reg_ack high, which are the edges after reg_req rises up to the one that raises reg_ack.
+    if (request_open) begin
+      if (reg_low || reg_cycle <= reg_high_edge + 3 || core_reset_seen >= request_rise)
+        request_reset = 1'b1;
+      if (request_bounded && !request_reset && !request_late && reg_cycle - request_edge > REG_ACK_CYCLES) begin
+        request_late = 1'b1;
+        fail($sformatf("reg_ack not within %0d reg_clk cycles of reg_req for the access to %h",
+                       REG_ACK_CYCLES, request_address));
+      end
+      if (reg_ack === 1'b1 && !ack_before) begin
+        request_open = 1'b0;
+        if (!request_bounded) begin
+          ack_context_writes++;
+        end else if (request_reset && !request_late) begin
+          ack_reset_excluded++;
+        end else begin
+          ack_checked++;
+          if (reg_cycle - request_edge > ack_worst) begin
+            ack_worst = reg_cycle - request_edge;
+            ack_worst_address = request_address;
+            ack_worst_time = request_rise;
+          end
+        end
+      end else if (reg_req !== 1'b1) begin
+        request_open = 1'b0;
+        if (!request_bounded)
+          ack_context_writes++;
+        else if (request_reset)
+          ack_reset_excluded++;
+        else
+          fail($sformatf("request to %h withdrawn without reg_ack and without a reset", request_address));
+      end
     end
     request_before = reg_req;
     ack_before = reg_ack === 1'b1;
@@ -1061,6 +1137,13 @@ module dre_tb;
   task automatic finish_bench();
     note($sformatf("%0d MAC beats compared, %0d DMA beats taken, %0d register accesses, %0d frames cut",
                    beats_checked, dma_accepted, register_accesses, frames_cut));
+    note($sformatf("reg_ack bound of %0d reg_clk cycles: %0d accesses checked, worst %0d (access to %h requested at %0.3f ns), %0d excluded for a reset, %0d CTX_COMMAND writes",
+                   REG_ACK_CYCLES, ack_checked, ack_worst, ack_worst_address, ack_worst_time,
+                   ack_reset_excluded, ack_context_writes));
+    require(register_accesses == 0 || ack_checked > 0, "no register access was held to the reg_ack bound");
+    require(requests_seen == register_accesses,
+            $sformatf("%0d register requests made, %0d seen by the register monitor", register_accesses, requests_seen));
+    require(!request_open, "a register access is still open at the end of the run");
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
