@@ -544,10 +544,13 @@ plan's cells, and it is fixed at RTL freeze.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0bbebed. Revision A is built from ``rtl/`` as it
-stands at that commit, and every ECO round of revision B is proved equivalent to
-it. A later change to the RTL needs a reason from a report, a review or a failing
-test, and the change names that reason.
+The RTL was frozen at commit 0bbebed. A later change to the RTL needs a reason
+from a report, a review or a failing test, and the change names that reason.
+Since the freeze the record partition has changed once, at commit 90eb760, for
+two faults that bench cases found (a packet that ran past its block's end, and
+a closing beat offered twice after a core reset). Revision A is built from
+``rtl/`` as it stands, and every ECO round of revision B is proved equivalent to
+that RTL.
 
 The outline is fixed at the same commit. The lanes are sized for 50%
 utilization and the record partition for 54%, and :doc:`floorplan` derives the

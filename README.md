@@ -17,8 +17,9 @@ lane's cells (blue), placed once and used four times at the top.
 
 **Status: the lane is signed off at 962 MHz and revision B's lane at 1.0 GHz. The top passes every check but `levels`, which waits for the record; the record is not signed off.**
 The RTL, the testbench, the reference model and the constraints are complete at full size,
-and the RTL and the outline are frozen at commit 0bbebed (`doc/specification.rst`, "RTL
-freeze"). Every level is routed to GDS and repaired by ECO rounds after detailed routing
+and the RTL and the outline were frozen at commit 0bbebed (`doc/specification.rst`, "RTL
+freeze"); the record's RTL changed once since, at 90eb760, for two faults that bench cases
+found. Every level is routed to GDS and repaired by ECO rounds after detailed routing
 (`runs/eco_round1.rst`, `runs/eco_round2.rst`). The figures below come from the flow of
 commit a1b3735 for the lane, f588e1c for revision B, ae96ff4 for the top and 4f37ecd for the
 record.
@@ -73,15 +74,15 @@ record.
   (the round's swaps alone on `r11s`) is finished but has no sign-off run; the record's figures
   above remain record run 9's. Idle power on top run 19: 2.54% (`runs/top_run19.rst`).
 
-Figures come from the RTL of commit 0bbebed unless a row names another run.
+The bench, coverage and mutant figures come from the RTL of commit 8e1fcd7 (`signoff run signoff/dre_top.toml --only lock,design,bench,coverage,mutants --out build/func/top`); the layout figures come from the RTL of commit 0bbebed, which differs only in the record.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| decoded bytes per 1,000 cycles | at least 56,000 | 58,189 (bench `+test=workload`) | met |
+| decoded bytes per 1,000 cycles | at least 56,000 | 58,189 (bench `+test=workload`, `build/func/top`) | met |
 | lane rate | 14 to 16 B per cycle | 14.4 to 14.7 per lane (same run) | met |
-| testbench | every run passes | 12 of 12 runs pass (`build/verif/mutants`; also in `build/signoff/dre_lane`) | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (`build/verif/mutants`); two survivors listed in `doc/testbench.rst` | met |
-| coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,712 of 1,712), branches 99.72% (718 of 720) (`build/verif/coverage`); each partition above 90% at its own level | met |
+| testbench | every run passes | 12 of 12 runs pass (`build/func/top`, RTL of 8e1fcd7) | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (`build/func/top`); two survivors listed in `doc/testbench.rst` | met |
+| coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,713 of 1,713), branches 99.72% (718 of 720) (`build/func/top`); each partition above 90% at its own level (RTL of 0bbebed) | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
 | lane, routed, signoff | SIGNOFF PASS | lane run 3 with ECO rounds 1 and 2: SIGNOFF PASS, 28 checks (setup +5.5 ps, hold +5.5 ps, drc, lvs, equiv, ir 0.414% among them) (`build/signoff/dre_lane_r3w3`, `runs/eco_round2.rst`) | met |
 | record, routed, signoff | SIGNOFF PASS | record run 9 with ECO round 1 (swaps alone): SIGNOFF OPEN, 23 checks pass (equiv, rtl, lvs, gatesim and power among them); open are setup -5.7 ps (from -74.9) and hold -25.6 ps, 122 slew misses, port skew 103 ps and clock-pin slew 212 ps, IR 0.84% against 0.5% (`build/signoff/dre_record_r9e`, `runs/eco_round1.rst`) | open |
