@@ -194,8 +194,13 @@ block-order, DMA and register rules, which the first fixes had changed.
      - high
      - A good block ahead of E means block E was lost. The top counts it in
        ``COUNT_LOST``, advances E and keeps the offer. When the DMA will not
-       send block E and its lane reads idle, the controller writes ``SKIP``,
-       which advances E, wherever the loss is in the recording.
+       send block n, the controller first stops the DMA from starting any
+       block on lane n mod 4, then reads ``STATUS`` and ``EXPECTED_SEQ``, in
+       that order, until ``EXPECTED_SEQ`` has passed n. Whenever
+       ``EXPECTED_SEQ`` reads n and the lane reads idle, it writes ``SKIP``,
+       which advances E, and waits until ``EXPECTED_SEQ`` has changed; then
+       it lets the DMA go on with that lane. This holds wherever the loss is
+       in the recording.
      - ``+test=errors``, a block missing in mid-stream, and
        ``+test=registers``, a block withheld and passed over with ``SKIP``
      - both run, passed

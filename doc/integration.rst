@@ -50,15 +50,19 @@ of any value clears one), and start the DMA.
 
 A lost block anywhere in a recording can leave the engine waiting, since the
 other lanes fill and stop the DMA before a later block reaches the lost one's
-lane. One rule covers every case. When the DMA will not send block E (the value
-of ``EXPECTED_SEQ``) and lane E mod 4 reads idle in ``STATUS``, the controller
-writes 1 to ``COMMAND`` (``SKIP``), and the DMA sends that lane no later block
-until ``EXPECTED_SEQ`` has passed E. The controller reads ``STATUS`` first and
-``EXPECTED_SEQ`` after it, because a drain that starts between the two reads
-advances E and leaves the drained lane busy. After each ``SKIP`` it waits until
-``EXPECTED_SEQ`` has changed before it reads again, since a ``SKIP`` written
-during a drain waits for the drain's last row. Sequence numbers compare modulo
-2^32, as in the engine. When the last block is Z, the replay is over once
+lane. One rule covers every case. When the DMA will not send block n, the
+controller first stops the DMA from starting any block on lane n mod 4. It then
+reads ``STATUS`` and, after it, ``EXPECTED_SEQ``, and repeats the two reads until
+``EXPECTED_SEQ`` has passed n. Whenever ``EXPECTED_SEQ`` reads n and lane n mod 4
+reads idle, it writes 1 to ``COMMAND`` (``SKIP``) and waits until
+``EXPECTED_SEQ`` has changed before it reads again. Then it lets the DMA go on
+with that lane. The hold comes before the reads, since a later block of the lane
+that is judged before the ``SKIP`` acts passes n by itself, and the ``SKIP``
+then passes over a block that will be sent. ``STATUS`` is read first, because a
+drain that starts between the two reads advances E and leaves the drained lane
+busy, and the wait is needed because a ``SKIP`` written during a drain waits
+for the drain's last row. Sequence numbers compare modulo 2^32, as in the
+engine. When the last block is Z, the replay is over once
 ``EXPECTED_SEQ`` is Z + 1 and ``STATUS`` reads 0.
 
 To stop a replay before its end, assert the core reset and follow the steps

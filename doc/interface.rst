@@ -284,9 +284,12 @@ block while the drained block's lane still reads busy.
 
 The engine passes over a lost block by itself only when a later block reaches
 lane E mod 4, which need not happen, since the other lanes can fill and stop the
-DMA. When the DMA will not send block E and lane E mod 4 reads idle, the
-controller writes ``SKIP`` to ``COMMAND``, which advances E as a lost block, and
-the DMA sends that lane no later block until ``EXPECTED_SEQ`` has passed E. A
+DMA. When the DMA will not send block n, the controller first stops the DMA
+from starting any block on lane n mod 4. It then reads ``STATUS`` and
+``EXPECTED_SEQ``, in that order, until ``EXPECTED_SEQ`` has passed n. Whenever
+``EXPECTED_SEQ`` reads n and the lane reads idle, it writes ``SKIP`` to
+``COMMAND``, which advances E as a lost block, and waits until
+``EXPECTED_SEQ`` has changed. Then it lets the DMA go on with that lane. A
 write to ``EXPECTED_SEQ`` or ``COMMAND`` during a drain takes effect after that
 block's last row, in the order written, and ``EXPECTED_SEQ`` reads the old value
 until then. A ``SKIP`` is counted in ``COUNT_LOST`` when the core performs the

@@ -148,9 +148,12 @@ engine from hanging or replaying out of order are these:
 - A good block whose sequence number is ahead of E means that block E was lost.
   The top counts it in ``COUNT_LOST``, advances E and keeps the offer for its
   turn.
-- When the DMA will not send block E and lane E mod 4 reads idle, the
-  controller writes ``SKIP`` (``COMMAND`` bit 0), which advances E as a lost
-  block, and the DMA sends that lane no later block until E has passed it. A
+- When the DMA will not send block n, the controller first stops the DMA from
+  starting any block on lane n mod 4. It then reads ``STATUS`` and
+  ``EXPECTED_SEQ``, in that order, until ``EXPECTED_SEQ`` has passed n. Whenever
+  ``EXPECTED_SEQ`` reads n and the lane reads idle, it writes ``SKIP``
+  (``COMMAND`` bit 0), which advances E as a lost block, and waits until
+  ``EXPECTED_SEQ`` has changed. Then it lets the DMA go on with that lane. A
   later block of the lane need not come, since the other lanes can fill and stop
   the DMA, so this holds for a loss anywhere in a recording.
 - The controller loads ``EXPECTED_SEQ`` before each replay and after each core
