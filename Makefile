@@ -64,6 +64,13 @@ ECO_SECOND_ROUND = dre_lane dre_top
 # wires near u_lane2/drain_valid's path into u_drain_chain.west_data[284], which its own timing
 # read above 15 ps and the finished layout's extraction at -0.8 ps, the same as sign-off's.
 ECO_THIRD_ROUND = dre_top
+# A level in ECO_SLVT_ROUND takes a second round of threshold swaps alone, SLVT among them, on the
+# first round's routed database and its own extraction, and is finished and viewed with SLVT loaded
+# (SLVT where timing needs it, as the specification allows). In record run 12 the first round left
+# setup at -53.6 ps on the word_bad registers, whose row gates clock them about 115 ps before the
+# registers' mean while drain_data's budget counts from the mean; repair_timing stopped there.
+ECO_SLVT_ROUND = dre_record
+SLVT = $(if $(filter $(1),$(ECO_SLVT_ROUND)),ASAP7_USE_VT='LVT RVT SLVT')
 define eco_round
 	if ! [ $(call RESULTS,$(1))/$(4).odb -nt $(call RESULTS,$(1))/$(2) ]; then \
 		$(call ORFS,$(1)) ECO_INPUT=$(2) ECO_INPUT_SDC=$(3) ECO_NAME=$(4) $(5) \
@@ -81,9 +88,10 @@ eco-%: route-%
 	$(call eco_round,$*,5_3_fillcell.odb,5_1_grt.sdc,5_4_eco)
 	$(if $(filter $*,$(ECO_SECOND_ROUND)),$(call eco_round,$*,5_4_eco.odb,5_4_eco.sdc,5_5_eco2,ECO_EARLY_REGISTERS=))
 	$(if $(filter $*,$(ECO_THIRD_ROUND)),$(call eco_round,$*,5_5_eco2.odb,5_5_eco2.sdc,5_6_eco3,ECO_EARLY_REGISTERS= ECO_ROUTE=0))
+	$(if $(filter $*,$(ECO_SLVT_ROUND)),$(call eco_round,$*,5_4_eco.odb,5_4_eco.sdc,5_5_eco2,ECO_EARLY_REGISTERS= ECO_ROUTE=0 $(call SLVT,$*)))
 
 final-%: eco-%
-	$(call ORFS,$*) finish
+	$(call ORFS,$*) $(call SLVT,$*) finish
 
 # Each corner's view is written in a session of its own, since a session with several corners
 # gives every view the slow clock-to-output. The views come from a copy of the database under an
@@ -94,9 +102,9 @@ define write_views
 	cp $(call RESULTS,$(1))/$(2).odb $(call VIEWS,$(1),$(2)).odb
 	if [ -f $(call RESULTS,$(1))/$(2).spef ]; then cp $(call RESULTS,$(1))/$(2).spef $(call VIEWS,$(1),$(2)).spef; fi
 	grep -v '^set_driving_cell' $(call RESULTS,$(1))/$(2).sdc > $(call VIEWS,$(1),$(2)).sdc
-	$(call ORFS,$(1)) ABSTRACT_SOURCE=$(notdir $(call VIEWS,$(1),$(2))) CORNERS=slow do-generate_abstract
-	$(call ORFS,$(1)) ABSTRACT_SOURCE=$(notdir $(call VIEWS,$(1),$(2))) CORNERS=fast do-generate_abstract
-	$(call ORFS,$(1)) ABSTRACT_SOURCE=$(notdir $(call VIEWS,$(1),$(2))) CORNERS=typical do-generate_abstract
+	$(call ORFS,$(1)) $(call SLVT,$(1)) ABSTRACT_SOURCE=$(notdir $(call VIEWS,$(1),$(2))) CORNERS=slow do-generate_abstract
+	$(call ORFS,$(1)) $(call SLVT,$(1)) ABSTRACT_SOURCE=$(notdir $(call VIEWS,$(1),$(2))) CORNERS=fast do-generate_abstract
+	$(call ORFS,$(1)) $(call SLVT,$(1)) ABSTRACT_SOURCE=$(notdir $(call VIEWS,$(1),$(2))) CORNERS=typical do-generate_abstract
 endef
 
 abstract-%: final-%
