@@ -184,10 +184,13 @@ block-order, DMA and register rules, which the first fixes had changed.
        passes its 0.5% share with VSS 0.42% and VDD 0.41% (lane run 3,
        ``build/signoff/dre_lane_r3``, ``runs/lane_run3.rst``), after 1.00% in
        lane run 2; the record fails it with 0.84% (``runs/closure.rst``);
-       estimates, since the banks have a typical view only; the top's check
-       with the bump sources of ``signoff/dre_top.toml`` (60 bumps a rail,
-       20 um pads) has not run on any top layout, so whether the top meets
-       2.5%, and the levels 3% together, is not shown
+       estimates, since the banks have a typical view only; with the bump
+       sources of ``signoff/dre_top.toml`` (60 bumps a rail, 20 um pads), an
+       early top on the partitions' placed views reads VSS 11.73% and VDD
+       12.32% (``build/signoff/dre_top_early_ir2``,
+       ``runs/record_run12.rst``), and its rows east of the record strip read
+       11.96% on VDD with the top's cells alone: the top misses its 2.5% on
+       that estimate, and no finished top has run the check
    * - 15
      - Block E is lost and block E + 4 reaches its lane. The top waits for E
        on that lane for ever, and every later block stalls behind it.

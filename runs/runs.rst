@@ -5,7 +5,7 @@ One row per run that decided something. Times are in ps at the slow corner;
 overflow, hold and DRC are given once a run reaches the stage that measures
 them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
 :doc:`bench_throughput`, :doc:`top_placement`, :doc:`clock_trees`,
-:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`, :doc:`eco_round1`, :doc:`eco_round2`, :doc:`revb`, :doc:`flat_timing`, :doc:`record_run11`, :doc:`top_run19`.
+:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`, :doc:`eco_round1`, :doc:`eco_round2`, :doc:`revb`, :doc:`flat_timing`, :doc:`record_run11`, :doc:`top_run19`, :doc:`record_run12`.
 
 .. list-table::
    :header-rows: 1
@@ -707,3 +707,28 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - 0
      - 0 after 7 passes (35 min); rounds clean after 5 and 6 passes; drc and lvs pass
      - SIGNOFF OPEN, 28 checks pass (macros among them); open: levels (the record)
+   * - record run 12: the mended RTL from synthesis, hold at the banks
+       repaired after global routing, ECO round 1 with wires
+       (``build/flow/dre_record``, :doc:`record_run12`)
+     - 90eb760
+     - record
+     - ECO round 1 routed; round 2 (SLVT swaps) started
+     - -50.2 at global route; -53.6 after round 1's repairs, before its
+       wires (routed extraction, 38 endpoints into ``u_input.word_bad``)
+     - -750.9 at global route; -3,270 after round 1's repairs
+     - +7.1 at global route; -7.5 routed, +5.0 after 18 hold buffers
+     - 0
+     - 0 after 20 passes at 12 threads (3 h 48 min); round 1 clean after 15
+       passes in its second session (DRT-1231 stopped the first)
+     - 62,048 cells after global routing
+   * - top early IR estimate: the top on the partitions' placed views
+       (``build/flow/dre_top``, :doc:`record_run12`)
+     - 90eb760
+     - top
+     - detailed route bounded at 5 passes; power and ir alone
+     - not judged
+     - not judged
+     - not judged
+     - 957 edges, routed with congestion allowed
+     - 507 after 5 passes
+     - the planned bumps as sources; see :doc:`record_run12`

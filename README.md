@@ -15,14 +15,14 @@ The routed lane after its two ECO rounds (`dre_lane`, lane run 3 in `build/flow/
 flow of commit a1b3735): sixteen banks (orange) in two groups at the north corners and the
 lane's cells (blue), placed once and used four times at the top.
 
-**Status: the lane is signed off at 962 MHz and revision B's lane at 1.0 GHz. The top passes every check but `levels`, which waits for the record; the record is not signed off.**
+**Status: the lane is signed off at 962 MHz and revision B's lane at 1.0 GHz. The record is not signed off: record run 12, on the mended RTL, is finished at setup -28.1 ps with no sign-off run. Top run 19 passed every check but `levels` with every M9 strap as a supply; from the planned bumps an early estimate misses the top's 2.5% IR share.**
 The RTL, the testbench, the reference model and the constraints are complete at full size,
 and the RTL and the outline were frozen at commit 0bbebed (`doc/specification.rst`, "RTL
 freeze"); the record's RTL changed once since, at 90eb760, for two faults that bench cases
 found. Every level is routed to GDS and repaired by ECO rounds after detailed routing
 (`runs/eco_round1.rst`, `runs/eco_round2.rst`). The figures below come from the flow of
 commit a1b3735 for the lane, f588e1c for revision B, ae96ff4 for the top and 4f37ecd for the
-record.
+record; record run 12 and the top's early IR estimate come from the flow of commit 701a767.
 
 - The lane, lane run 3 with ECO rounds 1 and 2 (`build/signoff/dre_lane_r3w3`): **SIGNOFF
   PASS**, 28 checks. The first round with wires split the lane's 7 slow leaves, clocked
@@ -50,7 +50,7 @@ record.
   the record alone. `macros` passes now; setup +14.4 ps, hold +7.7 ps, worst slew 306.5 ps,
   port skew 50.02 ps against 51.975, clock-pin slew 45.5 ps, static drop 1.44% (VSS) and
   1.66% (VDD) against 2.5% with each partition's recorded power and every M9 strap as an ideal
-  source (the planned bump sources were added to the check later and have not run), drc (327 of 1,632 windows),
+  source (from the planned bumps, an early top estimates 11.73% and 12.32%; `runs/record_run12.rst`), drc (327 of 1,632 windows),
   lvs, equiv, gatesim and mutants pass. It is built on record run 9.
 - Record run 11 (`runs/record_run11.rst`, flow of commit 52f3d4f for variant `r11s`): the
   record's twelve row gates each clocked 597 registers over the strip's height; each
@@ -71,8 +71,17 @@ record.
   now keeps 380 ps outside the record, since it enables the row gates' early-clocked copies, and
   clock gates whose enables miss move to LVT in the ECO round. The round's wires (31 hold
   buffers) were not routed: their detailed routing stopped three times on DRT-1231. `r11t`
-  (the round's swaps alone on `r11s`) is finished but has no sign-off run; the record's figures
-  above remain record run 9's. Idle power on top run 19: 2.54% (`runs/top_run19.rst`).
+  (the round's swaps alone on `r11s`) is finished but has no sign-off run. Idle power on top
+  run 19: 2.54% (`runs/top_run19.rst`).
+- Record run 12 (`runs/record_run12.rst`, RTL of 90eb760 with both mends, flow of commit
+  3b994b1 to its first ECO round): laid out from synthesis with hold at the banks' inputs
+  repaired after global routing; detailed routing clean after 20 passes, and ECO round 1 (955
+  swaps, 18 hold buffers) routed clean. Its routed extraction read setup -97.5 ps and hold
+  -7.5 ps before the round, and -53.6 ps on 38 endpoints after its repairs, all from
+  `drain_data` into the `u_input.word_bad` registers, which their row gates clock 114 ps before
+  the registers' mean. A second round of SLVT swaps (`ECO_SLVT_ROUND`) was started and has no
+  recorded result; record run 12 has no sign-off run, so the record's figures above remain
+  record run 9's, on the RTL before the mends.
 
 The bench, coverage and mutant figures come from the RTL of commit 8e1fcd7 (`signoff run signoff/dre_top.toml --only lock,design,bench,coverage,mutants --out build/func/top`); the layout figures come from the RTL of commit 0bbebed, which differs only in the record.
 
@@ -85,7 +94,7 @@ The bench, coverage and mutant figures come from the RTL of commit 8e1fcd7 (`sig
 | coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,713 of 1,713), branches 99.72% (718 of 720) (`build/func/top`); each partition above 90% at its own level (RTL of 0bbebed) | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
 | lane, routed, signoff | SIGNOFF PASS | lane run 3 with ECO rounds 1 and 2: SIGNOFF PASS, 28 checks (setup +5.5 ps, hold +5.5 ps, drc, lvs, equiv, ir 0.414% among them) (`build/signoff/dre_lane_r3w3`, `runs/eco_round2.rst`) | met |
-| record, routed, signoff | SIGNOFF PASS | record run 9 with ECO round 1 (swaps alone): SIGNOFF OPEN, 23 checks pass (equiv, rtl, lvs, gatesim and power among them); open are setup -5.7 ps (from -74.9) and hold -25.6 ps, 122 slew misses, port skew 103 ps and clock-pin slew 212 ps, IR 0.84% against 0.5% (`build/signoff/dre_record_r9e`, `runs/eco_round1.rst`) | open |
+| record, routed, signoff | SIGNOFF PASS | record run 12 on the mended RTL (90eb760): routed clean, ECO round 1 with wires and round 2 of SLVT swaps, finished with setup -28.1 ps (finishing report, 12 paths into `u_input.word_bad`), no sign-off run (`runs/record_run12.rst`); before the mends, record run 9 with ECO round 1 (swaps alone): SIGNOFF OPEN, 23 checks pass (equiv, rtl, lvs, gatesim and power among them); open are setup -5.7 ps (from -74.9) and hold -25.6 ps, 122 slew misses, port skew 103 ps and clock-pin slew 212 ps, IR 0.84% against 0.5% (`build/signoff/dre_record_r9e`, `runs/eco_round1.rst`) | open |
 | top, routed | SIGNOFF PASS | top run 19 with ECO rounds 1 to 3: SIGNOFF OPEN, 28 checks pass (macros, drc, lvs, equiv, slack +14.4 ps and +7.7 ps, electrical, clocks, ir among them); `levels` open on the record (`build/signoff/dre_top_r19`, `runs/top_run19.rst`) | open, the record |
 | 1.0 GHz (revision B) | signed off | lane: SIGNOFF PASS, 29 checks (`make revb`, `build/signoff/dre_lane_revb_i`, `runs/revb.rst`): 2 clock buffers and 1,714 cells swapped, no wire changed, setup +5.1 ps and hold +5.5 ps, port skew 45.70 ps against 50.0; the record's configuration written, not run; the top not started | open, the record and the top |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
@@ -94,7 +103,7 @@ The bench, coverage and mutant figures come from the RTL of commit 8e1fcd7 (`sig
 | SLVT share | at most 32% | 0% in revision A; revision B's lane 0.7% (452 of 66,019 placed cells, variant `revb`) | met so far |
 | flops behind clock gates | at least 90% | 98.5% over all levels, 100% in the lane and in the record (`make check-area` on the routed levels, `runs/eco_round2.rst`) | met |
 | clock skew and insertion | 100 ps, 595 ps | flat over every level (`make check-clock-tree` on lane run 3 with ECO rounds 1 and 2, record run 9 with round 1, top run 19 with rounds 1 to 3, `build/checks_work/r19`): insertion 951.3 ps and skew 185.3 ps at SS, 628.2 and 165.6 ps at FF; the latest flops are the record's `u_input.row_data` registers, whose tree record run 11 reworks (`runs/record_run11.rst`) | open |
-| static IR drop | 3% in all, 0.5% a partition | lane 0.414% on VSS and VDD (`build/signoff/dre_lane_r3w3`, within its share); record 0.84% (`build/signoff/dre_record_r9e`); the top with every M9 strap as an ideal source: VSS 1.44%, VDD 1.66% against 2.5% (top run 19, `build/signoff/dre_top_r19`), which does not show the top's share; the check from the planned bumps (`signoff/dre_top.toml`, 60 a rail) has not run; estimates, since the banks have a typical view only | open, the bump model not run and the record's share |
+| static IR drop | 3% in all, 0.5% a partition | lane 0.414% on VSS and VDD (`build/signoff/dre_lane_r3w3`, within its share); record 0.84% (`build/signoff/dre_record_r9e`); the top from the planned bumps (`signoff/dre_top.toml`, 60 a rail), early estimate on the partitions' placed views: VSS 11.73%, VDD 12.32% against 2.5%, and 11.96% on VDD in the rows east of the record strip with the top's cells alone (`build/signoff/dre_top_early_ir2`, `runs/record_run12.rst`); with every M9 strap as an ideal source instead, VSS 1.44%, VDD 1.66% (top run 19, `build/signoff/dre_top_r19`); estimates, since the banks have a typical view only | missed at the top from the bumps (estimate), and the record's share |
 | idle power | at most 15% of load | 2.56% of the load's standard-cell power on the routed levels (`make check-idle-power`, same databases, typical corner, banks left out, `runs/eco_round2.rst`) | met |
 | outline | near 1.6:1 | 509.328 x 315.36 um, 1.615:1 | met |
 
