@@ -124,9 +124,23 @@ wires cost about 37 ps beside its estimate. It moved 4 clock gates and 87
 cells from LVT to SLVT; setup then read -28.1 ps (TNS -155.4 ps, 12 paths),
 with no cell left to swap on them. The finishing stage's report
 (``6_finish.rpt``, ``make final-dre_record``) gives the same -28.1 ps. The
-record's views were not written and its full sign-off run has not run; a
-timing-only run (``build/signoff/dre_record_r12_timing``) is described below
-if it ended.
+record's views were not written and its full sign-off run has not run.
+
+A run of the sign-off's slack, electrical and clocks checks alone
+(``signoff run signoff/dre_record.toml --only slack,electrical,clocks --out
+build/signoff/dre_record_r12_timing``) on the finished record read:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row dre_record:electrical: remove the row
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.027567 ns (at least 0), drain_data[142] to
+         u_input.word_bad[5][5]$_DFFE_PP_/D; 12 of 30272 endpoints miss, by 0.1488 ns in all
+
+Hold is met at every corner (+4.2 ps at FF), and no pin exceeds the slew or
+capacitance limits, so the record's electrical row is removed. The clocks
+check had not ended when this record was written.
 
 The top's IR drop from the planned bumps: an early estimate
 -----------------------------------------------------------
@@ -158,3 +172,9 @@ the mesh alone. These figures are estimates (early views, an overflowed and
 partly routed top, a partition's power taken at one node, typical-only bank
 models), but both point the same way: with the planned bumps the top does not
 meet its 2.5%, in the east rows even without the partitions' load.
+
+The finished layout (``runs/record_run12_routed.png``, drawn by
+``scripts/layout_picture.py`` from ``6_final.def``):
+
+.. image:: record_run12_routed.png
+   :width: 200

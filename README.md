@@ -15,7 +15,7 @@ The routed lane after its two ECO rounds (`dre_lane`, lane run 3 in `build/flow/
 flow of commit a1b3735): sixteen banks (orange) in two groups at the north corners and the
 lane's cells (blue), placed once and used four times at the top.
 
-**Status: the lane is signed off at 962 MHz and revision B's lane at 1.0 GHz. The record is not signed off: record run 12, on the mended RTL, is finished at setup -28.1 ps with no sign-off run. Top run 19 passed every check but `levels` with every M9 strap as a supply; from the planned bumps an early estimate misses the top's 2.5% IR share.**
+**Status: the lane is signed off at 962 MHz and revision B's lane at 1.0 GHz. The record is not signed off: record run 12, on the mended RTL, is finished; sign-off's timing reads setup -27.6 ps on 12 endpoints with hold met, and its full sign-off run has not run. Top run 19 passed every check but `levels` with every M9 strap as a supply; from the planned bumps an early estimate misses the top's 2.5% IR share.**
 The RTL, the testbench, the reference model and the constraints are complete at full size,
 and the RTL and the outline were frozen at commit 0bbebed (`doc/specification.rst`, "RTL
 freeze"); the record's RTL changed once since, at 90eb760, for two faults that bench cases
@@ -74,14 +74,16 @@ record; record run 12 and the top's early IR estimate come from the flow of comm
   (the round's swaps alone on `r11s`) is finished but has no sign-off run. Idle power on top
   run 19: 2.54% (`runs/top_run19.rst`).
 - Record run 12 (`runs/record_run12.rst`, RTL of 90eb760 with both mends, flow of commit
-  3b994b1 to its first ECO round): laid out from synthesis with hold at the banks' inputs
+  701a767): laid out from synthesis with hold at the banks' inputs
   repaired after global routing; detailed routing clean after 20 passes, and ECO round 1 (955
   swaps, 18 hold buffers) routed clean. Its routed extraction read setup -97.5 ps and hold
   -7.5 ps before the round, and -53.6 ps on 38 endpoints after its repairs, all from
   `drain_data` into the `u_input.word_bad` registers, which their row gates clock 114 ps before
-  the registers' mean. A second round of SLVT swaps (`ECO_SLVT_ROUND`) was started and has no
-  recorded result; record run 12 has no sign-off run, so the record's figures above remain
-  record run 9's, on the RTL before the mends.
+  the registers' mean. A second round of SLVT swaps (`ECO_SLVT_ROUND`, 4 clock gates and 87
+  cells) took the routed setup from -90.9 to -28.1 ps. Sign-off's slack, electrical and clocks
+  checks alone (`build/signoff/dre_record_r12_timing`): setup -27.6 ps on 12 endpoints, hold met
+  at +4.2 ps, electrical passes. Its views and full sign-off run have not run, so the record's
+  figures above remain record run 9's, on the RTL before the mends.
 
 The bench, coverage and mutant figures come from the RTL of commit 8e1fcd7 (`signoff run signoff/dre_top.toml --only lock,design,bench,coverage,mutants --out build/func/top`); the layout figures come from the RTL of commit 0bbebed, which differs only in the record.
 
@@ -94,7 +96,7 @@ The bench, coverage and mutant figures come from the RTL of commit 8e1fcd7 (`sig
 | coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,713 of 1,713), branches 99.72% (718 of 720) (`build/func/top`); each partition above 90% at its own level (RTL of 0bbebed) | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
 | lane, routed, signoff | SIGNOFF PASS | lane run 3 with ECO rounds 1 and 2: SIGNOFF PASS, 28 checks (setup +5.5 ps, hold +5.5 ps, drc, lvs, equiv, ir 0.414% among them) (`build/signoff/dre_lane_r3w3`, `runs/eco_round2.rst`) | met |
-| record, routed, signoff | SIGNOFF PASS | record run 12 on the mended RTL (90eb760): routed clean, ECO round 1 with wires and round 2 of SLVT swaps, finished with setup -28.1 ps (finishing report, 12 paths into `u_input.word_bad`), no sign-off run (`runs/record_run12.rst`); before the mends, record run 9 with ECO round 1 (swaps alone): SIGNOFF OPEN, 23 checks pass (equiv, rtl, lvs, gatesim and power among them); open are setup -5.7 ps (from -74.9) and hold -25.6 ps, 122 slew misses, port skew 103 ps and clock-pin slew 212 ps, IR 0.84% against 0.5% (`build/signoff/dre_record_r9e`, `runs/eco_round1.rst`) | open |
+| record, routed, signoff | SIGNOFF PASS | record run 12 on the mended RTL (90eb760): routed clean, ECO round 1 with wires and round 2 of SLVT swaps, finished; sign-off's slack, electrical and clocks alone (`build/signoff/dre_record_r12_timing`): setup -27.6 ps on 12 endpoints into `u_input.word_bad`, hold met (+4.2 ps), electrical passes; no full sign-off run (`runs/record_run12.rst`); before the mends, record run 9 with ECO round 1 (swaps alone): SIGNOFF OPEN, 23 checks pass (equiv, rtl, lvs, gatesim and power among them); open are setup -5.7 ps (from -74.9) and hold -25.6 ps, 122 slew misses, port skew 103 ps and clock-pin slew 212 ps, IR 0.84% against 0.5% (`build/signoff/dre_record_r9e`, `runs/eco_round1.rst`) | open |
 | top, routed | SIGNOFF PASS | top run 19 with ECO rounds 1 to 3: SIGNOFF OPEN, 28 checks pass (macros, drc, lvs, equiv, slack +14.4 ps and +7.7 ps, electrical, clocks, ir among them); `levels` open on the record (`build/signoff/dre_top_r19`, `runs/top_run19.rst`) | open, the record |
 | 1.0 GHz (revision B) | signed off | lane: SIGNOFF PASS, 29 checks (`make revb`, `build/signoff/dre_lane_revb_i`, `runs/revb.rst`): 2 clock buffers and 1,714 cells swapped, no wire changed, setup +5.1 ps and hold +5.5 ps, port skew 45.70 ps against 50.0; the record's configuration written, not run; the top not started | open, the record and the top |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
