@@ -273,12 +273,23 @@ partitions' M6 pins by stacked vias from M9. pdngen builds no stack through a la
 grid uses for straps, so the corridor has no M6 straps, and the partitions' stacks are built in a
 grid of their own. The cut pitch of every stacked connection is 0.114 um.
 
-A stack from M9 to a partition's M6 pin also can't pass an M8 strap of the other net. The lanes'
-VDD pins lie under the M8 VDD straps (2.913 um into each 10.8 um period), but the record strip,
-placed at the lanes' margin, had its VDD pins between them, and the top's placement check found
-it unconnected. The strip therefore stands 2.16 um higher than the lanes' margin, at 6.48 um,
-and is one step shorter, so that its pins lie under the straps of their own net. This ties the
-record's height and place to the mesh's pitch and offset, which must change together.
+pdngen cuts the core grid's M8 straps at each partition's halo, and builds no stack from M9 to a
+partition's M6 pin through a layer that the partitions' grid uses for straps. Over the partitions
+the M9 straps then had no cross-link: with the mesh fed at the bumps (specification, "Power"), a
+strap between two bump columns was fed only through the partition's own M6 grid, and the rows
+east of the record strip, between its halo and the core's edge, only through M8 stubs. On an
+early top on the partitions' placed views the ``ir`` check read 11.73% (VSS) and 12.32% (VDD),
+and 11.96% on VDD in those rows with the top's cells alone (``runs/record_run12.rst``). The M8
+straps over the partitions are therefore drawn after pdngen (``flow/scripts/pdn_top_m8.tcl``):
+one 1.6 um strap every 5.4 um, VSS and VDD in turn, each at the first place in its slot where it
+clears every M8 shape and via of the other net by 0.12 um, with a via wherever it crosses a
+0.544 um M9 strap of its own net. Over the record they run on to the core's edge and stack down
+to the M5 pair of the rows east of the strip. On the same early top this reads 4.69% (VSS) and
+3.58% (VDD), all of it at the nodes where the check draws a lane's whole power, and the top's own
+cells stay within 2.50% and 2.33% (``build/signoff/dre_top_early_ir_m8b``, ``runs/record_run12.rst``;
+estimates, since the banks have a typical view only). The record strip stands 2.16 um higher than the lanes' margin,
+at 6.48 um, a step taken so that its pins would meet no M8 strap of the other net; the drawn
+straps find their places without it.
 
 The corridor's first and last rows take their VSS rail on the lanes' halo edges. The corridor's
 M5 straps end at the next VSS rail inside, so that rail meets a via only in the channels, about

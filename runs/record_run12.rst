@@ -173,6 +173,60 @@ partly routed top, a partition's power taken at one node, typical-only bank
 models), but both point the same way: with the planned bumps the top does not
 meet its 2.5%, in the east rows even without the partitions' load.
 
+M8 straps over the partitions
+-----------------------------
+
+The voltage map of that run (``ir/VDD.voltage.csv``) shows why. The record
+strip spans the core from y = 6.48 to 311.04 um, and east of it lie only about
+3 um of rows. pdngen cuts the core grid's M8 straps at every partition's halo,
+so over the partitions and in those rows the M9 straps of a net are joined
+only at the die's south and north ends, by two 0.2 um M8 wires, and the VDD M9
+straps east of the last VDD bump column (x = 473.5 um) reach no bump. The
+top's cells there drew their current along those wires. Over the lanes, the
+M9 straps between two bump columns had no cross-link either, and a lane's
+current reached the bumps through its own M6 grid.
+
+``flow/scripts/pdn_top_m8.tcl`` (the top's ``POST_PDN_TCL``) now draws M8
+straps over each partition after pdngen, 1.6 um wide every 5.4 um, VSS and VDD
+in turn, each placed at the first spot of its slot that clears every M8 shape
+and via of the other net by 0.12 um (pdngen itself builds no M6 to M9 stack
+through a layer that the partitions' grid uses for straps: a trial with M8
+straps in that grid left the lanes' or the record's pins unconnected at each
+of the six offsets tried, in a floorplan session on the early top). Each strap
+has a via to every 0.544 um M9 strap of its net that it crosses. Over the
+record they run on to the core's edge and stack down to the M5 pair of the
+rows east of the strip. Sourced in an OpenROAD session on the early top's
+routed database (top signals stop at M7), the script drew 77 VSS and 72 VDD straps, with 3,393 and 3,140 vias and
+29 and 28 stacks to M5, and the same ``power`` and ``ir`` run read
+(``build/signoff/dre_top_early_ir_m8b``):
+
+.. code-block:: text
+
+   drop/VSS: 4.6939 % (at most 2.5), 32.9 mV at u_lane2 (107.784, 66.987)
+   drop/VDD: 3.5823 % (at most 2.5), 25.1 mV at u_lane0 (107.784, 248.757)
+
+.. list-table:: worst drop, % of 0.7 V
+   :header-rows: 1
+
+   * - nodes
+     - without the straps, VSS / VDD
+     - with them, VSS / VDD
+   * - the top's own cells
+     - 6.38 / 12.32
+     - 2.50 / 2.33
+   * - a lane's power node (lanes 0 to 3)
+     - 10.18 to 11.73 / 2.71 to 5.88
+     - 4.19 to 4.69 / 2.45 to 3.58
+   * - the record's power node
+     - 4.33 / 1.04
+     - 1.67 / 0.90
+
+The top's cells now meet 2.5% but for 4 VSS nodes at 2.50% near the west
+end of the corridor; what is left over 2.5% is at the single nodes where the
+check draws each lane's 99.7 mW. The top still misses its 2.5% share on this
+estimate, by 2.2 points on VSS. The figures rest on the same early top, an
+overflowed and partly routed layout, and on typical-only bank models.
+
 The finished layout (``runs/record_run12_routed.png``, drawn by
 ``scripts/layout_picture.py`` from ``6_final.def``):
 

@@ -732,3 +732,16 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - 957 edges, routed with congestion allowed
      - 507 after 5 passes
      - the planned bumps as sources; see :doc:`record_run12`
+   * - top early IR estimate with M8 straps over the partitions
+       (``flow/scripts/pdn_top_m8.tcl`` on the same routed database,
+       ``build/signoff/dre_top_early_ir_m8b``, :doc:`record_run12`)
+     - 90eb760
+     - top
+     - power and ir alone
+     - not judged
+     - not judged
+     - not judged
+     - as above
+     - as above
+     - ir: VSS 4.69%, VDD 3.58% at the lanes' power nodes; the top's cells
+       2.50% and 2.33% (estimates)

@@ -33,6 +33,8 @@ export TOP_MARGIN = 4.32
 export TOP_CHANNEL = 6.48
 export CORRIDOR_HEIGHT = 64.8
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+# M8 straps over the partitions and into the rows east of the record strip, drawn after pdngen.
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_top_m8.tcl
 export SCAN_CHAINS = 10:core_clk 11:reg_clk
 # The last stage of a synchronizer is named after its output and may join a chain.
 export SCAN_EXCLUDE = *sync.stage*
