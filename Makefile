@@ -71,6 +71,11 @@ ECO_THIRD_ROUND = dre_top
 # registers' mean while drain_data's budget counts from the mean; repair_timing stopped there.
 ECO_SLVT_ROUND = dre_record
 SLVT = $(if $(filter $(1),$(ECO_SLVT_ROUND)),ASAP7_USE_VT='LVT RVT SLVT')
+# A level in ECO_LATE_ROUND takes a round with wires on the SLVT round's routed database that
+# clocks the registers in its ECO_LATE_REGISTERS_5_6_eco3 later (flow/scripts/eco.tcl): on record
+# run 12 the SLVT round left -27.6 ps at SS on the twelve word_bad registers of word 5, where the
+# first round's repair_timing had stopped at -53.6 ps.
+ECO_LATE_ROUND = dre_record
 define eco_round
 	if ! [ $(call RESULTS,$(1))/$(4).odb -nt $(call RESULTS,$(1))/$(2) ]; then \
 		$(call ORFS,$(1)) ECO_INPUT=$(2) ECO_INPUT_SDC=$(3) ECO_NAME=$(4) $(5) \
@@ -89,6 +94,7 @@ eco-%: route-%
 	$(if $(filter $*,$(ECO_SECOND_ROUND)),$(call eco_round,$*,5_4_eco.odb,5_4_eco.sdc,5_5_eco2,ECO_EARLY_REGISTERS=))
 	$(if $(filter $*,$(ECO_THIRD_ROUND)),$(call eco_round,$*,5_5_eco2.odb,5_5_eco2.sdc,5_6_eco3,ECO_EARLY_REGISTERS= ECO_ROUTE=0))
 	$(if $(filter $*,$(ECO_SLVT_ROUND)),$(call eco_round,$*,5_4_eco.odb,5_4_eco.sdc,5_5_eco2,ECO_EARLY_REGISTERS= ECO_ROUTE=0 $(call SLVT,$*)))
+	$(if $(filter $*,$(ECO_LATE_ROUND)),$(call eco_round,$*,5_5_eco2.odb,5_5_eco2.sdc,5_6_eco3,ECO_EARLY_REGISTERS= $(call SLVT,$*)))
 
 final-%: eco-%
 	$(call ORFS,$*) $(call SLVT,$*) finish

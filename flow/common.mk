@@ -103,6 +103,10 @@ export ECO_NEIGHBOUR_ROWS ?= 0
 export ECO_CLOCK_DIAMETER ?= 25
 export ECO_SLEW_MARGIN ?= 5
 export ECO_MAX_SLEW ?= 320
+# A late register (ECO_LATE_REGISTERS_<round>) takes its clock through 2 RVT BUFx2, about 40 ps at
+# SS and 24 ps at FF behind its leaf.
+export ECO_LATE_BUFFER ?= BUFx2_ASAP7_75t_R
+export ECO_LATE_STAGES ?= 2
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl

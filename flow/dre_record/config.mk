@@ -99,3 +99,10 @@ export ECO_NEIGHBOUR_ROWS = 1
 # keeps the reference register that global routing's tree gave: on r11m the round saw 15 gates'
 # enables under 5 ps where sign-off saw 29 miss.
 export ECO_SDC = $(PROJECT_DIR)/constraints/dre_record_func.sdc
+# Round 5_6_eco3 (ECO_LATE_ROUND in the Makefile) clocks the twelve word_bad registers of word 5
+# later: their row gates clock them about 114 ps before the registers' mean, from which
+# drain_data's budget counts, and after the SLVT round record run 12 read -27.6 ps at SS on these
+# alone (drain_data[142] through an OR tree). Two buffers give +10 ps there at SS; the paths from
+# these registers keep 130 ps, and the scan inputs' hold, -20 ps after the buffers, is repaired
+# in the same round.
+export ECO_LATE_REGISTERS_5_6_eco3 = $(foreach row,0 1 2 3 4 5 6 7 8 9 10 11,u_input.word_bad[$(row)][5]$$_DFFE_PP_)

@@ -196,6 +196,59 @@ if {[env_var_exists_and_non_empty ECO_EARLY_REGISTERS]} {
   }
 }
 
+# LATE REGISTERS
+# Each register named in ECO_LATE_REGISTERS_<ECO_NAME> takes its clock through ECO_LATE_STAGES
+# buffers of ECO_LATE_BUFFER of its own, placed at the register, about 20 ps each at SS: a
+# register whose gate clocks it earlier than an input's budget allows. Named for one round alone,
+# so that a rebuild's earlier rounds stay as they were.
+if {[env_var_exists_and_non_empty ECO_LATE_REGISTERS_$::env(ECO_NAME)]} {
+  set late_master [[ord::get_db] findMaster $::env(ECO_LATE_BUFFER)]
+  if {$late_master eq "NULL"} {
+    error "ECO: no late clock buffer $::env(ECO_LATE_BUFFER)"
+  }
+  set late_count 0
+  foreach name [set ::env(ECO_LATE_REGISTERS_$::env(ECO_NAME))] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: no register $name"
+    }
+    set clock_iterm ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock_iterm $iterm
+      }
+    }
+    if {$clock_iterm eq "" || [$clock_iterm getNet] eq "NULL"} {
+      error "ECO: register $name has no clocked clock pin"
+    }
+    lassign [$inst getLocation] x y
+    set leaf [$clock_iterm getNet]
+    for {set stage 0} {$stage < $::env(ECO_LATE_STAGES)} {incr stage} {
+      set feed [$clock_iterm getNet]
+      set buffer [odb::dbInst_create $block $late_master "eco_late_$late_count"]
+      set net [odb::dbNet_create $block "eco_late_net_$late_count"]
+      $net setSigType CLOCK
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $clock_iterm disconnect
+      $clock_iterm connect $net
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $net
+        } elseif {[$iterm isInputSignal]} {
+          $iterm connect $feed
+        }
+      }
+      incr late_count
+    }
+    puts "ECO: $name clocked through $::env(ECO_LATE_STAGES) buffers behind [$leaf getName]"
+  }
+  puts "ECO: $late_count late clock buffers"
+}
+
 # PORT BUFFERS
 # An output port driven by anything but a buffer that drives it alone gets a buffer of its own
 # beside its pin (flow/scripts/pin_util.tcl).
