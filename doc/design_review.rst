@@ -183,14 +183,20 @@ block-order, DMA and register rules, which the first fixes had changed.
        VDD 1.66% in top run 18 (``build/signoff/dre_top_r18``); the lane
        passes its 0.5% share with VSS 0.42% and VDD 0.41% (lane run 3,
        ``build/signoff/dre_lane_r3``, ``runs/lane_run3.rst``), after 1.00% in
-       lane run 2; the record fails it with 0.84% (``runs/closure.rst``);
+       lane run 2; the record misses it with 0.501% on VSS and 0.464% on
+       VDD (record run 12, ``build/signoff/dre_record_r12e3``), after 0.84%
+       in record run 9 (``runs/closure.rst``);
        estimates, since the banks have a typical view only; with the bump
        sources of ``signoff/dre_top.toml`` (60 bumps a rail, 20 um pads), an
        early top on the partitions' placed views reads VSS 11.73% and VDD
        12.32% (``build/signoff/dre_top_early_ir2``,
        ``runs/record_run12.rst``), and its rows east of the record strip read
-       11.96% on VDD with the top's cells alone: the top misses its 2.5% on
-       that estimate, and no finished top has run the check
+       11.96% on VDD with the top's cells alone, since pdngen's M8 straps
+       stop at every partition's halo; with M8 straps drawn over the
+       partitions (``flow/scripts/pdn_top_m8.tcl``) the same top reads VSS
+       4.69% and VDD 3.58% at the lanes' power nodes and 2.50% and 2.33% at
+       its own cells (``build/signoff/dre_top_early_ir_m8b``): the top misses
+       its 2.5% on that estimate, and no finished top has run the check
    * - 15
      - Block E is lost and block E + 4 reaches its lane. The top waits for E
        on that lane for ever, and every later block stalls behind it.

@@ -115,16 +115,14 @@ SLVT is kept out of revision A's flow and left to the ECO rounds
 to 32% of a level's cells. The record now takes a second round of threshold
 swaps alone with SLVT loaded (``ECO_SLVT_ROUND`` in the ``Makefile``), on
 round 1's routed database and its own extraction, and is finished and viewed
-with SLVT loaded. Its result and the record's sign-off run are not recorded
-here yet.
+with SLVT loaded.
 
 The round (``5_5_eco2``) read setup -90.9 ps (TNS -1,847.7 ps), hold
 +4.2 ps and no slew miss on round 1's routed extraction, so round 1's new
 wires cost about 37 ps beside its estimate. It moved 4 clock gates and 87
 cells from LVT to SLVT; setup then read -28.1 ps (TNS -155.4 ps, 12 paths),
 with no cell left to swap on them. The finishing stage's report
-(``6_finish.rpt``, ``make final-dre_record``) gives the same -28.1 ps. The
-record's views were not written and its full sign-off run has not run.
+(``6_finish.rpt``, ``make final-dre_record``) gives the same -28.1 ps.
 
 A run of the sign-off's slack, electrical and clocks checks alone
 (``signoff run signoff/dre_record.toml --only slack,electrical,clocks --out
@@ -140,7 +138,79 @@ build/signoff/dre_record_r12_timing``) on the finished record read:
 
 Hold is met at every corner (+4.2 ps at FF), and no pin exceeds the slew or
 capacitance limits, so the record's electrical row is removed. The clocks
-check had not ended when this record was written.
+check passed the clock-pin slew (53.8 ps at TT) and missed port skew (118.2 ps
+at SS against 52).
+
+ECO round 3: later clocks for the word 5 registers
+--------------------------------------------------
+
+The twelve paths left after round 2 end at ``u_input.word_bad[0..11][5]``, one
+register per row, all from ``drain_data[142]`` through one OR tree. Each row's
+gate (an RVT ICGx1 with two levels of BUFx12) clocks about 75 registers of its
+row: the row's ``word_bad`` and ``word_end`` bits, ``rows_words``,
+``row_last`` and a few ``row_data`` bits. In an STA session on round 2's
+sign-off extraction (``build/signoff/dre_record_r12_timing``), the paths from
+every ``word_bad`` register keep 130 ps of setup at SS, their functional hold
+from ``drain_data`` keeps 150 ps, and their scan inputs keep 30 ps of hold at
+SS. One RVT BUFx2 in front of each of the twelve clock pins gave 20 ps and left
+-10 ps; two gave +10 ps at SS and took the scan inputs' hold to -20 ps at SS and
+at FF.
+
+So a third round with wires on round 2's routed database
+(``ECO_LATE_ROUND``, ``ECO_LATE_REGISTERS_5_6_eco3`` in
+``flow/dre_record/config.mk``) clocks each of the twelve registers through two
+RVT BUFx2 of its own, placed at the register, and then repairs as round 1
+does. It read setup -27.8 ps (TNS -151.2 ps) and hold +4.2 ps before its
+changes; with the 24 buffers in, repair_timing found no setup path under its
+5 ps margin, added one buffer for slew and 13 hold buffers (the twelve scan
+inputs among them), and opened 552 nets: 38 changed cells, 27 reconnected
+registers and 636 cells beside them. Its routing ended clean after 10 passes
+in 2 h 31 min at 12 threads (peak 27.4 GB), with other sessions beside it part
+of the time:
+
+.. code-block:: text
+
+   passes 0-9:   4539 1507 1322 138 67 44 33 32 32 0
+
+The finished record and its sign-off run
+----------------------------------------
+
+``make abstract-dre_record`` finished round 3's database and wrote its views,
+one corner a session. The finishing report (``6_finish.rpt``) reads setup
++5.3 ps. The sign-off run (``signoff run signoff/dre_record.toml -j 10
+--record --out build/signoff/dre_record_r12e3``, about 25 min):
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed
+         fail pending/*: nothing fails under the pending row dre_record:slack: remove the row
+   OPEN  ir           1 of 2 items passed
+         fail drop/VSS: 0.50114 % (at most 0.5), 3.51 mV at bank_clock_buffer_10 (58.482, 233.28)
+   OPEN  clocks       7 of 10 items passed
+         fail port_skew/func/SS/core_clk: 0.11823 ns (at most 0.051975),
+         u_context.flow_valid[125]$_SDFFE_PP0P_/CLK at 0.5545, mean 0.4363; 1014 of 9459 port registers over
+   SIGNOFF FAIL dre_record (not signed off): 24 passed; failed: slack; open: ir, clocks
+
+Setup is +5.3 ps at SS (``column_select[74]`` to ``beat_data[291]``), hold
++4.7 ps at FF (``drain_data[8]`` to ``u_input.word_end[5][70]``), VDD's drop
+0.464%, the clock-pin slew 55.3 ps at TT, and the record's power 84.53 mW.
+equiv, lvs, drc, routing, gatesim, mutants, electrical and the rest pass. The
+``dre_record:slack`` row is removed from ``signoff/pending``, and a run of the
+slack check alone then passes (``build/signoff/dre_record_r12e3_slack``). The
+port skew and the VSS drop, 0.0011 points over the record's share, stay open;
+neither has been worked on in this layout.
+
+The record's own area and scan shift checks ran on the finished record
+(``make check-area-dre_record check-scan-dre_record
+CHECK_WORK=build/checks_work/r12e3``):
+
+.. code-block:: text
+
+   CHECK area_dre_record PASS utilization 55.8% placed, SLVT 0.1%, gated flops 100.0% of this level
+   CHECK scan_shift_dre_record PASS 2 chains, longest 7269 flops, every bit out after the chain length
+
+The flat checks (four-state, flat timing, clock tree, idle power) need the
+top and have not run on this record.
 
 The top's IR drop from the planned bumps: an early estimate
 -----------------------------------------------------------

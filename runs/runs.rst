@@ -708,19 +708,22 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - 0 after 7 passes (35 min); rounds clean after 5 and 6 passes; drc and lvs pass
      - SIGNOFF OPEN, 28 checks pass (macros among them); open: levels (the record)
    * - record run 12: the mended RTL from synthesis, hold at the banks
-       repaired after global routing, ECO round 1 with wires
+       repaired after global routing, ECO round 1 with wires, round 2 of SLVT
+       swaps, round 3 with the word 5 registers clocked later
        (``build/flow/dre_record``, :doc:`record_run12`)
      - 90eb760
      - record
-     - ECO round 1 routed; round 2 (SLVT swaps) started
-     - -50.2 at global route; -53.6 after round 1's repairs, before its
-       wires (routed extraction, 38 endpoints into ``u_input.word_bad``)
-     - -750.9 at global route; -3,270 after round 1's repairs
-     - +7.1 at global route; -7.5 routed, +5.0 after 18 hold buffers
+     - signoff run (``build/signoff/dre_record_r12e3``)
+     - +5.3 (-50.2 at global route, -53.6 after round 1's repairs, -27.6
+       after round 2)
+     - 0
+     - +4.7 at FF
      - 0
      - 0 after 20 passes at 12 threads (3 h 48 min); round 1 clean after 15
-       passes in its second session (DRT-1231 stopped the first)
-     - 62,048 cells after global routing
+       passes in its second session (DRT-1231 stopped the first); round 3
+       clean after 10 passes (2 h 31 min)
+     - SIGNOFF FAIL on the stale slack row (removed); 24 checks pass; open:
+       port skew 118.2 ps, IR 0.501% on VSS
    * - top early IR estimate: the top on the partitions' placed views
        (``build/flow/dre_top``, :doc:`record_run12`)
      - 90eb760

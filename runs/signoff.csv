@@ -59,18 +59,18 @@ dre_record,bench_lane3_decoded_bytes_per_kcycle,14360
 dre_record,bench_load_cycles,13163
 dre_record,bench_load_end_ns,13918.8
 dre_record,bench_load_start_ns,229.32
-dre_record,cell_area_um2,9468.65
+dre_record,cell_area_um2,9960.59
 dre_record,core_area_um2,21685.7
 dre_record,die_area_um2,22498.5
 dre_record,excepted_endpoints,4
 dre_record,exceptions,4
-dre_record,hold_slack_ns,-0.025632
+dre_record,hold_slack_ns,0.004737
 dre_record,period_ns,1.0395
-dre_record,power_mw,82.15
-dre_record,setup_slack_ns,-0.005718
-dre_record,synth_cells,46611
-dre_record,timed_endpoints,61944
-dre_record,wire_length_um,760304
+dre_record,power_mw,84.5282
+dre_record,setup_slack_ns,0.005322
+dre_record,synth_cells,46400
+dre_record,timed_endpoints,62228
+dre_record,wire_length_um,751973
 dre_top,bench_cycles,18462
 dre_top,bench_decoded_bytes_per_kcycle,58189
 dre_top,bench_idle_end_ns,19148.5

@@ -15,14 +15,15 @@ The routed lane after its two ECO rounds (`dre_lane`, lane run 3 in `build/flow/
 flow of commit a1b3735): sixteen banks (orange) in two groups at the north corners and the
 lane's cells (blue), placed once and used four times at the top.
 
-**Status: the lane is signed off at 962 MHz and revision B's lane at 1.0 GHz. The record is not signed off: record run 12, on the mended RTL, is finished; sign-off's timing reads setup -27.6 ps on 12 endpoints with hold met, and its full sign-off run has not run. Top run 19 passed every check but `levels` with every M9 strap as a supply; from the planned bumps an early estimate misses the top's 2.5% IR share.**
+**Status: the lane is signed off at 962 MHz and revision B's lane at 1.0 GHz. The record, record run 12 on the mended RTL with three ECO rounds, meets setup (+5.3 ps) and hold (+4.7 ps) and passes 24 checks, but is not signed off: its port skew (118.2 ps against 52) and its IR share (0.501% on VSS against 0.5%) stay open. The top is not rebuilt on it. From the planned bumps the top misses its 2.5% IR share in an early estimate: 4.69% with the M8 straps now drawn over the partitions, 12.32% without.**
 The RTL, the testbench, the reference model and the constraints are complete at full size,
 and the RTL and the outline were frozen at commit 0bbebed (`doc/specification.rst`, "RTL
 freeze"); the record's RTL changed once since, at 90eb760, for two faults that bench cases
 found. Every level is routed to GDS and repaired by ECO rounds after detailed routing
 (`runs/eco_round1.rst`, `runs/eco_round2.rst`). The figures below come from the flow of
 commit a1b3735 for the lane, f588e1c for revision B, ae96ff4 for the top and 4f37ecd for the
-record; record run 12 and the top's early IR estimate come from the flow of commit 701a767.
+record; record run 12 with its three ECO rounds comes from the flow of commit 1ef707e, and the
+top's early IR estimates from 701a767 and, with the M8 straps, ad8a77f.
 
 - The lane, lane run 3 with ECO rounds 1 and 2 (`build/signoff/dre_lane_r3w3`): **SIGNOFF
   PASS**, 28 checks. The first round with wires split the lane's 7 slow leaves, clocked
@@ -39,11 +40,16 @@ record; record run 12 and the top's early IR estimate come from the flow of comm
   (`signoff/dre_record_revb.toml`, its own SDC and flow variant) is written and is built by
   `make revb`, but has no sign-off run, since its revision A is not routed; the top has no
   revision B round yet.
-- The record partition, record run 9 with ECO round 1 (threshold swaps alone;
-  `build/signoff/dre_record_r9e`): SIGNOFF OPEN, 23 checks pass. Setup is -5.7 ps on 4
-  endpoints, and hold -25.6 ps (7 endpoints), 122 slew misses, port skew (103 ps), clock-pin
-  slew (212 ps) and IR drop (0.84%) stay open. Its round with wires (213 leaves split, 655 hold
-  buffers) did not get through global routing.
+- The record partition, record run 12 with ECO rounds 1 to 3 (`build/signoff/dre_record_r12e3`,
+  `runs/record_run12.rst`, RTL of 90eb760, flow of commit 1ef707e): SIGNOFF FAIL as run, since
+  its `dre_record:slack` pending row no longer had anything to cover; the row is removed, and a
+  run of the slack check alone then passes (`build/signoff/dre_record_r12e3_slack`). 24 checks pass, among them slack (setup +5.3 ps at SS, hold +4.7 ps
+  at FF), electrical, drc, lvs, equiv, gatesim, routing and mutants, and the clock-pin slew
+  (55.3 ps against 60). Open are port skew (118.2 ps against 51.975, 1,014 of 9,459 port
+  registers over at SS) and IR drop on VSS (0.501% against 0.5%; VDD 0.464%), an estimate since
+  the banks have a typical view only. Record run 9, on the RTL before the mends
+  (`build/signoff/dre_record_r9e`), had missed setup (-5.7 ps), hold (-25.6 ps), slew, clock-pin
+  slew and IR (0.84%).
 - The top, top run 19 (`build/signoff/dre_top_r19`, `runs/top_run19.rst`): the top again
   from its floorplan on the lane's final abstract, with ECO rounds 1 and 2 with wires and a
   third round of threshold swaps alone. **SIGNOFF OPEN**, 28 checks pass, `levels` open on
@@ -73,17 +79,15 @@ record; record run 12 and the top's early IR estimate come from the flow of comm
   buffers) were not routed: their detailed routing stopped three times on DRT-1231. `r11t`
   (the round's swaps alone on `r11s`) is finished but has no sign-off run. Idle power on top
   run 19: 2.54% (`runs/top_run19.rst`).
-- Record run 12 (`runs/record_run12.rst`, RTL of 90eb760 with both mends, flow of commit
-  701a767): laid out from synthesis with hold at the banks' inputs
-  repaired after global routing; detailed routing clean after 20 passes, and ECO round 1 (955
-  swaps, 18 hold buffers) routed clean. Its routed extraction read setup -97.5 ps and hold
-  -7.5 ps before the round, and -53.6 ps on 38 endpoints after its repairs, all from
+- Record run 12 (`runs/record_run12.rst`): laid out from synthesis with hold at the banks'
+  inputs repaired after global routing; detailed routing clean after 20 passes, and ECO round 1
+  (955 swaps, 18 hold buffers) routed clean, leaving -53.6 ps on 38 endpoints, all from
   `drain_data` into the `u_input.word_bad` registers, which their row gates clock 114 ps before
-  the registers' mean. A second round of SLVT swaps (`ECO_SLVT_ROUND`, 4 clock gates and 87
-  cells) took the routed setup from -90.9 to -28.1 ps. Sign-off's slack, electrical and clocks
-  checks alone (`build/signoff/dre_record_r12_timing`): setup -27.6 ps on 12 endpoints, hold met
-  at +4.2 ps, electrical passes. Its views and full sign-off run have not run, so the record's
-  figures above remain record run 9's, on the RTL before the mends.
+  the registers' mean. Round 2, SLVT swaps alone (`ECO_SLVT_ROUND`, 4 clock gates and 87 cells),
+  took the routed setup to -28.1 ps on the twelve registers of word 5 (sign-off: -27.6 ps,
+  `build/signoff/dre_record_r12_timing`). Round 3 (`ECO_LATE_ROUND`) clocks those twelve
+  registers through two RVT buffers of their own, about 40 ps later, with 13 hold buffers for
+  their scan inputs; it routed clean in 10 passes, and the finished record reads +5.3 ps.
 
 The bench, coverage and mutant figures come from the RTL of commit 8e1fcd7 (`signoff run signoff/dre_top.toml --only lock,design,bench,coverage,mutants --out build/func/top`); the layout figures come from the RTL of commit 0bbebed, which differs only in the record.
 
@@ -96,8 +100,8 @@ The bench, coverage and mutant figures come from the RTL of commit 8e1fcd7 (`sig
 | coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,713 of 1,713), branches 99.72% (718 of 720) (`build/func/top`); each partition above 90% at its own level (RTL of 0bbebed) | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
 | lane, routed, signoff | SIGNOFF PASS | lane run 3 with ECO rounds 1 and 2: SIGNOFF PASS, 28 checks (setup +5.5 ps, hold +5.5 ps, drc, lvs, equiv, ir 0.414% among them) (`build/signoff/dre_lane_r3w3`, `runs/eco_round2.rst`) | met |
-| record, routed, signoff | SIGNOFF PASS | record run 12 on the mended RTL (90eb760): routed clean, ECO round 1 with wires and round 2 of SLVT swaps, finished; sign-off's slack, electrical and clocks alone (`build/signoff/dre_record_r12_timing`): setup -27.6 ps on 12 endpoints into `u_input.word_bad`, hold met (+4.2 ps), electrical passes; no full sign-off run (`runs/record_run12.rst`); before the mends, record run 9 with ECO round 1 (swaps alone): SIGNOFF OPEN, 23 checks pass (equiv, rtl, lvs, gatesim and power among them); open are setup -5.7 ps (from -74.9) and hold -25.6 ps, 122 slew misses, port skew 103 ps and clock-pin slew 212 ps, IR 0.84% against 0.5% (`build/signoff/dre_record_r9e`, `runs/eco_round1.rst`) | open |
-| top, routed | SIGNOFF PASS | top run 19 with ECO rounds 1 to 3: SIGNOFF OPEN, 28 checks pass (macros, drc, lvs, equiv, slack +14.4 ps and +7.7 ps, electrical, clocks, ir among them); `levels` open on the record (`build/signoff/dre_top_r19`, `runs/top_run19.rst`) | open, the record |
+| record, routed, signoff | SIGNOFF PASS | record run 12 with ECO rounds 1 to 3 on the mended RTL (90eb760): SIGNOFF FAIL as run on its stale `dre_record:slack` row, now removed; 24 checks pass (slack +5.3 ps and +4.7 ps, electrical, drc, lvs, equiv, gatesim, routing, mutants among them); open are port skew 118.2 ps against 52 and IR 0.501% on VSS against 0.5% (`build/signoff/dre_record_r12e3`, `runs/record_run12.rst`) | open |
+| top, routed | SIGNOFF PASS | top run 19 with ECO rounds 1 to 3, on record run 9: SIGNOFF OPEN, 28 checks pass (macros, drc, lvs, equiv, slack +14.4 ps and +7.7 ps, electrical, clocks, ir with every M9 strap as a source among them); `levels` open on the record (`build/signoff/dre_top_r19`, `runs/top_run19.rst`); no top is built on record run 12 or with the M8 straps over the partitions | open |
 | 1.0 GHz (revision B) | signed off | lane: SIGNOFF PASS, 29 checks (`make revb`, `build/signoff/dre_lane_revb_i`, `runs/revb.rst`): 2 clock buffers and 1,714 cells swapped, no wire changed, setup +5.1 ps and hold +5.5 ps, port skew 45.70 ps against 50.0; the record's configuration written, not run; the top not started | open, the record and the top |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
 | SRAM macros | 76 | 76 in the RTL, all placed (16 per lane, 12 in the record) | met |
@@ -105,20 +109,23 @@ The bench, coverage and mutant figures come from the RTL of commit 8e1fcd7 (`sig
 | SLVT share | at most 32% | 0% in revision A; revision B's lane 0.7% (452 of 66,019 placed cells, variant `revb`) | met so far |
 | flops behind clock gates | at least 90% | 98.5% over all levels, 100% in the lane and in the record (`make check-area` on the routed levels, `runs/eco_round2.rst`) | met |
 | clock skew and insertion | 100 ps, 595 ps | flat over every level (`make check-clock-tree` on lane run 3 with ECO rounds 1 and 2, record run 9 with round 1, top run 19 with rounds 1 to 3, `build/checks_work/r19`): insertion 951.3 ps and skew 185.3 ps at SS, 628.2 and 165.6 ps at FF; the latest flops are the record's `u_input.row_data` registers, whose tree record run 11 reworks (`runs/record_run11.rst`) | open |
-| static IR drop | 3% in all, 0.5% a partition | lane 0.414% on VSS and VDD (`build/signoff/dre_lane_r3w3`, within its share); record 0.84% (`build/signoff/dre_record_r9e`); the top from the planned bumps (`signoff/dre_top.toml`, 60 a rail), early estimate on the partitions' placed views: VSS 11.73%, VDD 12.32% against 2.5%, and 11.96% on VDD in the rows east of the record strip with the top's cells alone (`build/signoff/dre_top_early_ir2`, `runs/record_run12.rst`); with every M9 strap as an ideal source instead, VSS 1.44%, VDD 1.66% (top run 19, `build/signoff/dre_top_r19`); estimates, since the banks have a typical view only | missed at the top from the bumps (estimate), and the record's share |
+| static IR drop | 3% in all, 0.5% a partition | lane 0.414% on VSS and VDD (`build/signoff/dre_lane_r3w3`, within its share); record 0.501% on VSS and 0.464% on VDD (record run 12, `build/signoff/dre_record_r12e3`; 0.84% in record run 9); the top from the planned bumps (`signoff/dre_top.toml`, 60 a rail), early estimate on the partitions' placed views with each partition's power at one node: VSS 11.73%, VDD 12.32% against 2.5% with pdngen's grid, whose M8 straps stop at every partition's halo (`build/signoff/dre_top_early_ir2`); with M8 straps drawn over the partitions (`flow/scripts/pdn_top_m8.tcl`, commit ad8a77f) VSS 4.69%, VDD 3.58% at the lanes' power nodes and 2.50%, 2.33% at the top's own cells (`build/signoff/dre_top_early_ir_m8b`, `runs/record_run12.rst`); with every M9 strap as an ideal source instead, VSS 1.44%, VDD 1.66% (top run 19, `build/signoff/dre_top_r19`); estimates, since the banks have a typical view only | missed at the top from the bumps (estimate), and the record's share |
 | idle power | at most 15% of load | 2.56% of the load's standard-cell power on the routed levels (`make check-idle-power`, same databases, typical corner, banks left out, `runs/eco_round2.rst`) | met |
 | outline | near 1.6:1 | 509.328 x 315.36 um, 1.615:1 | met |
 
 What is open, and why, stands in `signoff/pending` and in the run records under `runs/`
 (table in `runs/runs.rst`). Whole sign-off runs after the ECO rounds: the lane
 (`build/signoff/dre_lane_r3w3`, PASS, within the recorded figures), revision B's lane
-(`build/signoff/dre_lane_revb_h` with `--record`, then `build/signoff/dre_lane_revb_i`, PASS), the record (`build/signoff/dre_record_r9e`,
-with `--record`) and the top (`build/signoff/dre_top_r19`, top run 19, with `--record`). The
+(`build/signoff/dre_lane_revb_h` with `--record`, then `build/signoff/dre_lane_revb_i`, PASS), the record (`build/signoff/dre_record_r12e3`, record run 12
+with ECO rounds 1 to 3, with `--record`; before the mends `build/signoff/dre_record_r9e`) and the top (`build/signoff/dre_top_r19`, top run 19, with `--record`). The
 project's own checks (`make check-scripts`) ran on the routed levels with top run 18
 (`runs/eco_round2.rst`): four-state, scan shift, area and idle power pass. On top run 19,
 four-state, scan shift and area pass again (`runs/top_run19.rst`), idle power was not run, and
 the two that fail were run again: the flat clock tree (951.3 ps, 185.3 ps) and flat timing
-(setup -59.0 ps at a lane's FIFO input, `runs/flat_timing.rst`), both listed.
+(setup -59.0 ps at a lane's FIFO input, `runs/flat_timing.rst`), both listed. These runs of the own
+checks precede record run 12; on it, only the record's own area and scan shift checks have run
+(`runs/record_run12.rst`). Of the layouts named above, only record run 12 and the early top are
+in this machine's build folder; the lane's final database is rebuilt as far as global routing.
 
 ## Use
 
