@@ -21,9 +21,9 @@ and the RTL and the outline were frozen at commit 0bbebed (`doc/specification.rs
 freeze"); the record's RTL changed once since, at 90eb760, for two faults that bench cases
 found. Every level is routed to GDS and repaired by ECO rounds after detailed routing
 (`runs/eco_round1.rst`, `runs/eco_round2.rst`). The figures below come from the flow of
-commit a1b3735 for the lane, f588e1c for revision B, ae96ff4 for the top and 4f37ecd for the
-record; record run 12 with its three ECO rounds comes from the flow of commit 1ef707e, and the
-top's early IR estimates from 701a767 and, with the M8 straps, ad8a77f.
+commit a1b3735 for the lane, f588e1c for revision B, ae96ff4 for the top (on record run 9,
+flow of 4f37ecd) and 1ef707e for the record (record run 12 with its three ECO rounds); the
+top's early IR estimates come from 701a767 and, with the M8 straps, ad8a77f.
 
 - The lane, lane run 3 with ECO rounds 1 and 2 (`build/signoff/dre_lane_r3w3`): **SIGNOFF
   PASS**, 28 checks. The first round with wires split the lane's 7 slow leaves, clocked
