@@ -75,7 +75,11 @@ SLVT = $(if $(filter $(1),$(ECO_SLVT_ROUND)),ASAP7_USE_VT='LVT RVT SLVT')
 # clocks the registers in its ECO_LATE_REGISTERS_5_6_eco3 later (flow/scripts/eco.tcl): on record
 # run 12 the SLVT round left -27.6 ps at SS on the twelve word_bad registers of word 5, where the
 # first round's repair_timing had stopped at -53.6 ps.
-ECO_LATE_ROUND = dre_record
+# The record leaves this round from record run 13 on (the flow of commit 1ef707e ran it): its tree
+# stage balances the port registers to one level (clock_util::balance_ports), the twelve registers
+# are port registers, and 40 ps more on their clocks would take them past the port skew window.
+ECO_LATE_ROUND =
+
 define eco_round
 	if ! [ $(call RESULTS,$(1))/$(4).odb -nt $(call RESULTS,$(1))/$(2) ]; then \
 		$(call ORFS,$(1)) ECO_INPUT=$(2) ECO_INPUT_SDC=$(3) ECO_NAME=$(4) $(5) \

@@ -99,10 +99,30 @@ export ECO_NEIGHBOUR_ROWS = 1
 # keeps the reference register that global routing's tree gave: on r11m the round saw 15 gates'
 # enables under 5 ps where sign-off saw 29 miss.
 export ECO_SDC = $(PROJECT_DIR)/constraints/dre_record_func.sdc
-# Round 5_6_eco3 (ECO_LATE_ROUND in the Makefile) clocks the twelve word_bad registers of word 5
+# Round 5_6_eco3 (ECO_LATE_ROUND in the Makefile, which the record left after record run 12) clocks the twelve word_bad registers of word 5
 # later: their row gates clock them about 114 ps before the registers' mean, from which
 # drain_data's budget counts, and after the SLVT round record run 12 read -27.6 ps at SS on these
 # alone (drain_data[142] through an OR tree). Two buffers give +10 ps there at SS; the paths from
 # these registers keep 130 ps, and the scan inputs' hold, -20 ps after the buffers, is repaired
 # in the same round.
 export ECO_LATE_REGISTERS_5_6_eco3 = $(foreach row,0 1 2 3 4 5 6 7 8 9 10 11,u_input.word_bad[$(row)][5]$$_DFFE_PP_)
+# The port registers must reach the registers' mean arrival within 51.975 ps (5% of the period):
+# record run 12 read 118.2 ps at SS at sign-off, 1,014 of 9,459 port registers over. At the tree
+# stage of record run 13 the gates' clock pins stood from 116 ps before the mean to 19 ps after
+# it, and the port registers from 41.7 ps before to 119.9 ps after. clock_util::balance_ports brings each
+# gate, and each leaf of the root gate's own tree, to PORT_SKEW_LEVEL ps after the first mean,
+# through chains of PORT_SKEW_CHAIN_CELL at its clock input, or hangs a late one on an earlier net
+# of its tree within PORT_SKEW_REACH um when it is later than half of PORT_SKEW_WINDOW ps.
+export PORT_SKEW_WINDOW = 35
+export PORT_SKEW_LEVEL = 40
+export PORT_SKEW_REACH = 40
+export PORT_SKEW_PASSES = 6
+# The corner whose arrivals are balanced: the slow one, where record run 12 read its widest spread.
+export PORT_SKEW_CORNER = slow
+export PORT_SKEW_CHAIN_CELL = BUFx2_ASAP7_75t_L
+# Each bank buffer stands on the VSS M5 strap nearest its bank's clock pins (clock_util::strap_x):
+# record run 12's worst VSS drop, 0.501% against 0.5%, was at bank_clock_buffer_10, in the
+# release banks' pin channel.
+export BANK_CLOCK_STRAP_NET = VSS
+# The rows' halo about the banks (MACRO_ROWS_HALO_X) and half a buffer's width.
+export BANK_CLOCK_STRAP_CLEARANCE = 1.62

@@ -170,6 +170,10 @@ namespace eval clock_util {
     set best_cost 0
     foreach candidate $candidates {
       lassign $candidate name driver_pin driver_x driver_y
+      # A leaf net that balancing emptied is gone.
+      if {[[block] findNet $name] eq "NULL"} {
+        continue
+      }
       set time [arrival $driver_pin]
       if {$time eq ""} {
         continue
@@ -204,7 +208,11 @@ namespace eval clock_util {
     set net [odb::dbNet_create [block] "bank_clock_$index"]
     $net setSigType CLOCK
     set location [[iterm $inst_name [lindex $pins 0]] getAvgXY]
-    $buffer setLocation [lindex $location 1] [lindex $location 2]
+    set x [lindex $location 1]
+    if {[env_var_exists_and_non_empty BANK_CLOCK_STRAP_NET]} {
+      set x [expr {[strap_x $::env(BANK_CLOCK_STRAP_NET) M5 $x [lindex $location 2]] - [$master getWidth] / 2}]
+    }
+    $buffer setLocation $x [lindex $location 2]
     $buffer setPlacementStatus PLACED
     foreach iterm [$buffer getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -215,6 +223,54 @@ namespace eval clock_util {
       [iterm $inst_name $pin] connect $net
     }
     return $buffer
+  }
+
+  # The centre x of the strap of a supply net on a layer nearest to (x, y), among those that
+  # span y. A bank buffer drives a bank's clock pins at the full clock rate and draws the most
+  # current of any cell near the bank: in record run 12 the worst static drop on VSS (0.501%
+  # against 0.5%) stood at one, in the banks' pin channel, whose rails reach a core M5 strap only
+  # every 5.4 um. Standing on the strap, it takes its current straight down the strap's vias.
+  proc strap_x {net_name layer_name x y} {
+    # No cell stands on a macro or in its halo of rows: BANK_CLOCK_STRAP_CLEARANCE (um) is the
+    # halo and half a buffer's width.
+    set dbu [[block] getDbUnitsPerMicron]
+    set halo [expr {int($::env(BANK_CLOCK_STRAP_CLEARANCE) * $dbu)}]
+    set blocked {}
+    foreach inst [[block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] [$box yMin] [$box yMax]]
+      }
+    }
+    set best ""
+    foreach swire [[[block] findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        if {[$wire getDY] <= [$wire getDX] || $y < [$wire yMin] || $y > [$wire yMax]} {
+          continue
+        }
+        set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        set free 1
+        foreach box $blocked {
+          lassign $box x1 x2 y1 y2
+          if {$centre > $x1 && $centre < $x2 && $y >= $y1 && $y <= $y2} {
+            set free 0
+          }
+        }
+        if {!$free} {
+          continue
+        }
+        if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
+          set best $centre
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "clock_util: no $layer_name strap of $net_name spans y [microns $y]"
+    }
+    return $best
   }
 
   proc input_iterm {inst} {
@@ -323,7 +379,15 @@ namespace eval clock_util {
 
     set candidates {}
     foreach root [lsort -unique [dict values $roots]] {
-      dict set candidates $root [tree_nets $root]
+      # Not on a port register chain (balance_ports): its BUFx2 drivers are sized for one clock
+      # pin, and on record run 13's tree stage a bank hung there stood 113 ps behind its registers.
+      set nets {}
+      foreach entry [tree_nets $root] {
+        if {![string match port_clock_* [lindex $entry 0]]} {
+          lappend nets $entry
+        }
+      }
+      dict set candidates $root $nets
     }
 
     set index 0
@@ -1105,5 +1169,290 @@ namespace eval clock_util {
     }
     set ::env(DONT_USE_CELLS) [lsort -unique $barred]
     unset_dont_use [get_lib_cells */HB*]
+  }
+  # PORT REGISTERS
+  # Clock pins of the registers on the ports' paths: the registers that the data inputs reach and
+  # those that reach the outputs. The clock and the ports in skip (scan_en, held at 0 in the
+  # functional mode) are left out, and so are the banks and the clock gates.
+  proc port_register_clock_pins {skip} {
+    set inputs {}
+    foreach port [all_inputs] {
+      if {[get_name $port] ni $skip} {
+        lappend inputs $port
+      }
+    }
+    set cells [dict create]
+    foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] \
+                   [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+      # A port among the ends has no cell.
+      if {[catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] || $inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      dict set cells $inst 1
+    }
+    set found {}
+    foreach inst [dict keys $cells] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+            ![catch {sta::is_clock [pin_of $iterm]} clocked] && $clocked} {
+          lappend found $iterm
+        }
+      }
+    }
+    return $found
+  }
+
+  # The net at the head of a register's tree: up through buffers to a net that a clock gate or
+  # the port drives.
+  proc tree_root {net} {
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+        return $net
+      }
+      set net [[input_iterm [$driver getInst]] getNet]
+    }
+  }
+
+  proc port_skew_summary {label iterms mean window} {
+    set early ""
+    set late ""
+    set over 0
+    foreach iterm $iterms {
+      set time [arrival [pin_of $iterm]]
+      if {$time eq ""} {
+        continue
+      }
+      set offset [expr {$time - $mean}]
+      set early [expr {$early eq "" ? $offset : min($early, $offset)}]
+      set late [expr {$late eq "" ? $offset : max($late, $offset)}]
+      if {abs($offset) > $window} {
+        incr over
+      }
+    }
+    puts [format "clock_util: port registers %s: %d, mean arrival of the registers %.1f ps, from %.1f to %+.1f ps of it, %d beyond %.0f ps" \
+      $label [llength $iterms] [expr {$mean * 1e12}] [expr {$early * 1e12}] [expr {$late * 1e12}] $over [expr {$window * 1e12}]]
+  }
+
+  # The input pin that moves a port register's clock: the clock pin of the synthesized gate
+  # above it, or, for a register on the root gate's own tree (a gate fed from the port), the
+  # input of its leaf buffer.
+  proc balance_node {iterm} {
+    set net [$iterm getNet]
+    set root [tree_root $net]
+    set driver ""
+    foreach candidate [$root getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set gate [$driver getInst]
+    set clock [$gate findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL" && ![string match ICG* [[$gate getMaster] getName]]} {
+      return ""
+    }
+    set fed_from_port [expr {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getBTermCount] > 0}]
+    if {!$fed_from_port} {
+      return $clock
+    }
+    set leaf [[net_driver $net] getInst]
+    if {![is_buffer $leaf] || [$root getName] eq [$net getName]} {
+      return ""
+    }
+    return [input_iterm $leaf]
+  }
+
+  # The nets that a node's own output reaches through buffers, which it can't hang on.
+  proc below_node {iterm} {
+    set inst [$iterm getInst]
+    set below [dict create]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        dict set below [[$output getNet] getName] 1
+        foreach entry [tree_nets [[$output getNet] getName]] {
+          dict set below [lindex $entry 0] 1
+        }
+      }
+    }
+    return $below
+  }
+
+  # The port registers must reach the mean arrival at the registers within a window at every
+  # corner (5% of the period in the record). A synthesized gate's subtree is balanced in itself,
+  # about 75 ps from the gate's output to its registers in the record, but the gates' own clock
+  # pins reach the gate tree from 116 ps before the registers' mean to 19 ps after it, and the
+  # root gate's leaves stand up to 51 ps apart (record run 13 at the tree stage). Each gate whose
+  # port registers stand beyond window_ps of the mean on average, or each such leaf of the root
+  # gate's tree, is a node: its input is hung again on the net of the same tree whose arrival,
+  # through a chain of up to six chain_cell buffers placed at the node, comes nearest to the input's
+  # arrival less the registers' offset; a net whose driver lies beyond reach_um counts last, and no
+  # net takes more than two nodes. Each pass measures again and moves the nodes still off; a
+  # node's earlier chain is removed first. The last pass only measures.
+  proc balance_ports {clock_name corner skip window_ps level_ps reach_um passes chain_cell} {
+    set window [expr {$window_ps * 1e-12}]
+    set dbu [[block] getDbUnitsPerMicron]
+    set reach [expr {$reach_um * $dbu}]
+    update_arrivals
+    set iterms [port_register_clock_pins $skip]
+    # mean_clock_arrival gives the mean in the SDC's time unit, the path arrivals are in seconds.
+    set mean [sta::time_ui_sta [mean_clock_arrival $clock_name $corner]]
+    port_skew_summary "before balancing" $iterms $mean $window
+    set chains [dict create]
+    set step 12e-12
+    set index 0
+    set moved 0
+    # Every register counts into the mean, so every register's node is balanced, to one level.
+    set level [expr {$mean + $level_ps * 1e-12}]
+    set population {}
+    foreach pin [all_registers -clock_pins] {
+      if {![catch {sta::sta_to_db_pin $pin} iterm] && $iterm ne "NULL" && $iterm ne "" &&
+          ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend population $iterm
+      }
+    }
+    for {set pass 1} {$pass < $passes} {incr pass} {
+      # Each node's registers and their offsets from the level.
+      set nodes [dict create]
+      foreach iterm $population {
+        set node [balance_node $iterm]
+        if {$node eq ""} {
+          continue
+        }
+        set time [arrival [pin_of $iterm]]
+        if {$time ne ""} {
+          dict lappend nodes $node [expr {$time - $level}]
+        }
+      }
+      set taken [dict create]
+      set changed 0
+      dict for {node offsets} $nodes {
+        set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        if {abs($offset) <= $step / 2.0} {
+          continue
+        }
+        set key "[[$node getInst] getName]/[[$node getMTerm] getName]"
+        # The node's present feed: the net ahead of its chain, if it has one.
+        set length 0
+        set feed [$node getNet]
+        if {[dict exists $chains $key]} {
+          set length [llength [dict get $chains $key]]
+          set feed [[input_iterm [lindex [dict get $chains $key] 0]] getNet]
+        }
+        set feed_time [arrival [pin_of [net_driver $feed]]]
+        set node_time [arrival [pin_of $node]]
+        if {$feed_time eq "" || $node_time eq ""} {
+          continue
+        }
+        set wire [expr {$node_time - $feed_time - $length * $step}]
+        lassign [$node getAvgXY] ok x y
+        set feed_driver [net_driver $feed]
+        lassign [$feed_driver getAvgXY] ok feed_x feed_y
+        set feed_distance [expr {max(1.0, abs($feed_x - $x) + abs($feed_y - $y))}]
+        # An early node keeps its feed and takes buffers at its input, a late one drops buffers of
+        # its chain first; each buffer moves it by one measured step.
+        set name [$feed getName]
+        set count [expr {$length - int(round($offset / $step))}]
+        if {$count < 0 && $offset > $window / 2.0} {
+          # Still late without a chain: the net of the same tree whose arrival, with the wire
+          # from its driver, comes nearest to the target. The wire's delay is taken to grow as
+          # the distance to the power 1.5 from the feed's (distributed RC with the pin's load).
+          set target [expr {$node_time - $offset}]
+          set root [tree_root $feed]
+          set below [below_node $node]
+          set best ""
+          set best_cost 0
+          foreach candidate [tree_nets [$root getName]] {
+            lassign $candidate candidate_name driver_pin driver_x driver_y
+            if {[dict exists $below $candidate_name] || [string match bank_clock* $candidate_name] ||
+                [string match port_clock_* $candidate_name]} {
+              continue
+            }
+            set time [arrival $driver_pin]
+            if {$time eq ""} {
+              continue
+            }
+            set distance [expr {abs($driver_x * $dbu - $x) + abs($driver_y * $dbu - $y)}]
+            set delay [expr {max(0.0, $wire) * pow(max(1.0, $distance) / $feed_distance, 1.5)}]
+            set cost [expr {abs($time + $delay - $target) + ($distance > $reach ? 1.0e-9 : 0.0)}]
+            if {[dict exists $taken $candidate_name] && [dict get $taken $candidate_name] >= 2} {
+              set cost [expr {$cost + 1.0e-8}]
+            }
+            if {$best eq "" || $cost < $best_cost} {
+              set best $candidate_name
+              set best_cost $cost
+            }
+          }
+          set count 0
+          if {$best ne ""} {
+            set name $best
+          }
+        }
+        set count [expr {max(0, min($count, 6))}]
+        dict incr taken $name
+        if {$name eq [$feed getName] && $count == $length} {
+          continue
+        }
+        # Remove the node's chain, then build the new one from the picked net.
+        $node disconnect
+        if {[dict exists $chains $key]} {
+          foreach inst [dict get $chains $key] {
+            set out [[$inst getFirstOutput] getNet]
+            odb::dbInst_destroy $inst
+            if {$out ne "NULL"} {
+              odb::dbNet_destroy $out
+            }
+          }
+          dict unset chains $key
+        }
+        set net [[block] findNet $name]
+        set chain {}
+        for {set k 1} {$k <= $count} {incr k} {
+          set inst_name "port_clock_${index}_$k"
+          set net [new_buffer $chain_cell $inst_name [expr {int($x)}] [expr {int($y)}] $net]
+          lappend chain [[block] findInst $inst_name]
+        }
+        incr index
+        $node connect $net
+        if {$count > 0} {
+          dict set chains $key $chain
+        }
+        incr changed
+      }
+      incr moved $changed
+      update_arrivals
+      # The chains' step, measured.
+      set total 0.0
+      set count 0
+      foreach chain [dict values $chains] {
+        foreach inst $chain {
+          set out [arrival [pin_of [$inst getFirstOutput]]]
+          set in [arrival [pin_of [input_iterm $inst]]]
+          if {$out ne "" && $in ne ""} {
+            set total [expr {$total + $out - $in}]
+            incr count
+          }
+        }
+      }
+      if {$count > 0} {
+        set step [expr {$total / $count}]
+      }
+      set mean [sta::time_ui_sta [mean_clock_arrival $clock_name $corner]]
+      puts [format "clock_util: balancing pass %d, %d nodes moved, %d chains, %.1f ps a chain buffer" \
+        $pass $changed [dict size $chains] [expr {$step * 1e12}]]
+      port_skew_summary "after pass $pass" $iterms $mean $window
+    }
+    return $moved
   }
 }

@@ -25,6 +25,16 @@ if {[env_var_exists_and_non_empty CLOCK_LEAF_REACH]} {
   clock_util::split_leaves $::env(CLOCK_LEAF_REACH) $::env(CLOCK_LEAF_DIAMETER)
 }
 
+# PORT REGISTERS
+# With PORT_SKEW_WINDOW set, each gate and each leaf of the root gate's tree is brought to one
+# level of arrival (clock_util::balance_ports), so that the port registers stand within the
+# window of the registers' mean. The banks are hung afterwards, so that their leads count from
+# the balanced arrivals.
+if {[env_var_exists_and_non_empty PORT_SKEW_WINDOW]} {
+  clock_util::balance_ports core_clk $::env(PORT_SKEW_CORNER) [list core_clk $::env(SCAN_ENABLE_PORT)] $::env(PORT_SKEW_WINDOW) $::env(PORT_SKEW_LEVEL) \
+    $::env(PORT_SKEW_REACH) $::env(PORT_SKEW_PASSES) $::env(PORT_SKEW_CHAIN_CELL)
+}
+
 # BANK CLOCKS
 clock_util::hang_banks $::bank_clock_pins $::env(BANK_CLOCK_LEAD) 150 2
 
