@@ -5,7 +5,7 @@ One row per run that decided something. Times are in ps at the slow corner;
 overflow, hold and DRC are given once a run reaches the stage that measures
 them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
 :doc:`bench_throughput`, :doc:`top_placement`, :doc:`clock_trees`,
-:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`, :doc:`eco_round1`, :doc:`eco_round2`, :doc:`revb`, :doc:`flat_timing`, :doc:`record_run11`, :doc:`top_run19`, :doc:`record_run12`.
+:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`, :doc:`eco_round1`, :doc:`eco_round2`, :doc:`revb`, :doc:`flat_timing`, :doc:`record_run11`, :doc:`top_run19`, :doc:`record_run12`, :doc:`record_run13`.
 
 .. list-table::
    :header-rows: 1
@@ -748,3 +748,30 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - as above
      - ir: VSS 4.69%, VDD 3.58% at the lanes' power nodes; the top's cells
        2.50% and 2.33% (estimates)
+   * - record run 13: port registers balanced at the tree stage, bank buffers
+       on the VSS M5 strap (``build/flow/dre_record``, flow of 4a1f398,
+       :doc:`record_run13`)
+     - 90eb760
+     - record
+     - global route; detailed routing started
+     - -32.9 (-23.0 at the tree stage)
+     - -319.4
+     - +6.7 at the tree stage; 10.0 at the banks' inputs at FF after their
+       repair
+     - 0
+     - not run
+     - port registers 14.5 to 48.6 ps after the registers' mean at global
+       routing with placement's estimate (41.7 ps before to 119.9 ps after
+       without the balancing)
+   * - lane run 4: lane run 3's flow again from synthesis
+       (``build/flow/dre_lane``, :doc:`record_run13`)
+     - 90eb760
+     - lane
+     - global route
+     - +9.0
+     - 0
+     - 215 hold buffers at global routing
+     - 0
+     - not run
+     - detailed routing not started: it needs about 27 GB, as the record's
+       does, and the two can't run together

@@ -15,7 +15,7 @@ The routed lane after its two ECO rounds (`dre_lane`, lane run 3 in `build/flow/
 flow of commit a1b3735): sixteen banks (orange) in two groups at the north corners and the
 lane's cells (blue), placed once and used four times at the top.
 
-**Status: the lane is signed off at 962 MHz and revision B's lane at 1.0 GHz. The record, record run 12 on the mended RTL with three ECO rounds, meets setup (+5.3 ps) and hold (+4.7 ps) and passes 24 checks, but is not signed off: its port skew (118.2 ps against 52) and its IR share (0.501% on VSS against 0.5%) stay open. The top is not rebuilt on it. From the planned bumps the top misses its 2.5% IR share in an early estimate: 4.69% with the M8 straps now drawn over the partitions, 12.32% without.**
+**Status: the lane is signed off at 962 MHz and revision B's lane at 1.0 GHz. The record and the top are not signed off. The last finished top, top run 19 (flow of ae96ff4), is built on record run 9 (flow of 4f37ecd), whose RTL is from before commit 90eb760, so that layout still has both record faults that 90eb760 mends: a record that runs past its block's end is sent as a packet and breaks the next block's packets, and a frame cut by a core reset is closed twice when the MAC returns in the 4th cycle after the reset. The last finished record, record run 12 (flow of 1ef707e), carries the mends, meets setup (+5.3 ps) and hold (+4.7 ps) and passes 24 checks, but misses its port skew (118.2 ps against 52) and its IR share (0.501% on VSS against 0.5%). Record run 13 (flow of 4a1f398) balances the port registers at the tree stage and stands its bank buffers on VSS straps; at global routing its port registers stand within 48.6 ps of the mean (placement's estimate). DETAILED_ROUTING_STATUS From the planned bumps the top misses its 2.5% IR share in an early estimate: 4.69% with the M8 straps now drawn over the partitions, 12.32% without.**
 The RTL, the testbench, the reference model and the constraints are complete at full size,
 and the RTL and the outline were frozen at commit 0bbebed (`doc/specification.rst`, "RTL
 freeze"); the record's RTL changed once since, at 90eb760, for two faults that bench cases
@@ -23,7 +23,10 @@ found. Every level is routed to GDS and repaired by ECO rounds after detailed ro
 (`runs/eco_round1.rst`, `runs/eco_round2.rst`). The figures below come from the flow of
 commit a1b3735 for the lane, f588e1c for revision B, ae96ff4 for the top (on record run 9,
 flow of 4f37ecd) and 1ef707e for the record (record run 12 with its three ECO rounds); the
-top's early IR estimates come from 701a767 and, with the M8 straps, ad8a77f.
+top's early IR estimates come from 701a767 and, with the M8 straps, ad8a77f. Record run 13's
+figures, at global routing, come from 4a1f398. Record run 12's third ECO round
+(`ECO_LATE_ROUND`, the word 5 registers clocked later) runs at commit 1ef707e; the record
+has left it since, and its script and settings stay in the tree.
 
 - The lane, lane run 3 with ECO rounds 1 and 2 (`build/signoff/dre_lane_r3w3`): **SIGNOFF
   PASS**, 28 checks. The first round with wires split the lane's 7 slow leaves, clocked
@@ -50,6 +53,15 @@ top's early IR estimates come from 701a767 and, with the M8 straps, ad8a77f.
   the banks have a typical view only. Record run 9, on the RTL before the mends
   (`build/signoff/dre_record_r9e`), had missed setup (-5.7 ps), hold (-25.6 ps), slew, clock-pin
   slew and IR (0.84%).
+- Record run 13 (`runs/record_run13.rst`, RTL of 90eb760, flow of commit 4a1f398): laid out
+  from synthesis, since record run 12's databases were not in this machine's build cache. At
+  the tree stage each synthesized gate, and each leaf of the root gate's tree, is brought to
+  one level of clock arrival by delay chains at its clock input or by a nearer, earlier feed
+  (`clock_util::balance_ports`): the port registers, from 41.7 ps before the mean to 119.9 ps
+  after it, stand from 14.5 to 48.6 ps after it at global routing, against 51.975 ps (estimates
+  with placement's parasitics). Each bank buffer stands on a VSS M5 strap. Global routing has no
+  overflow and reads setup -32.9 ps (record run 12: -50.2 ps), at the copied row gates' enables
+  from `drain_valid`. DETAILED_ROUTING_BULLET
 - The top, top run 19 (`build/signoff/dre_top_r19`, `runs/top_run19.rst`): the top again
   from its floorplan on the lane's final abstract, with ECO rounds 1 and 2 with wires and a
   third round of threshold swaps alone. **SIGNOFF OPEN**, 28 checks pass, `levels` open on
@@ -100,13 +112,13 @@ The bench, coverage and mutant figures come from the RTL of commit 8e1fcd7 (`sig
 | coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,713 of 1,713), branches 99.72% (718 of 720) (`build/func/top`); each partition above 90% at its own level (RTL of 0bbebed) | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
 | lane, routed, signoff | SIGNOFF PASS | lane run 3 with ECO rounds 1 and 2: SIGNOFF PASS, 28 checks (setup +5.5 ps, hold +5.5 ps, drc, lvs, equiv, ir 0.414% among them) (`build/signoff/dre_lane_r3w3`, `runs/eco_round2.rst`) | met |
-| record, routed, signoff | SIGNOFF PASS | record run 12 with ECO rounds 1 to 3 on the mended RTL (90eb760): SIGNOFF FAIL as run on its stale `dre_record:slack` row, now removed; 24 checks pass (slack +5.3 ps and +4.7 ps, electrical, drc, lvs, equiv, gatesim, routing, mutants among them); open are port skew 118.2 ps against 52 and IR 0.501% on VSS against 0.5% (`build/signoff/dre_record_r12e3`, `runs/record_run12.rst`) | open |
-| top, routed | SIGNOFF PASS | top run 19 with ECO rounds 1 to 3, on record run 9: SIGNOFF OPEN, 28 checks pass (macros, drc, lvs, equiv, slack +14.4 ps and +7.7 ps, electrical, clocks, ir with every M9 strap as a source among them); `levels` open on the record (`build/signoff/dre_top_r19`, `runs/top_run19.rst`); no top is built on record run 12 or with the M8 straps over the partitions | open |
+| record, routed, signoff | SIGNOFF PASS | record run 12 with ECO rounds 1 to 3 on the mended RTL (90eb760): SIGNOFF FAIL as run on its stale `dre_record:slack` row, now removed; 24 checks pass (slack +5.3 ps and +4.7 ps, electrical, drc, lvs, equiv, gatesim, routing, mutants among them); open are port skew 118.2 ps against 52 and IR 0.501% on VSS against 0.5% (`build/signoff/dre_record_r12e3`, `runs/record_run12.rst`); record run 13, with the port registers balanced at the tree stage, DETAILED_ROUTING_TABLE (`runs/record_run13.rst`) | open |
+| top, routed | SIGNOFF PASS | top run 19 with ECO rounds 1 to 3, on record run 9: SIGNOFF OPEN, 28 checks pass (macros, drc, lvs, equiv, slack +14.4 ps and +7.7 ps, electrical, clocks, ir with every M9 strap as a source among them); `levels` open on the record (`build/signoff/dre_top_r19`, `runs/top_run19.rst`); no top is built on record run 12 or 13 or with the M8 straps over the partitions, so the last finished top holds the record's RTL from before 90eb760, with both faults that it mends | open |
 | 1.0 GHz (revision B) | signed off | lane: SIGNOFF PASS, 29 checks (`make revb`, `build/signoff/dre_lane_revb_i`, `runs/revb.rst`): 2 clock buffers and 1,714 cells swapped, no wire changed, setup +5.1 ps and hold +5.5 ps, port skew 45.70 ps against 50.0; the record's configuration written, not run; the top not started | open, the record and the top |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
 | SRAM macros | 76 | 76 in the RTL, all placed (16 per lane, 12 in the record) | met |
 | utilization | 50% lanes, 54% record | 49.9% lane, 55.6% record at placement (`runs/own_checks.rst`) | met |
-| SLVT share | at most 32% | 0% in revision A; revision B's lane 0.7% (452 of 66,019 placed cells, variant `revb`) | met so far |
+| SLVT share | at most 32% | by level as delivered: lane 0.0% (lane run 3, `make check-area` in `runs/top_run19.rst`), record 0.1% (record run 12 with its SLVT round, `runs/record_run12.rst`; record run 9 in top run 19: 0.0%), top 0.0% (top run 19); revision B's lane 0.7% (452 of 66,019 placed cells, variant `revb`) | met |
 | flops behind clock gates | at least 90% | 98.5% over all levels, 100% in the lane and in the record (`make check-area` on the routed levels, `runs/eco_round2.rst`) | met |
 | clock skew and insertion | 100 ps, 595 ps | flat over every level (`make check-clock-tree` on lane run 3 with ECO rounds 1 and 2, record run 9 with round 1, top run 19 with rounds 1 to 3, `build/checks_work/r19`): insertion 951.3 ps and skew 185.3 ps at SS, 628.2 and 165.6 ps at FF; the latest flops are the record's `u_input.row_data` registers, whose tree record run 11 reworks (`runs/record_run11.rst`) | open |
 | static IR drop | 3% in all, 0.5% a partition | lane 0.414% on VSS and VDD (`build/signoff/dre_lane_r3w3`, within its share); record 0.501% on VSS and 0.464% on VDD (record run 12, `build/signoff/dre_record_r12e3`; 0.84% in record run 9); the top from the planned bumps (`signoff/dre_top.toml`, 60 a rail), early estimate on the partitions' placed views with each partition's power at one node: VSS 11.73%, VDD 12.32% against 2.5% with pdngen's grid, whose M8 straps stop at every partition's halo (`build/signoff/dre_top_early_ir2`); with M8 straps drawn over the partitions (`flow/scripts/pdn_top_m8.tcl`, commit ad8a77f) VSS 4.69%, VDD 3.58% at the lanes' power nodes and 2.50%, 2.33% at the top's own cells (`build/signoff/dre_top_early_ir_m8b`, `runs/record_run12.rst`); with every M9 strap as an ideal source instead, VSS 1.44%, VDD 1.66% (top run 19, `build/signoff/dre_top_r19`); estimates, since the banks have a typical view only | missed at the top from the bumps (estimate), and the record's share |
@@ -124,8 +136,9 @@ four-state, scan shift and area pass again (`runs/top_run19.rst`), idle power wa
 the two that fail were run again: the flat clock tree (951.3 ps, 185.3 ps) and flat timing
 (setup -59.0 ps at a lane's FIFO input, `runs/flat_timing.rst`), both listed. These runs of the own
 checks precede record run 12; on it, only the record's own area and scan shift checks have run
-(`runs/record_run12.rst`). Of the layouts named above, only record run 12 and the early top are
-in this machine's build folder; the lane's final database is rebuilt as far as global routing.
+(`runs/record_run12.rst`). None of the layouts named above is in this machine's build folder:
+it holds record run 13 and lane run 4 (lane run 3's flow again), laid out from synthesis
+(`runs/record_run13.rst`).
 
 ## Use
 
