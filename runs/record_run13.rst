@@ -197,7 +197,18 @@ Detailed routing
 ----------------
 
 Detailed routing started from the global route at 14 threads with the flow of
-commit 4a1f398 (``make route-dre_record NUM_CORES=14``).
+commit 4a1f398 (``make route-dre_record NUM_CORES=14``), alone on the machine
+(peak 21.6 GB). After 3 h 55 min and 20 passes it still had 17 violations, with
+a pass taking about 5 min, and it was still running when the session had to end.
+So record run 13 has no routed database.
+
+.. code-block:: text
+
+   passes 0-9:   52732 15532 14063 2440 1436 978 719 565 487 370
+   passes 10-19: 193 143 69 48 46 25 25 25 18 17
+
+Record run 12 read 53083, 16147 and 14628 in its first three passes, and was
+clean after 20.
 
 Lane run 4
 ----------
@@ -217,5 +228,6 @@ record's.
 Not yet run on record run 13
 ----------------------------
 
-ECO rounds 1 and 2, the finishing stage, the views and the sign-off run.
-The port skew and the drop are not judged on this layout until then.
+Detailed routing to the end, then ECO rounds 1 and 2, the finishing stage, the
+views and the sign-off run. The port skew and the drop are not judged on this
+layout until then.

@@ -753,13 +753,13 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
        :doc:`record_run13`)
      - 90eb760
      - record
-     - global route; detailed routing started
+     - global route; detailed routing not finished
      - -32.9 (-23.0 at the tree stage)
      - -319.4
      - +6.7 at the tree stage; 10.0 at the banks' inputs at FF after their
        repair
      - 0
-     - not run
+     - 17 after 20 passes at 14 threads (3 h 55 min), not finished
      - port registers 14.5 to 48.6 ps after the registers' mean at global
        routing with placement's estimate (41.7 ps before to 119.9 ps after
        without the balancing)

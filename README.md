@@ -15,7 +15,7 @@ The routed lane after its two ECO rounds (`dre_lane`, lane run 3 in `build/flow/
 flow of commit a1b3735): sixteen banks (orange) in two groups at the north corners and the
 lane's cells (blue), placed once and used four times at the top.
 
-**Status: the lane is signed off at 962 MHz and revision B's lane at 1.0 GHz. The record and the top are not signed off. The last finished top, top run 19 (flow of ae96ff4), is built on record run 9 (flow of 4f37ecd), whose RTL is from before commit 90eb760, so that layout still has both record faults that 90eb760 mends: a record that runs past its block's end is sent as a packet and breaks the next block's packets, and a frame cut by a core reset is closed twice when the MAC returns in the 4th cycle after the reset. The last finished record, record run 12 (flow of 1ef707e), carries the mends, meets setup (+5.3 ps) and hold (+4.7 ps) and passes 24 checks, but misses its port skew (118.2 ps against 52) and its IR share (0.501% on VSS against 0.5%). Record run 13 (flow of 4a1f398) balances the port registers at the tree stage and stands its bank buffers on VSS straps; at global routing its port registers stand within 48.6 ps of the mean (placement's estimate). Its detailed routing is running; it has no ECO round and no sign-off run. From the planned bumps the top misses its 2.5% IR share in an early estimate: 4.69% with the M8 straps now drawn over the partitions, 12.32% without.**
+**Status: the lane is signed off at 962 MHz and revision B's lane at 1.0 GHz. The record and the top are not signed off. The last finished top, top run 19 (flow of ae96ff4), is built on record run 9 (flow of 4f37ecd), whose RTL is from before commit 90eb760, so that layout still has both record faults that 90eb760 mends: a record that runs past its block's end is sent as a packet and breaks the next block's packets, and a frame cut by a core reset is closed twice when the MAC returns in the 4th cycle after the reset. The last finished record, record run 12 (flow of 1ef707e), carries the mends, meets setup (+5.3 ps) and hold (+4.7 ps) and passes 24 checks, but misses its port skew (118.2 ps against 52) and its IR share (0.501% on VSS against 0.5%). Record run 13 (flow of 4a1f398) balances the port registers at the tree stage and stands its bank buffers on VSS straps; at global routing its port registers stand within 48.6 ps of the mean (placement's estimate). Its detailed routing reached 17 violations after 20 passes and did not finish; it has no routed database, no ECO round and no sign-off run. From the planned bumps the top misses its 2.5% IR share in an early estimate: 4.69% with the M8 straps now drawn over the partitions, 12.32% without.**
 The RTL, the testbench, the reference model and the constraints are complete at full size,
 and the RTL and the outline were frozen at commit 0bbebed (`doc/specification.rst`, "RTL
 freeze"); the record's RTL changed once since, at 90eb760, for two faults that bench cases
@@ -62,7 +62,8 @@ has left it since, and its script and settings stay in the tree.
   with placement's parasitics). Each bank buffer stands on a VSS M5 strap. Global routing has no
   overflow and reads setup -32.9 ps (record run 12: -50.2 ps), at the copied row gates' enables
   from `drain_valid`.
-  Detailed routing started at 14 threads; no ECO round, views or sign-off run yet.
+  Detailed routing at 14 threads reached 17 violations after 20 passes (3 h 55 min) and did not
+  finish, so there is no routed database, ECO round, view or sign-off run.
 - The top, top run 19 (`build/signoff/dre_top_r19`, `runs/top_run19.rst`): the top again
   from its floorplan on the lane's final abstract, with ECO rounds 1 and 2 with wires and a
   third round of threshold swaps alone. **SIGNOFF OPEN**, 28 checks pass, `levels` open on
@@ -113,7 +114,7 @@ The bench, coverage and mutant figures come from the RTL of commit 8e1fcd7 (`sig
 | coverage | lines and branches at least 90% each (`coverage` check) | lines 100% (1,713 of 1,713), branches 99.72% (718 of 720) (`build/func/top`); each partition above 90% at its own level (RTL of 0bbebed) | met |
 | four-state reset check | no unknown control output | none in 786 cycles (`make check-fourstate`) | met |
 | lane, routed, signoff | SIGNOFF PASS | lane run 3 with ECO rounds 1 and 2: SIGNOFF PASS, 28 checks (setup +5.5 ps, hold +5.5 ps, drc, lvs, equiv, ir 0.414% among them) (`build/signoff/dre_lane_r3w3`, `runs/eco_round2.rst`) | met |
-| record, routed, signoff | SIGNOFF PASS | record run 12 with ECO rounds 1 to 3 on the mended RTL (90eb760): SIGNOFF FAIL as run on its stale `dre_record:slack` row, now removed; 24 checks pass (slack +5.3 ps and +4.7 ps, electrical, drc, lvs, equiv, gatesim, routing, mutants among them); open are port skew 118.2 ps against 52 and IR 0.501% on VSS against 0.5% (`build/signoff/dre_record_r12e3`, `runs/record_run12.rst`); record run 13, with the port registers balanced at the tree stage, is at detailed routing, with no sign-off run (`runs/record_run13.rst`) | open |
+| record, routed, signoff | SIGNOFF PASS | record run 12 with ECO rounds 1 to 3 on the mended RTL (90eb760): SIGNOFF FAIL as run on its stale `dre_record:slack` row, now removed; 24 checks pass (slack +5.3 ps and +4.7 ps, electrical, drc, lvs, equiv, gatesim, routing, mutants among them); open are port skew 118.2 ps against 52 and IR 0.501% on VSS against 0.5% (`build/signoff/dre_record_r12e3`, `runs/record_run12.rst`); record run 13, with the port registers balanced at the tree stage, did not finish detailed routing (17 violations after 20 passes) and has no sign-off run (`runs/record_run13.rst`) | open |
 | top, routed | SIGNOFF PASS | top run 19 with ECO rounds 1 to 3, on record run 9: SIGNOFF OPEN, 28 checks pass (macros, drc, lvs, equiv, slack +14.4 ps and +7.7 ps, electrical, clocks, ir with every M9 strap as a source among them); `levels` open on the record (`build/signoff/dre_top_r19`, `runs/top_run19.rst`); no top is built on record run 12 or 13 or with the M8 straps over the partitions, so the last finished top holds the record's RTL from before 90eb760, with both faults that it mends | open |
 | 1.0 GHz (revision B) | signed off | lane: SIGNOFF PASS, 29 checks (`make revb`, `build/signoff/dre_lane_revb_i`, `runs/revb.rst`): 2 clock buffers and 1,714 cells swapped, no wire changed, setup +5.1 ps and hold +5.5 ps, port skew 45.70 ps against 50.0; the record's configuration written, not run; the top not started | open, the record and the top |
 | cells | about 126,000 | lane 61,917, record 46,059, top 15,607 at synthesis: about 309,700 | open, about 2.5 times the plan |
