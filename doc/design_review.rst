@@ -185,9 +185,9 @@ block-order, DMA and register rules, which the first fixes had changed.
        ``build/signoff/dre_lane_r3``, ``runs/lane_run3.rst``), after 1.00% in
        lane run 2; the record misses it with 0.501% on VSS and 0.464% on
        VDD (record run 12, ``build/signoff/dre_record_r12e3``), after 0.84%
-       in record run 9 (``runs/closure.rst``), and record run 13, whose bank
-       buffers stand on VSS M5 straps, has not run the check
-       (``runs/record_run13.rst``);
+       in record run 9 (``runs/closure.rst``), and record run 14, whose bank
+       buffers stand on VSS M5 straps, has not run the check, since its detailed routing did not finish
+       (``runs/record_run14.rst``);
        estimates, since the banks have a typical view only; with the bump
        sources of ``signoff/dre_top.toml`` (60 bumps a rail, 20 um pads), an
        early top on the partitions' placed views reads VSS 11.73% and VDD

@@ -5,7 +5,7 @@ One row per run that decided something. Times are in ps at the slow corner;
 overflow, hold and DRC are given once a run reaches the stage that measures
 them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
 :doc:`bench_throughput`, :doc:`top_placement`, :doc:`clock_trees`,
-:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`, :doc:`eco_round1`, :doc:`eco_round2`, :doc:`revb`, :doc:`flat_timing`, :doc:`record_run11`, :doc:`top_run19`, :doc:`record_run12`, :doc:`record_run13`.
+:doc:`signoff`, :doc:`own_checks`, :doc:`routing`, :doc:`balance`, :doc:`closure`, :doc:`leaves`, :doc:`lane_run2`, :doc:`top_run17`, :doc:`lane_run3`, :doc:`top_run18`, :doc:`eco_round1`, :doc:`eco_round2`, :doc:`revb`, :doc:`flat_timing`, :doc:`record_run11`, :doc:`top_run19`, :doc:`record_run12`, :doc:`record_run13`, :doc:`record_run14`.
 
 .. list-table::
    :header-rows: 1
@@ -775,3 +775,27 @@ them. Records: :doc:`first_synthesis`, :doc:`first_placement`,
      - not run
      - detailed routing not started: it needs about 27 GB, as the record's
        does, and the two can't run together
+   * - record run 14: record run 13's flow again from synthesis, detailed
+       routing bounded at 18 passes (``build/flow/dre_record``, flow of
+       4a1f398, :doc:`record_run14`)
+     - 90eb760
+     - record
+     - global route; detailed routing not finished
+     - -32.9 at global route, as record run 13
+     - -319.4 at global route
+     - as record run 13 to global routing
+     - 0
+     - 52,732, 15,532 and 14,063 after 3 passes at 14 threads (3 h 37 min); stopped with the session
+     - no routed database; bounded at 18 passes on the command line, not reached
+   * - lane run 5: lane run 3's flow again from synthesis
+       (``build/flow/dre_lane``, :doc:`record_run14`)
+     - 90eb760
+     - lane
+     - global route
+     - +9.0
+     - 0
+     - 215 hold buffers at global routing
+     - 0
+     - not run
+     - lane run 4's figures again; detailed routing not started beside the
+       record's (27 GB each)
